@@ -1,0 +1,512 @@
+==========================
+Calendula-HPT interface
+==========================
+
+This manual gives what is seen at the pads, at the lane ports and in the registers of Calendula-HPT, with every rule that a testbench needs. Times are in core cycles of ``clk`` (8.6956 ns) unless a unit is given. The arithmetic that produces the phasors is defined in the specification (doc/plan.rst, section Arithmetic).
+
+Pads
+====
+
+All pads are sg13g2_io cells. Inputs use sg13g2_IOPadIn, outputs use sg13g2_IOPadOut16mA, and the result group and ``res_clk`` use sg13g2_IOPadOut30mA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - Side
+     - Direction
+     - Function
+   * - ``clk_in``
+     - north
+     - in
+     - core clock, 115 MHz (25 MHz in scan shift)
+   * - ``rst_n``
+     - north
+     - in
+     - chip reset, active low, asynchronous assertion
+   * - ``test_mode``
+     - north
+     - in
+     - 1 selects scan and bypasses the reset synchronizer
+   * - ``scan_en``
+     - north
+     - in
+     - 1 shifts the scan chains (with ``test_mode`` = 1)
+   * - ``sample_tick``
+     - north
+     - in
+     - asynchronous, a rising edge requests one ADC frame
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - north
+     - in
+     - SPI slave, mode 0, up to 10 MHz, asynchronous to ``clk``
+   * - ``spi_miso``
+     - north
+     - out
+     - SPI read data, 0 outside a read data phase
+   * - ``irq``
+     - north
+     - out
+     - OR of the enabled sticky status bits
+   * - ``bist_fail``
+     - north
+     - out
+     - OR of the ten BIST fail flags once BIST is done, else 0
+   * - ``adc_data[7:0]``
+     - west
+     - in
+     - serial data of ADC 0 to 7; scan inputs of chains 0 to 7 in test mode
+   * - ``adc_sclk``
+     - west
+     - out
+     - ADC bit clock, ``clk`` / 8, free running
+   * - ``adc_fsync``
+     - west
+     - out
+     - ADC frame sync, one ADC_SCLK cycle wide
+   * - ``res_data[15:0]``
+     - east
+     - out
+     - result word; bits 7 to 0 are scan outputs of chains 0 to 7 in test mode
+   * - ``res_valid``
+     - east
+     - out
+     - 1 while ``res_data`` holds a word of an output set
+   * - ``res_sof``
+     - east
+     - out
+     - 1 with the first word of an output set
+   * - ``res_clk``
+     - east
+     - out
+     - result clock, ``clk`` / 2, free running
+
+The supply pads are five VDD/VSS pairs (north, west, east and two south) and five IOVDD/IOVSS pairs (north, west, two east around the result group, south).
+
+Reset
+=====
+
+``rst_n`` low resets every register of the chip at once. Its release reaches the logic through a two-stage synchronizer, so the first functional edge is the third rising ``clk`` edge after ``rst_n`` rises. In test mode the synchronizer is bypassed and the pad drives the internal reset directly.
+
+After reset the chip is stopped: run and tables valid are 0, both lanes are idle, the result pins are 0, ``adc_fsync`` is 0 and no frame is received. The SPI slave ignores the bus until it has seen ``spi_cs_n`` high for at least two ``clk`` cycles, so a transfer that was in progress at the release is ignored up to its end and no register changes before the next fall of ``spi_cs_n``.
+
+ADC interface
+=============
+
+``adc_sclk`` is high for four ``clk`` cycles and low for four. Its rising edges are numbered E0, E1 and so on from the frame start, and its falling edges F0, F1 and so on, where F(i) follows E(i).
+
+A frame is requested by a rising edge of ``sample_tick`` (after its synchronizer) while run is 1 and no frame is in progress. A tick while run is 0 is ignored. A tick during a frame is ignored and sets overrun.
+
+* ``adc_fsync`` rises at the falling edge that follows the request (F(-1)) and falls at F0, so each ADC samples it high at E0 only.
+* Each ADC launches frame bit i, for i = 0 to 95, after rising edge E(i + 1). Bit 0 is the MSB of the ADC's channel 0, bit 23 its LSB, bit 24 the MSB of its channel 1, and so on to bit 95.
+* The chip captures bit i exactly three ``clk`` cycles after E(i + 1), which leaves five cycles before the next launch.
+
+ADC k (k = 0 to 7) carries global channels 4k to 4k + 3. Samples are signed two's complement, 24 bits. The frame ends at the capture of bit 95, which is the reference point of the latency figure.
+
+Sample banks
+------------
+
+Two banks hold one frame each. A frame is written into a free bank. A bank holds its frame from the frame's end until both lanes have finished the pass over it. If no bank is free when a frame starts, that frame is received and discarded, and overrun is set. Passes run in the order their frames ended.
+
+Result interface
+================
+
+``res_clk`` is ``clk`` / 2. ``res_data``, ``res_valid`` and ``res_sof`` change only on the ``clk`` edge that makes ``res_clk`` fall, so the receiver samples them on the rising edge of ``res_clk``. One word is sent in each ``res_clk`` cycle in which ``res_valid`` is 1.
+
+An output set holds 6144 words. For c = 0 to 15 and, inside that, k = 0 to 63, it holds the phasor of global channel c at bin k, then the phasor of channel 16 + c at bin k. A phasor is three words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - ``res_data[15:0]``
+   * - 0
+     - I[23:8]
+   * - 1
+     - {I[7:0], Q[23:16]}
+   * - 2
+     - Q[15:0]
+
+``res_sof`` is 1 with word 0 of the first phasor. Words of a set can be separated by cycles with ``res_valid`` = 0 when the lanes fall behind. Sets are sent only for output passes (section Decimation).
+
+SPI
+===
+
+The slave uses mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck`` and ``spi_miso`` changes after the falling edge, within 3 ``clk`` cycles plus one output path. ``spi_sck`` may run at up to 10 MHz. Pins are oversampled by ``clk`` through two-stage synchronizers.
+
+A transaction is 24 bits, MSB first, while ``spi_cs_n`` is low. Bit 23 is 1 for a write and 0 for a read, bits 22 to 16 are the register address and bits 15 to 0 the data. Several transactions may follow each other with ``spi_cs_n`` held low. A rise of ``spi_cs_n`` aborts a transaction that has fewer than 24 bits, with no effect. A write takes effect when its 24th bit is sampled. For a read, the register is sampled when the 8th bit has been sampled, and ``spi_miso`` sends it in the 16 data bits.
+
+Registers
+=========
+
+Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Reserved bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ID
+     - r
+     - 0xCA1D
+     - fixed identification
+   * - 0x01
+     - CTRL
+     - rw
+     - 0
+     - [0] run, [1] tables valid
+   * - 0x02
+     - CMD
+     - w
+     - 0
+     - [0] clear both lanes, [1] start BIST; reads 0
+   * - 0x03
+     - STATUS
+     - r, w1c
+     - 0
+     - bits below; writing 1 clears a sticky bit
+   * - 0x04
+     - IRQ_EN
+     - rw
+     - 0
+     - [7:0] enables of STATUS[7:0] onto ``irq``
+   * - 0x05
+     - DECIM
+     - rw
+     - 2
+     - [4:0] decimation D; writes below 2 store 2, above 16 store 16
+   * - 0x06
+     - ROT_HALF
+     - rw
+     - 0
+     - [0] rotation half for the next passes
+   * - 0x07
+     - P0
+     - rw
+     - 0x0100
+     - initial covariance P0 used by a clear
+   * - 0x08 to 0x0F
+     - R0 to R7
+     - rw
+     - 0x0100
+     - measurement noise R of ADC port 0 to 7
+   * - 0x10
+     - WIN_ADDR
+     - rw
+     - 0
+     - [8:0] word address, [11:9] macro, [12] lane, [13] both lanes, [14] auto increment; a write starts a read
+   * - 0x11 to 0x14
+     - WIN_WDATA0 to 3
+     - rw
+     - 0
+     - write data bits [15:0], [31:16], [47:32], [63:48]
+   * - 0x15 to 0x18
+     - WIN_MASK0 to 3
+     - rw
+     - 0
+     - write mask, same slices; a 1 writes that bit
+   * - 0x19
+     - WIN_WRITE
+     - w
+     - 0
+     - any write commits WIN_WDATA under WIN_MASK to WIN_ADDR
+   * - 0x1A to 0x1D
+     - WIN_RDATA0 to 3
+     - r
+     - 0
+     - holding register, same slices
+   * - 0x1E
+     - WIN_STAT
+     - r
+     - 0
+     - [0] read data ready, [1] access in progress
+   * - 0x20
+     - BIST_FAIL
+     - r
+     - 0
+     - [9:0] fail flag of macro m of lane l at bit 5l + m
+   * - 0x21
+     - BIST_CYCLES
+     - r
+     - 0
+     - cycles from the start write to done
+   * - 0x22, 0x23
+     - VALID0, VALID1
+     - r
+     - 0
+     - kept values valid, one bit a channel, lane 0 and lane 1
+   * - 0x24
+     - SAMPLES
+     - r
+     - 0
+     - passes started since run was set, bits [15:0]
+   * - 0x25
+     - QN
+     - rw
+     - 0x0010
+     - process noise that a clear writes into the qn field of every state word
+
+STATUS bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Kind
+     - Set when
+   * - 0
+     - overrun
+     - sticky
+     - a frame was discarded or a tick was ignored during a frame
+   * - 1
+     - run refused
+     - sticky
+     - run was written to 1 while tables valid is 0 or BIST runs
+   * - 2
+     - clear refused
+     - sticky
+     - a clear was requested while not stopped or during BIST
+   * - 3
+     - BIST refused
+     - sticky
+     - a BIST start was requested while not stopped
+   * - 4
+     - window refused
+     - sticky
+     - a window access was refused
+   * - 5
+     - rotation refused
+     - sticky
+     - a rotation write was refused by the half rule
+   * - 6
+     - BIST done
+     - sticky
+     - BIST finished
+   * - 7
+     - clear done
+     - sticky
+     - a clear finished in both lanes
+   * - 8
+     - busy
+     - live
+     - a pass is running or pending
+   * - 9
+     - clearing
+     - live
+     - a clear is running
+   * - 10
+     - BIST running
+     - live
+     - BIST is running
+   * - 11
+     - half in use
+     - live
+     - rotation half of the current or last pass
+   * - 12
+     - swap pending
+     - live
+     - ROT_HALF differs from the half in use
+   * - 13
+     - tables valid
+     - live
+     - copy of CTRL[1]
+   * - 14
+     - run
+     - live
+     - copy of CTRL[0]
+
+The chip is stopped when run is 0, no pass is running or pending and no clear is running.
+
+Run, clear and BIST
+-------------------
+
+* Writing CTRL with run = 1 while run is 0 is accepted only if tables valid (after the write) is 1 and BIST is not running. Otherwise run stays 0 and run refused is set. An accepted start resets the sample count to 0.
+* Writing run = 0 is always accepted. A pass that is running finishes, a pending pass is dropped with its bank, and no further frame is requested.
+* A clear is accepted only when the chip is stopped and BIST is not running. It takes 512 cycles in both lanes at once, sets every channel's kept values valid and sets clear done.
+* A BIST start is accepted only when the chip is stopped, both lanes are idle (no pass, no clear, no window access) and BIST is not running. It clears tables valid. While BIST runs, run, clear and window accesses are refused. BIST_FAIL and BIST_CYCLES are valid once BIST done is set, and ``bist_fail`` is their OR from then on until the next start.
+* tables valid is set only by a host write of CTRL.
+
+Decimation
+----------
+
+The n-th pass after run was set (n = 0, 1, 2 and so on) is an output pass when n is a multiple of D. D is sampled at each pass start. Only output passes send a set.
+
+Rotation halves
+---------------
+
+Each lane's rotation macro holds two tables, selected by address bit 8 (the half). At each pass start the half in use is taken from ROT_HALF. While the chip is stopped, the half in use follows ROT_HALF at once.
+
+While the chip is not stopped, a rotation write is refused (rotation refused set) if its half is the half in use, or if a swap is pending. A write to the other half with no swap pending is accepted, and is used from the first pass that starts after ROT_HALF names it. So the host writes the unused half, then writes ROT_HALF, then waits for swap pending to clear before writing again. Every pass uses exactly one half.
+
+Host window
+-----------
+
+WIN_ADDR selects a lane, a macro (0 ``u_state0``, 1 ``u_state1``, 2 ``u_cov0``, 3 ``u_cov1``, 4 ``u_rot``) and a word. The word layouts are in the specification (section Memories).
+
+* A write of WIN_ADDR clears ready and fetches the whole word into the holding register, then sets ready. All four WIN_RDATA slices come from that one fetch, whenever they are read.
+* A write of WIN_WRITE writes the word under the mask.
+* With WIN_ADDR[13] set, a write goes to the same word of both lanes (a read still takes lane WIN_ADDR[12]).
+* With WIN_ADDR[14] set, every accepted write increments the word address (bits 8 to 0, wrapping from 511 to 0), and a write of WIN_WDATA0 also commits a write as WIN_WRITE does. A table is then loaded with one or two transactions a word: the higher slices first, WIN_WDATA0 last.
+* Either access is refused, with window refused set, while another access is in progress, while BIST runs, or when the macro number is 5 to 7. A refused read leaves ready at 0.
+* A state or covariance write is also refused unless the chip is stopped. An accepted one marks the channel of its address (address bits 8 to 5) invalid, so that the channel's next pass is a priming pass.
+* A rotation write follows the half rule above.
+* Reads are accepted during tracking. A lane serves a window access in a cycle in which the addressed macro has no lane access, so it can be delayed by up to 2T cycles, and by up to 512 cycles during a clear.
+
+Lane ports
+==========
+
+``tracker_lane`` is hardened once and placed as ``u_lane0`` (channels 0 to 15, ADC ports 0 to 3) and ``u_lane1`` (channels 16 to 31, ports 4 to 7). Channel numbers at the lane are local (0 to 15) and port numbers are local (0 to 3). All inputs and outputs are registered inside the lane, except ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and the scan ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronized reset, active low
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - chain segments 0 to 3 (outputs 0 until the chains are stitched)
+   * - ``smp_start``
+     - in
+     - 1
+     - one-cycle pulse that starts a pass
+   * - ``smp_output``
+     - in
+     - 1
+     - the pass is an output pass, valid with ``smp_start``
+   * - ``smp_channel``
+     - out
+     - 4
+     - channel whose sample the lane reads
+   * - ``smp_sample``
+     - in
+     - 24
+     - sample of ``smp_channel`` as it was two cycles earlier
+   * - ``smp_done``
+     - out
+     - 1
+     - one-cycle pulse when the last write-back of a pass is done
+   * - ``phs_valid``, ``phs_first``
+     - out
+     - 1
+     - a phasor is sent; it is channel 0 bin 0 of the pass
+   * - ``phs_data``
+     - out
+     - 48
+     - I[47:24], Q[23:0]
+   * - ``phs_credit``
+     - in
+     - 1
+     - one-cycle pulse returning one phasor credit
+   * - ``cfg_run``
+     - in
+     - 1
+     - ``smp_start`` is ignored while 0
+   * - ``cfg_clear``
+     - in
+     - 1
+     - one-cycle pulse that starts a clear
+   * - ``cfg_rot_half``
+     - in
+     - 1
+     - rotation half, latched at ``smp_start``
+   * - ``cfg_noise``
+     - in
+     - 64
+     - R of local port p at bits [16p + 15 : 16p]
+   * - ``cfg_p0``
+     - in
+     - 16
+     - initial covariance P0
+   * - ``cfg_qn``
+     - in
+     - 16
+     - process noise written by a clear into every state word
+   * - ``host_req``
+     - in
+     - 1
+     - a window access is requested, held until ``host_ack``
+   * - ``host_write``, ``host_sel``, ``host_addr``
+     - in
+     - 1, 3, 9
+     - write (1) or read, macro number, word address
+   * - ``host_wdata``, ``host_wmask``
+     - in
+     - 64, 64
+     - write data and mask (rotation uses bits 31 to 0)
+   * - ``host_ack``
+     - out
+     - 1
+     - one-cycle pulse when the access is done
+   * - ``host_rdata``
+     - out
+     - 64
+     - read word, valid with ``host_ack``
+   * - ``bist_en``
+     - in
+     - 1
+     - BIST mode request
+   * - ``bist_men``, ``bist_wen``, ``bist_ren``
+     - in
+     - 1
+     - BIST command for all five macros
+   * - ``bist_addr``, ``bist_data``
+     - in
+     - 9, 1
+     - BIST address; background bit for writes and expected bit for reads
+   * - ``bist_cmp``
+     - in
+     - 1
+     - compare the data of this read command
+   * - ``bist_ready``
+     - out
+     - 1
+     - the macros are in BIST mode and take commands
+   * - ``bist_fail``
+     - out
+     - 5
+     - sticky fail flag of each macro, cleared when ``bist_en`` rises
+   * - ``stat_busy``
+     - out
+     - 1
+     - a pass is running
+   * - ``stat_clear_done``
+     - out
+     - 1
+     - one-cycle pulse at the end of a clear
+   * - ``stat_idle``
+     - out
+     - 1
+     - no pass, no clear and no window access
+   * - ``stat_valid``
+     - out
+     - 16
+     - kept values valid, a bit a channel
+   * - ``stat_rot_half``
+     - out
+     - 1
+     - half in use
+
+Lane protocol rules:
+
+* A pass begins at ``smp_start`` (ignored while ``stat_busy`` or a clear runs) and visits channels 0 to 15 and, in each, bins 0 to 63. In an output pass each bin waits for a credit, and the lane sends one phasor a bin, in bin order. The lane starts with 8 credits after reset and never holds more than 8.
+* BIST: the lane holds A_MEN low while ``bist_en`` is 1 and for two cycles after it rises and after it falls, raises A_BIST_EN two cycles after ``bist_en`` rises, and sets ``bist_ready`` two cycles after that. When ``bist_en`` falls the lane clears ``bist_ready`` and drops A_BIST_EN two cycles later, holding A_BIST_MEN low from ``bist_en``'s fall. A command is applied to the macros one cycle after it is seen at the ports. The read data of a command with ``bist_cmp`` = 1 is compared with ``bist_data`` replicated to the word width, and a mismatch sets that macro's flag.

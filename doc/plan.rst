@@ -1,0 +1,280 @@
+===========================
+Calendula-HPT specification
+===========================
+
+Calendula-HPT tracks 64 harmonic bins on each of 32 ADC channels with a Kalman filter and streams every bin's phasor to a protection processor. It runs from one 115 MHz clock in IHP SG13G2. Eight four-channel ADCs deliver 24-bit samples at 12.8 kHz, a host configures the chip over SPI, and results leave on a 16-bit port at 57.5 MHz. The chip holds ten single-port SRAMs with BIST access, eight scan chains and a 60-pad ring. The pins, registers and lane ports are defined in doc/interface.rst.
+
+The chip is built at two levels. ``tracker_lane`` is hardened once and placed twice, as ``u_lane0`` and ``u_lane1``. ``calendula`` holds the pad ring, the ADC receivers, the sample buffer, the result port, the SPI registers, the BIST controller and the two lanes.
+
+Data flow
+=========
+
+Each bin k of a channel is an in-phase and quadrature state (I, Q), rotated every sample by its angle at the grid frequency. The sample is modeled as the sum of the in-phase terms of the 64 bins. The covariance of each bin is a symmetric 2 x 2 block (P11, P12, P22), so the measurement update of every bin uses one innovation and one reciprocal of the innovation variance per channel and sample.
+
+When a frame is complete, both lanes start a pass over their 16 channels. A pass visits every bin of every channel once, in channel order and bin order. For each bin it reads the state word, the covariance word and the rotation pair, applies the measurement update, rotates the posterior to the next sample, adds the process noise and writes the prediction back. The posterior is the bin's phasor. While a channel's bins go by, the lane sums the predicted I terms (the predicted sample of the channel's next pass) and the predicted P11 terms (which, with R, form the next innovation variance S). Both are kept per channel, with a valid bit.
+
+Kept values and priming
+-----------------------
+
+The kept values of a channel are valid only for the words they were computed from.
+
+* A clear writes the reset state to every word (qn from the QN register) and sets each channel's kept values to a predicted sample of 0 and S = 64 P0 + R, valid.
+* An accepted host write to a state or covariance word marks that channel's kept values invalid.
+* A pass over an invalid channel is a priming pass for it. It applies no measurement update (both gains and the innovation are 0), rotates and writes back as usual, and leaves the channel's kept values valid at the pass end.
+* In an output pass a priming channel still takes credits and sends its 64 phasors, which are then its states as read. Every output set therefore holds 6144 words.
+
+Arithmetic
+==========
+
+All values are two's complement integers. ``sat(x, n)`` limits x to the signed n-bit range, ``clamp(x, lo, hi)`` to [lo, hi], and ``rsh(x, k)`` is ``(x + 2^(k-1)) >> k`` with an arithmetic shift (rounding half up).
+
+Word fields
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Format
+   * - sample z
+     - 24
+     - signed, ADC counts
+   * - I, Q
+     - 24 each
+     - signed, ADC counts
+   * - qn
+     - 16
+     - unsigned process noise, in covariance units
+   * - P11, P22
+     - 20 each
+     - signed field, held in 0 to 2^19 - 1, covariance units
+   * - P12
+     - 20
+     - signed, covariance units
+   * - cos, sin
+     - 16 each
+     - signed, 1.0 = 16384 (Q2.14)
+   * - R, P0
+     - 16 each
+     - unsigned, covariance units
+   * - predicted sample y
+     - 30
+     - signed, kept per channel
+   * - variance S
+     - 26
+     - unsigned, kept per channel, at least 1
+   * - gains K1, K2
+     - 20 each
+     - signed, 1.0 = 2^18 (Q2.18)
+
+The covariance unit is free. R, P0 and qn are given by the host in the same unit as P.
+
+Channel start
+-------------
+
+For channel c with kept values y, S and valid bit v, and its sample z:
+
+* e = sat(z - y, 25) if v is 1, else 0.
+* L = the bit length of S (1 to 26), Sn = S << (26 - L), so that 2^25 <= Sn < 2^26.
+* m = min(floor(2^48 / Sn), 2^23 - 1), a 24-bit unsigned reciprocal mantissa. Then 1/S is close to m / 2^(22 + L).
+
+Per bin
+-------
+
+The 17 products of a bin use 25 x 20-bit signed multipliers. The first operand column below is the 25-bit one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Product
+     - 25-bit operand
+     - 20-bit operand
+     - Use
+   * - 1
+     - g1
+     - m
+     - P11
+     - gain
+   * - 2
+     - g2
+     - m
+     - P12
+     - gain
+   * - 3
+     - cc
+     - cos - sin
+     - cos + sin
+     - double angle
+   * - 4
+     - cs
+     - sin
+     - cos
+     - double angle
+   * - 5
+     - u1
+     - e
+     - K1
+     - state update
+   * - 6
+     - u2
+     - e
+     - K2
+     - state update
+   * - 7
+     - v1
+     - P11
+     - K1
+     - covariance update
+   * - 8
+     - v2
+     - P12
+     - K1
+     - covariance update
+   * - 9
+     - v3
+     - P12
+     - K2
+     - covariance update
+   * - 10
+     - r1
+     - I+
+     - cos
+     - state rotation
+   * - 11
+     - r2
+     - Q+
+     - sin
+     - state rotation
+   * - 12
+     - r3
+     - I+
+     - sin
+     - state rotation
+   * - 13
+     - r4
+     - Q+
+     - cos
+     - state rotation
+   * - 14
+     - t1
+     - D
+     - C
+     - covariance rotation
+   * - 15
+     - t2
+     - P12+
+     - S2
+     - covariance rotation
+   * - 16
+     - t3
+     - D
+     - S2
+     - covariance rotation
+   * - 17
+     - t4
+     - P12+
+     - C
+     - covariance rotation
+
+The bin's results follow from its read words (I, Q, qn, P11, P12, P22, cos, sin) in this order. In bin 0 the read Q, P12 and P22 are used as they are.
+
+#. Gains: if the channel is valid, K1 = clamp(rsh(g1, L + 4), 0, 2^18) and K2 = sat(rsh(g2, L + 4), 20); otherwise both are 0.
+#. Double angle: C = rsh(cc, 14), S2 = rsh(cs, 13).
+#. State update: I+ = sat(I + rsh(u1, 18), 24), Q+ = sat(Q + rsh(u2, 18), 24). (I+, Q+) is the phasor.
+#. Covariance update: P11+ = clamp(P11 - rsh(v1, 18), 0, 2^19 - 1), P12+ = sat(P12 - rsh(v2, 18), 20), P22+ = clamp(P22 - rsh(v3, 18), 0, 2^19 - 1).
+#. State rotation: I' = sat(rsh(r1 - r2, 14), 24), Q' = sat(rsh(r3 + r4, 14), 24).
+#. Covariance rotation, with D = P11+ - P22+ and A = P11+ + P22+: P11' = clamp(rsh(A * 2^14 + t1 - 2 t2, 15) + qn, 0, 2^19 - 1), P22' = clamp(rsh(A * 2^14 - t1 + 2 t2, 15) + qn, 0, 2^19 - 1), P12' = sat(rsh(t3 + 2 t4, 15), 20).
+#. Bin 0 is the DC term and has no quadrature part: its Q', P12' and P22' are written as 0.
+#. Write-back: the state word gets I' and Q' with qn masked off (a pass never writes qn), and the covariance word gets {4'b0, P11', P12', P22'}.
+#. Sums: y_next is the sum of I' over the 64 bins and S_next is the sum of P11' plus R of the channel's port, set to 1 if it is 0. Both are exact (no saturation is needed, y fits 30 bits and S 26 bits).
+
+Bin 0 is forced to a single real state because its angle is 0: with no path from Q to the sample, nothing would reduce its P22 while qn is added every sample, and a 20-bit P22 would overflow after 2^19 / qn samples. The innovation is kept at 25 bits because a phase reversal of a large fundamental gives a difference of nearly twice the sample range, which would wrap at 24 bits.
+
+Lane schedule
+=============
+
+Each lane has MULT_COUNT multipliers (a parameter of ``calendula`` and ``tracker_lane``, 4 to 10). Each product is pipelined over three cycles: operands are registered, the 25 x 20 product is formed as two 25 x 10 partial products that are registered, and their sum is registered. Bins issue on a fixed grid of slots, one slot every T = ceil(17 / MULT_COUNT) cycles (5, 4, 3, 3, 3, 2, 2 for 4 to 10). The grid runs from reset and never shifts. A bin issues at the first cycle of a slot if the lane has a bin to issue, and in an output pass only if it holds a credit. A held lane skips whole slots.
+
+A bin's products run under a static modulo schedule that is derived from MULT_COUNT when the design is elaborated: each product gets a fixed cycle offset from the bin's issue and a fixed multiplier, no two products of any bins in flight share a multiplier in one cycle, and each product starts once its operands are ready. The read of a bin takes the first cycle of its slot and its write-back a fixed later cycle W, with W not a multiple of T, so a lane read and a lane write never meet on one macro. Because bins alternate between the even and odd banks, each bank sees one read and one write every 2T cycles, and the rotation macro one read every T cycles. A window access takes a cycle in which its macro has no lane access.
+
+The kept values of channel c are written when its last bin writes back. The reciprocal of a channel is computed by a sequential divider from its kept S while the previous channel's bins go by, and for channel 0 at the pass start.
+
+Memories
+========
+
+Each lane holds five macros, named alike in both lanes. The address of a state or covariance word is {channel[3:0], bin[5:1]} and the bank is bin[0]. The rotation address is {half, port[1:0], bin[5:0]}, where port is the local ADC port (channel[3:2]).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Word
+   * - ``u_state0``, ``u_state1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - I[63:40], Q[39:16], qn[15:0]
+   * - ``u_cov0``, ``u_cov1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 0[63:60], P11[59:40], P12[39:20], P22[19:0]
+   * - ``u_rot``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - cos[31:16], sin[15:0]
+
+A clear writes every address of the four banks in 512 cycles: I = Q = 0, qn = QN, P11 = P0, P12 = 0, P22 = P0 (0 in bin 0). SRAM read data drives its first flop directly, and only buffers sit between the last functional flop and any macro input. A_DLY is tied to 1 and A_BIST_CLK takes the same clock as A_CLK.
+
+Memory BIST
+===========
+
+``bist_ctrl`` runs March C- on all ten macros at once through their BIST ports, with a solid background and all mask bits set: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0). That is 10 operations a word and 5120 command cycles, plus the guard cycles of the lane mode change and the compare pipeline. The controller broadcasts one command stream to both lanes. Each lane registers it once, drives its macros' BIST pins through buffers, catches read data in the same first flops as in function, compares it in the next cycle and keeps a sticky fail flag for each macro.
+
+A_BIST_EN has no timing arc in the Liberty views, so it is quasi-static by rule: it changes only while A_MEN and A_BIST_MEN have been low for two cycles and stay low for two more.
+
+After BIST every macro holds the March background, which is not a valid table, so BIST clears tables valid and run is refused until the host has cleared both lanes, reloaded qn and the rotation tables and set tables valid again.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk``
+     - port ``clk_in``
+     - 8.6956 ns (func, bist), 40 ns (shift)
+     - every register and macro
+   * - ``adc_sclk``
+     - generated on port ``adc_sclk``, ``clk`` / 8
+     - 69.565 ns
+     - timing of the ADC pins
+   * - ``res_clk``
+     - generated on port ``res_clk``, ``clk`` / 2
+     - 17.391 ns
+     - timing of the result pins
+
+All logic runs on ``clk``. The divided clocks leave the chip only, and the registers that serve them use phase enables. The SPI pins, ``sample_tick`` and ``rst_n`` are asynchronous and enter through ``sync_2ff`` or ``reset_sync``, so the design has one clock domain. Each lane gates its datapath clock (multipliers, pass pipeline, sums) with one ``clock_gate`` (sg13g2_slgcp_1), enabled while a pass or a clear runs, with ``test_mode`` as its test enable. The macro interface registers, the first flops after A_DOUT and the BIST compare stay on the ungated clock, because BIST and window accesses run while the lane is stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clock
+   * - ``func``
+     - test_mode = 0, scan_en = 0
+     - ``clk`` 115 MHz
+   * - ``bist``
+     - test_mode = 0, scan_en = 0, BIST running
+     - ``clk`` 115 MHz
+   * - ``shift``
+     - test_mode = 1, scan_en = 1, rst_n = 1
+     - ``clk`` 25 MHz
+
+Scan
+====
+
+There are eight chains of mux-D scan flops on ``clk``. Chain k enters on ``adc_data[k]``, runs through top segment k, then through segment k mod 4 of lane k / 4, and leaves on ``res_data[k]``. The top's flops are split into eight equal segments and each lane's into four, so the chain lengths differ by at most two flops. Lockup latches (sg13g2_dllrq_1) join the top and lane segments. In test mode ``reset_sync`` passes ``rst_n`` straight through, so that shifting never resets the chip, and ``res_data[7:0]`` show the chain outputs.
