@@ -1,0 +1,62 @@
+`timescale 1ns/1ps
+
+module spi_host (
+  input  logic clk,
+  output logic spi_sck,
+  output logic spi_cs_n,
+  output logic spi_mosi,
+  input  logic spi_miso
+);
+
+  real     half_ns = 50.0;
+  real     phase_ns = 0.1;
+  logic    selected = 1'b0;
+  int      burst_edges = 0;
+  realtime last_rise = 0.0;
+  realtime address_rise = 0.0;
+
+  initial begin
+    spi_sck = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+  end
+
+  task automatic setup(input real half, input real phase);
+    half_ns = half;
+    phase_ns = phase;
+  endtask
+
+  // select is aligned to a core clock edge so that the phase offset sets
+  // where the slave's synchronizers see each edge
+  task automatic transfer(input logic [23:0] frame, input logic hold, output logic [15:0] data);
+    data = '0;
+    if (!selected) begin
+      @(posedge clk);
+      #(phase_ns);
+      spi_cs_n = 1'b0;
+      selected = 1'b1;
+      burst_edges = 0;
+    end
+    for (int i = 23; i >= 0; i--) begin
+      spi_mosi = frame[i];
+      #(half_ns);
+      spi_sck = 1'b1;
+      last_rise = $realtime;
+      if (i == 16)
+        address_rise = $realtime;
+      burst_edges = burst_edges + 1;
+      if (i < 16)
+        data[i] = spi_miso;
+      #(half_ns);
+      spi_sck = 1'b0;
+    end
+    if (!hold) begin
+      #(half_ns);
+      spi_cs_n = 1'b1;
+      spi_mosi = 1'b0;
+      selected = 1'b0;
+      #(3.0 * half_ns);
+    end
+  endtask
+
+endmodule
