@@ -1,0 +1,80 @@
+include tools/tools.mk
+include flow/top/top.mk
+
+.DEFAULT_GOAL := all
+
+.PHONY: all lane synth-lane floorplan-lane pdn-lane place-lane check-lane picture-lane test-floorplan-check clean-lane FORCE
+.DELETE_ON_ERROR:
+
+all: lane
+
+VIEWER := openroad
+
+# lane
+LANE_MULT_COUNT ?= 4
+LANE_BUILD ?= build/tracker_lane
+LANE_SDC := constraints/tracker_lane.sdc
+LANE_RTL ?= $(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv), \
+	$(wildcard rtl/tracker_lane.sv rtl/lane_*.sv rtl/mult_25x20.sv rtl/sram_512x64.sv rtl/sram_512x32.sv rtl/clock_gate.sv))
+
+lane: place-lane check-lane picture-lane
+synth-lane: $(LANE_BUILD)/synth.v
+floorplan-lane: $(LANE_BUILD)/floorplan.odb
+pdn-lane: $(LANE_BUILD)/pdn.odb
+place-lane: $(LANE_BUILD)/place.odb
+
+# A stage reruns when the hash of its inputs changes. The hash file is rewritten
+# only then, so its date moves with the content and make can compare it.
+define input_hash
+	@mkdir -p $(dir $(1))
+	@{ echo '$(2)'; sha256sum $(3); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+LANE_SYNTH_INPUTS := $(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+LANE_STAGE_INPUTS = $(LANE_SDC) flow/lane/$(1).tcl flow/lane/common.tcl tools/tools.mk
+
+$(LANE_BUILD)/synth.hash: FORCE
+	$(call input_hash,$@,MULT_COUNT=$(LANE_MULT_COUNT),$(LANE_SYNTH_INPUTS))
+
+$(LANE_BUILD)/floorplan.hash: $(LANE_BUILD)/synth.v FORCE
+	$(call input_hash,$@,,$(LANE_BUILD)/synth.v $(call LANE_STAGE_INPUTS,floorplan))
+
+$(LANE_BUILD)/pdn.hash: $(LANE_BUILD)/floorplan.odb FORCE
+	$(call input_hash,$@,,$(LANE_BUILD)/floorplan.def $(call LANE_STAGE_INPUTS,pdn))
+
+$(LANE_BUILD)/place.hash: $(LANE_BUILD)/pdn.odb FORCE
+	$(call input_hash,$@,,$(LANE_BUILD)/pdn.def $(call LANE_STAGE_INPUTS,place))
+
+$(LANE_BUILD)/synth.v: $(LANE_BUILD)/synth.hash
+	@test -n "$(LANE_RTL)" || { echo "no lane RTL found"; exit 1; }
+	printf '%s\n' $(abspath $(LANE_RTL)) > $(LANE_BUILD)/rtl.list
+	RTL_LIST=$(LANE_BUILD)/rtl.list SDC=$(LANE_SDC) SYNTH_DEFINES=CALENDULA_MULT_COUNT=$(LANE_MULT_COUNT) \
+	NETLIST=$@ CELL_REPORT=$(LANE_BUILD)/synth_cells.rpt $(call run_synth,$(LANE_BUILD)/synth.log)
+
+$(LANE_BUILD)/floorplan.odb: $(LANE_BUILD)/floorplan.hash
+	LANE_BUILD=$(LANE_BUILD) LANE_SDC=$(LANE_SDC) $(call run_pnr,flow/lane/floorplan.tcl,$(LANE_BUILD)/floorplan.log)
+
+$(LANE_BUILD)/pdn.odb: $(LANE_BUILD)/pdn.hash
+	LANE_BUILD=$(LANE_BUILD) LANE_SDC=$(LANE_SDC) $(call run_pnr,flow/lane/pdn.tcl,$(LANE_BUILD)/pdn.log)
+
+$(LANE_BUILD)/place.odb: $(LANE_BUILD)/place.hash
+	LANE_BUILD=$(LANE_BUILD) LANE_SDC=$(LANE_SDC) $(call run_pnr,flow/lane/place.tcl,$(LANE_BUILD)/place.log)
+
+check-lane: $(LANE_BUILD)/place.odb
+	python3 flow/check_floorplan.py $(LANE_BUILD)/place.def --settings flow/lane/common.tcl
+
+picture-lane: $(LANE_BUILD)/placed.png
+
+$(LANE_BUILD)/placed.png: $(LANE_BUILD)/place.odb flow/lane/picture.tcl
+	QT_QPA_PLATFORM=offscreen LANE_BUILD=$(LANE_BUILD) $(VIEWER) -exit -no_init -no_splash flow/lane/picture.tcl > $(LANE_BUILD)/picture.log 2>&1
+
+# the floorplan check must fail on a macro turned by 90 degrees
+test-floorplan-check: $(LANE_BUILD)/place.odb
+	@mkdir -p $(LANE_BUILD)/check
+	sed -E '/u_rot[./]u_macro / s/\) (N|FS) \+/) E +/' $(LANE_BUILD)/place.def > $(LANE_BUILD)/check/rotated.def
+	@if python3 flow/check_floorplan.py $(LANE_BUILD)/check/rotated.def --settings flow/lane/common.tcl; then \
+		echo "floorplan check passed a turned macro"; exit 1; fi
+
+clean-lane:
+	rm -rf $(LANE_BUILD)

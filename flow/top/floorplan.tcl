@@ -1,0 +1,159 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $build/synth.v
+link_design calendula
+read_sdc $sdc_file
+
+# die and core
+# The core sets the die: 25 east pads of 80 um would need only 2640 um of side.
+set die_size 2800.0
+set core_width 1990.0
+set core_height 1960.0
+set core_x [expr {($die_size - $core_width) / 2}]
+set core_y [expr {($die_size - $core_height) / 2}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_size $die_size] \
+    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+
+make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal4 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# pad ring
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -inst_pattern {.*} -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -inst_pattern {.*} -pin_pattern {^iovss$} -ground
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set seal_ring 70.0
+set bond_pad 70.0
+set pad_depth 180.0
+make_fake_io_site -name IOLibSite -width 1 -height $pad_depth
+make_fake_io_site -name IOLibCSite -width $pad_depth -height $pad_depth
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
+    -offset [expr {$seal_ring + $bond_pad}]
+
+# A signal pad is found through its port, a supply pad by its cell and side.
+proc pad_instance {item} {
+    set block [ord::get_db_block]
+    if {[llength $item] == 1} {
+        set port [$block findBTerm $item]
+        if {$port eq "NULL"} { error "no port $item" }
+        foreach iterm [[$port getNet] getITerms] {
+            if {[[$iterm getMTerm] getName] eq "pad"} { return [[$iterm getInst] getName] }
+        }
+        error "no pad on port $item"
+    }
+    lassign $item kind side index
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_IOPad$kind" && [string match "*$side*" [$inst getName]]} {
+            lappend found [$inst getName]
+        }
+    }
+    set found [lsort -dictionary $found]
+    if {$index >= [llength $found]} { error "no supply pad $item" }
+    return [lindex $found $index]
+}
+
+# north from west to east, the other sides from south to north
+set north_pads {clk_in rst_n test_mode scan_en sample_tick spi_sck spi_cs_n spi_mosi spi_miso irq bist_fail
+    {Vdd north 0} {Vss north 0} {IOVdd north 0} {IOVss north 0}}
+set west_pads {{IOVss west 0} {IOVdd west 0} {Vss west 0} {Vdd west 0} adc_fsync adc_sclk
+    adc_data[7] adc_data[6] adc_data[5] adc_data[4] adc_data[3] adc_data[2] adc_data[1] adc_data[0]}
+set east_pads {{Vss east 0} {Vdd east 0} {IOVss east 1} {IOVdd east 1} res_clk res_sof res_valid}
+for {set bit 0} {$bit < 16} {incr bit} {
+    lappend east_pads res_data\[$bit\]
+}
+lappend east_pads {IOVss east 0} {IOVdd east 0}
+set south_pads {{Vdd south 0} {Vss south 0} {IOVdd south 0} {IOVss south 0} {Vdd south 1} {Vss south 1}}
+
+foreach {row items} [list IO_NORTH $north_pads IO_WEST $west_pads IO_EAST $east_pads IO_SOUTH $south_pads] {
+    place_pads -row $row [lmap item $items { pad_instance $item }]
+}
+place_corners sg13g2_Corner
+
+# Fillers also go between abutting supply pads, which break the kit's rules otherwise.
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+    place_io_fill -row $row sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 \
+        sg13g2_Filler400 sg13g2_Filler200
+}
+connect_by_abutment
+set pads [lmap inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+    $inst getName
+}]
+place_bondpad -bond bondpad_70x70 $pads -offset [list 5.0 [expr {-$bond_pad}]]
+place_io_terminals -allow_non_top_layer */pad
+remove_io_rows
+
+# lanes
+set lane_width 1650.0
+set lane_height 940.0
+set west_column 200.0
+set channel 40.0
+set site_width 0.48
+set row_height 3.78
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set origin_x [ord::dbu_to_microns [$core xMin]]
+set origin_y [ord::dbu_to_microns [$core yMin]]
+set lane_x [expr {$origin_x + round($west_column / $site_width) * $site_width}]
+set lane1_y $origin_y
+set lane0_y [expr {$origin_y + round(($lane_height + $channel) / $row_height) * $row_height}]
+place_macro -macro_name u_lane1 -location [list $lane_x $lane1_y] -orientation R0 -exact
+place_macro -macro_name u_lane0 -location [list $lane_x $lane0_y] -orientation R0 -exact
+foreach name {u_lane0 u_lane1} {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Rows stop short of the lanes, so that cells leave their pins free.
+set lane_halo 10.0
+cut_rows -halo_width_x $lane_halo -halo_width_y $lane_halo
+
+# Cells in the channel and in the margin above u_lane0 are held to half density, to leave room for
+# the wires between the columns.
+set margin_bottom [expr {$lane0_y + $lane_height}]
+foreach {y0 y1} [list [expr {$lane1_y + $lane_height}] $lane0_y $margin_bottom [expr {$origin_y + $core_height}]] {
+    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $lane_x] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu [expr {$lane_x + $lane_width}]] [ord::microns_to_dbu $y1]]
+    $blockage setMaxDensity 50
+}
+
+# clock root
+# The root buffer is fixed in the west column under clk_in, so that the tree grows from there and
+# not from the middle of the die.
+set clock_pad [$block findInst [pad_instance clk_in]]
+set clock_net [[$clock_pad findITerm p2c] getNet]
+set pad_x [expr {max([ord::dbu_to_microns [[$clock_pad getBBox] xMin]], $origin_x + 10.0)}]
+set root_site {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[ord::dbu_to_microns [$box xMin]] > $pad_x || [ord::dbu_to_microns [$box xMax]] < $pad_x + 20.0} continue
+    if {$root_site eq "" || [$box yMin] > [lindex $root_site 1]} {
+        set root_site [list [$box xMin] [$box yMin] [$row getOrient]]
+    }
+}
+lassign $root_site row_x row_y row_orient
+set root_x [expr {[ord::dbu_to_microns $row_x] + ceil(($pad_x - [ord::dbu_to_microns $row_x]) / $site_width) * $site_width}]
+insert_buffer -buffer_cell sg13g2_buf_16 -net [$clock_net getName] -buffer_name clock_root -net_name clock_core
+foreach iterm [[[$clock_pad findITerm p2c] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set root [$iterm getInst] }
+}
+place_inst -name [$root getName] -location [list $root_x [ord::dbu_to_microns $row_y]] -orientation $row_orient \
+    -status FIRM
+$root setDoNotTouch 1
+
+# scan flops
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+write_db $build/floorplan.odb
+write_def $build/floorplan.def
+report_design_area

@@ -1,0 +1,29 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set build $::env(TOP_BUILD)
+set sdc_file $::env(TOP_SDC)
+
+# corners
+set corner_libs [dict create \
+    slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $::env(LANE_LIB_SLOW)] \
+    fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+              $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $::env(LANE_LIB_FAST)]]
+define_corners slow fast
+dict for {corner files} $corner_libs {
+    foreach file $files {
+        read_liberty -corner $corner $file
+    }
+}
+
+if {![info exists stage_input]} {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    read_lef $platform/lef/sg13g2_io.lef
+    read_lef $platform/lef/bondpad_70x70.lef
+    read_lef $::env(LANE_LEF)
+} else {
+    read_db $build/$stage_input.odb
+}
+
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
