@@ -93,9 +93,9 @@ After reset the chip is stopped: run and tables valid are 0, both lanes are idle
 ADC interface
 =============
 
-``adc_sclk`` is high for four ``clk`` cycles and low for four. Its rising edges are numbered E0, E1 and so on from the frame start, and its falling edges F0, F1 and so on, where F(i) follows E(i).
+``adc_sclk`` is high for four ``clk`` cycles and low for four. After reset it stays low for eight cycles and then runs. Its rising edges are numbered E0, E1 and so on from the frame start, and its falling edges F0, F1 and so on, where F(i) follows E(i).
 
-A frame is requested by a rising edge of ``sample_tick`` (after its synchronizer) while run is 1 and no frame is in progress. A tick while run is 0 is ignored. A tick during a frame is ignored and sets overrun.
+A frame is requested by a rising edge of ``sample_tick`` (after its synchronizer) while run is 1 and no frame is in progress. A tick while run is 0 is ignored. A tick during a frame is ignored and sets overrun. A frame is in progress from the accepted tick to the capture of its bit 95. A request that run cancels before ``adc_fsync`` rises sends no frame.
 
 * ``adc_fsync`` rises at the falling edge that follows the request (F(-1)) and falls at F0, so each ADC samples it high at E0 only.
 * Each ADC launches frame bit i, for i = 0 to 95, after rising edge E(i + 1). Bit 0 is the MSB of the ADC's channel 0, bit 23 its LSB, bit 24 the MSB of its channel 1, and so on to bit 95.
@@ -106,7 +106,7 @@ ADC k (k = 0 to 7) carries global channels 4k to 4k + 3. Samples are signed two'
 Sample banks
 ------------
 
-Two banks hold one frame each. A frame is written into a free bank. A bank holds its frame from the frame's end until both lanes have finished the pass over it. If no bank is free when a frame starts, that frame is received and discarded, and overrun is set. Passes run in the order their frames ended.
+Two banks hold one frame each. A frame is written into a free bank, chosen when ``adc_fsync`` rises. A bank holds its frame from the frame's end until both lanes have finished the pass over it. If no bank is free when a frame starts, that frame is received and discarded, and overrun is set. A frame that ends while run is 0 is discarded. Passes run in the order their frames ended, and a pass does not start while a clear runs.
 
 Result interface
 ================
@@ -127,7 +127,7 @@ An output set holds 6144 words. For c = 0 to 15 and, inside that, k = 0 to 63, i
    * - 2
      - Q[15:0]
 
-``res_sof`` is 1 with word 0 of the first phasor. Words of a set can be separated by cycles with ``res_valid`` = 0 when the lanes fall behind. Sets are sent only for output passes (section Decimation).
+``res_sof`` is 1 with word 0 of the first phasor. Words of a set can be separated by cycles with ``res_valid`` = 0 when the lanes fall behind, and ``res_data`` holds its last word while ``res_valid`` is 0. Sets are sent only for output passes (section Decimation).
 
 SPI
 ===
@@ -178,7 +178,7 @@ Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Reserved bit
      - DECIM
      - rw
      - 2
-     - [4:0] decimation D; writes below 2 store 2, above 16 store 16
+     - [4:0] decimation D; a written value (all 16 bits) below 2 stores 2, above 16 stores 16
    * - 0x06
      - ROT_HALF
      - rw
@@ -326,10 +326,13 @@ Run, clear and BIST
 -------------------
 
 * Writing CTRL with run = 1 while run is 0 is accepted only if tables valid (after the write) is 1 and BIST is not running. Otherwise run stays 0 and run refused is set. An accepted start resets the sample count to 0.
+* Writing run = 1 while run is 1 leaves it running.
 * Writing run = 0 is always accepted. A pass that is running finishes, a pending pass is dropped with its bank, and no further frame is requested.
 * A clear is accepted only when the chip is stopped and BIST is not running. It takes 512 cycles in both lanes at once, sets every channel's kept values valid and sets clear done.
 * A BIST start is accepted only when the chip is stopped, both lanes are idle (no pass, no clear, no window access) and BIST is not running. It clears tables valid. While BIST runs, run, clear and window accesses are refused. BIST_FAIL and BIST_CYCLES are valid once BIST done is set, and ``bist_fail`` is their OR from then on until the next start.
 * tables valid is set only by a host write of CTRL.
+* A CMD write with both bits set is taken as a clear, and the BIST start in it is refused.
+* BIST_CYCLES counts from the cycle after the CMD write takes effect. ``irq`` and ``bist_fail`` are registered and follow their sources one cycle later.
 
 Decimation
 ----------
@@ -352,9 +355,9 @@ WIN_ADDR selects a lane, a macro (0 ``u_state0``, 1 ``u_state1``, 2 ``u_cov0``, 
 * A write of WIN_WRITE writes the word under the mask.
 * With WIN_ADDR[13] set, a write goes to the same word of both lanes (a read still takes lane WIN_ADDR[12]).
 * With WIN_ADDR[14] set, every accepted write increments the word address (bits 8 to 0, wrapping from 511 to 0), and a write of WIN_WDATA0 also commits a write as WIN_WRITE does. A table is then loaded with one or two transactions a word: the higher slices first, WIN_WDATA0 last.
-* Either access is refused, with window refused set, while another access is in progress, while BIST runs, or when the macro number is 5 to 7. A refused read leaves ready at 0.
+* Either access is refused, with window refused set, while another access is in progress, while BIST runs, or when the macro number is 5 to 7. A refused read leaves ready at 0. A refused WIN_ADDR write still stores the new address, and a read that it overtakes does not set ready.
 * A state or covariance write is also refused unless the chip is stopped. An accepted one marks the channel of its address (address bits 8 to 5) invalid, so that the channel's next pass is a priming pass.
-* A rotation write follows the half rule above.
+* A rotation write follows the half rule above. A write refused by that rule sets both rotation refused and window refused.
 * Reads are accepted during tracking. A lane serves a window access in a cycle in which the addressed macro has no lane access, so it can be delayed by up to 2T cycles, and by up to 512 cycles during a clear.
 
 Lane ports

@@ -201,6 +201,104 @@ A bin's products run under a static modulo schedule that is derived from MULT_CO
 
 The kept values of channel c are written when its last bin writes back. The reciprocal of a channel is computed by a sequential divider from its kept S while the previous channel's bins go by, and for channel 0 at the pass start.
 
+Cycle 0 of a bin is the cycle in which its read is presented to the macros, and the read words are held in the first flops in cycle 2. A product that starts in cycle s has its operands registered at the end of cycle s and its result ready in cycle s + 3. The schedule is derived by taking the products in the order of the product table and placing each at the earliest cycle at which its operands are ready, on the lowest-numbered multiplier that is still free at that cycle modulo T. The table gives the start cycle and multiplier of each product for the smallest MULT_COUNT of each T.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - T = 5 (MULT_COUNT 4)
+     - T = 4 (MULT_COUNT 5)
+     - T = 3 (MULT_COUNT 6)
+     - T = 2 (MULT_COUNT 9)
+   * - 1 g1
+     - 2, mult 0
+     - 2, mult 0
+     - 2, mult 0
+     - 2, mult 0
+   * - 2 g2
+     - 2, mult 1
+     - 2, mult 1
+     - 2, mult 1
+     - 2, mult 1
+   * - 3 cc
+     - 2, mult 2
+     - 2, mult 2
+     - 2, mult 2
+     - 2, mult 2
+   * - 4 cs
+     - 2, mult 3
+     - 2, mult 3
+     - 2, mult 3
+     - 2, mult 3
+   * - 5 u1
+     - 8, mult 0
+     - 7, mult 0
+     - 7, mult 0
+     - 7, mult 0
+   * - 6 u2
+     - 8, mult 1
+     - 7, mult 1
+     - 7, mult 1
+     - 7, mult 1
+   * - 7 v1
+     - 8, mult 2
+     - 7, mult 2
+     - 7, mult 2
+     - 7, mult 2
+   * - 8 v2
+     - 8, mult 3
+     - 7, mult 3
+     - 7, mult 3
+     - 7, mult 3
+   * - 9 v3
+     - 9, mult 0
+     - 7, mult 4
+     - 7, mult 4
+     - 7, mult 4
+   * - 10 r1
+     - 14, mult 1
+     - 12, mult 0
+     - 11, mult 4
+     - 11, mult 5
+   * - 11 r2
+     - 14, mult 2
+     - 12, mult 1
+     - 11, mult 5
+     - 11, mult 6
+   * - 12 r3
+     - 14, mult 3
+     - 12, mult 2
+     - 12, mult 0
+     - 11, mult 7
+   * - 13 r4
+     - 15, mult 0
+     - 12, mult 3
+     - 12, mult 1
+     - 11, mult 8
+   * - 14 t1
+     - 15, mult 1
+     - 12, mult 4
+     - 12, mult 2
+     - 12, mult 4
+   * - 15 t2
+     - 15, mult 2
+     - 13, mult 0
+     - 12, mult 3
+     - 12, mult 5
+   * - 16 t3
+     - 15, mult 3
+     - 13, mult 1
+     - 12, mult 4
+     - 12, mult 6
+   * - 17 t4
+     - 16, mult 0
+     - 13, mult 2
+     - 12, mult 5
+     - 12, mult 7
+
+With more multipliers at the same T, a few products start one cycle earlier (r3 at MULT_COUNT 7, r3 and r4 at 8, t2 at 10), while W and the phasor cycle stay as for the smallest count. The write command of a bin is at the macros in cycle W = 21, 18, 17 and 17 for T = 5, 4, 3 and 2, and its phasor leaves the lane (``phs_valid`` high) in cycle 13, 12, 12 and 12. A pass that is not held by credits takes about 1024 T + 60 cycles from ``smp_start`` to ``smp_done``. Most of the overhead is the reciprocal of channel 0, which takes longer for a small S because the divider normalizes S by one bit a cycle.
+
 Memories
 ========
 
@@ -278,3 +376,23 @@ Scan
 ====
 
 There are eight chains of mux-D scan flops on ``clk``. Chain k enters on ``adc_data[k]``, runs through top segment k, then through segment k mod 4 of lane k / 4, and leaves on ``res_data[k]``. The top's flops are split into eight equal segments and each lane's into four, so the chain lengths differ by at most two flops. Lockup latches (sg13g2_dllrq_1) join the top and lane segments. In test mode ``reset_sync`` passes ``rst_n`` straight through, so that shifting never resets the chip, and ``res_data[7:0]`` show the chain outputs.
+
+Size
+====
+
+MULT_COUNT is 4 (T = 5). The first synthesis at the slow corner gave a lane of 25,706 cells at MULT_COUNT 4, 27,867 at 5 and 30,763 at 6, and a top of 7,006 cells of its own, so the chip comes to about 58,400 cells at 4, the value nearest the planned 33,000. The kit has no full-adder cell, and a 25 x 20 multiplier takes about 2,150 cells, which is why the lane is close to twice its first estimate. At T = 5 a pass takes 5,180 cycles, so an output pass at D = 2 (about 12,300 cycles, paced by the port) and the next pass end about 480 cycles before the third frame of the pair.
+
+The top gates the clocks of its wide storage (the sample bank slots, the result FIFO entries, the plain SPI registers and the window holding register) with 43 ``clock_gate`` instances, each with ``test_mode`` as its test enable and held open while reset is asserted. A hold multiplexer in front of each of these bits would cost two more cells a bit, about 6,000 cells in all.
+
+Floorplan
+=========
+
+Lane
+----
+
+The lane is sized from its synthesized cell area. At MULT_COUNT 4 the netlist holds 408,365 um2 of standard cells, and swapping its 4,101 flops for scan flops adds 59,527 um2. With 5% for hold cells, the logic needs 491,000 um2, which at 53% utilization takes 926,956 um2 of free area. The four banks sit flush with the die edges in two rows, state banks along the north edge (R0, pins facing down) and covariance banks along the south edge (MX, pins facing up), with the banks of one parity stacked. The die width is two bank widths and the two 30 um halos between them, on the 0.48 um site grid: 1,629.12 um. Each bank row takes a band of 191.34 um plus a 30 um halo toward the channel. ``u_rot`` stands at the channel's west end, clear of the west pins, and blocks its area with its halo. The channel is therefore (926,956 + rotation area with halo) / 1,629.12 = 646 um, and the die is 1,629.12 x 1,088.64 um (288 rows of 3.78 um), 1,773,525 um2. Inputs enter on the west edge and outputs leave on the east edge. Signals route on Metal1 to Metal5, and the lane's supply pins are its TopMetal1 straps.
+
+Lane port budgets
+-----------------
+
+Every registered lane port is timed as one cycle shared between a register in the top and a register in the lane. The top's share holds its clock-to-output or setup, the route across the channel with its repeaters, and the skew between the two clock trees. An input therefore arrives at 40% of the period, which leaves the lane 60% for its port buffer, wire and first register, and an output must be ready at 40% of the period, which leaves the top 60% (an output delay of 60%). Both count from the mean clock arrival at the lane's registers. The early bound is 0.1 ns for inputs, a top register's fastest clock-to-output with no wire, and 0 ns for outputs, so that no help from the channel is assumed for hold. The reset input is timed like any other input and checked for recovery and removal at the flops. The same shares apply to the 40 ns period of the shift mode.

@@ -1,0 +1,95 @@
+=============
+Design review
+=============
+
+The plan of Calendula-HPT was reviewed before design work by reading the requirements and the plan alone. Each fault below was shown with a concrete failing case, and the plan was fixed before the RTL was written. A second reading of the plan found cases P1 to P5. The last column names the test or run of this repository that covers the case. Bench runs are named by their ``+test=`` plusarg (tb/calendula_tb.sv), and assertions by the module that holds them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - medium
+     - With credits letting a lane issue in any cycle, at MULT_COUNT = 4 a bin's read met an earlier bin's write-back on one single-port bank in the same cycle, and the lanes drifted apart.
+     - Bins issue only on a fixed slot grid of T cycles. A held lane skips whole slots, reads use the slot's first cycle and write-backs a fixed later cycle that is not a multiple of T. Credits reach both lanes in one cycle, and a pass start waits for both lanes.
+     - Lane assertion on read and write requests to one macro in one cycle; ``workload`` at D = 2; tests/run_mult.sh at MULT_COUNT 4 and 10.
+   * - R2
+     - high
+     - Kept values outlived the words they came from. A P0 written after convergence gave a gain of 12.8, P11 went negative and the filter diverged. After BIST the tables held the March background and zeroed every state without a flag.
+     - A clear sets the predicted sample to 0 and S to 64 P0 + R. A host write to a state or covariance word makes that channel prime on its next pass. BIST clears tables valid, and run is refused until it is set again.
+     - ``restarts`` against the model; lane assertions P11 >= 0 and 0 <= K1 <= 1.
+   * - R3
+     - medium
+     - Output passes were chosen by sample parity. At D = 3 a pass either overflowed the FIFO or waited for credits that never came.
+     - The sample buffer marks each pass as an output pass from the pass count since run was set, and only those passes take credits and send phasors.
+     - ``decimation`` at D = 3, 5 and 16; result port FIFO overflow assertion.
+   * - R4
+     - medium
+     - A rotation half selected mid-pass let host writes reach the half a pass was reading, so one pass mixed two tables.
+     - The window names the half. Status shows the half in use and a pending swap, and writes to the half in use or to a pending half are refused.
+     - ``swap`` against the model.
+   * - R5
+     - low
+     - A window read took longer than a mode 0 SPI read allows, and slices of one word read far apart mixed two samples.
+     - An address write fetches the whole word into a holding register with a ready bit, and every slice comes from it.
+     - ``window`` at the worst SCK phase during tracking.
+   * - R6
+     - high
+     - BIST could start while a clear still had A_MEN set as A_BIST_EN rose. Run and host reads during BIST were not refused, and A_BIST_EN has no timing arc.
+     - BIST starts only with both lanes idle. During BIST, run, clear and window accesses are refused. Each lane keeps A_MEN and A_BIST_MEN low for two cycles around each A_BIST_EN change, which is quasi-static by rule.
+     - ``bist`` refusal cases; lane assertion on the enables around A_BIST_EN.
+   * - R7
+     - medium
+     - The reset synchronizer sat in the scan chains, so shifting a 0 through it reset every flop and no flush could pass.
+     - In test mode the reset synchronizer passes ``rst_n`` straight through, and the shift mode holds ``rst_n`` at 1.
+     - Scan shift simulation through all eight chains; four-state reset check.
+   * - R8
+     - medium
+     - A reset released inside an SPI burst with ``spi_cs_n`` low let the slave frame parts of two words as a command.
+     - The slave arms only after it has seen ``spi_cs_n`` high after a reset, and the chip-select synchronizer resets to the deselected level.
+     - ``resets``, with release mid-burst and an SCK edge in the first cycle after release.
+   * - R9
+     - medium
+     - The lane outline left 71% utilization against 53% once scan flops were counted.
+     - The lane is sized from its cell area with scan and hold cells at 53%.
+     - Floorplan check script in CI; lane placement density.
+   * - R10
+     - medium
+     - The lane clock gate stopped the read-data flops while the lane was stopped, which is when BIST runs, so every macro failed BIST.
+     - Macro interface registers, the first flops after A_DOUT and the BIST compare stay on the free clock. The gate covers only the datapath.
+     - ``bist`` on a stopped chip with all flags clear; window write and read-back while stopped.
+   * - R11
+     - medium
+     - Hold into the SRAM data and mask pins (1.05 ns at the slow corner) was budgeted from the address figure, so one delay cell a pin fell short.
+     - Two delay cells on each data pin, unless the macros are clocked ahead of their interface flops. Mask and BIST pins take their delay once ahead of the fan-out.
+     - Hold reports of the lane at both corners after repair.
+   * - P1
+     - high
+     - A host write to one word of channel 3 made only that channel prime. In an output pass lane 0 sent no phasors for it while lane 1 sent channel 19, so the formatter waited for lane 0 forever, or paired the wrong channels.
+     - A priming channel still takes credits in an output pass and sends its 64 unupdated phasors, so every set has 6144 words.
+     - ``restarts`` (qn write to channel 3, run at D = 2).
+   * - P2
+     - high
+     - BIST started between passes of a running tracker was accepted, because idle meant only no pass, no clear and no host request. The next frame's pass then ran over the March background.
+     - A BIST start is accepted only when run is 0, no pass is running or pending and both lanes are idle.
+     - ``bist`` (start while run is set between passes is refused).
+   * - P3
+     - medium
+     - Bin 0 has angle 0, so nothing reduced its P22 while qn was added every sample, and a 20-bit P22 overflowed after 2^19 / qn samples.
+     - Bin 0 is a single real state: its Q, P12 and P22 are written as 0 by every write-back and by a clear. The cosine format is Q2.14, so a rotation by 0 is exact.
+     - Model self-test; window read-back of bin 0 covariance in ``restarts``.
+   * - P4
+     - medium
+     - The innovation of a full-scale phase reversal needs 25 bits and wrapped in a 24-bit operand.
+     - The innovation is saturated to 25 bits and the wide multiplier operand is 25 bits, in RTL and model alike.
+     - ``innovation`` against the model.
+   * - P5
+     - medium
+     - The first ADC bit was not defined against ADC_SCLK, and ``adc_fsync`` had no edge or timing rule, so receiver and ADC could disagree by one bit.
+     - ``adc_fsync`` changes on the falling ADC_SCLK edge, each ADC samples it at the rising edge E0 and launches frame bit i after E(i + 1). ``adc_fsync`` is constrained against ``adc_sclk`` at its pin.
+     - ADC models of the testbench in every run; pad-rule checker on ``adc_fsync``; the output constraint of ``adc_fsync``.
