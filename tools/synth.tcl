@@ -34,7 +34,7 @@ read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SDC)
 # the datapath gate is instantiated by hand and must survive as that exact cell
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
-synthesize -effort high
+synthesize -effort high -stages [file dirname $::env(NETLIST)]/stages
 
 write_netlist -flat $::env(NETLIST)
 report_cell_usage -flat > $::env(CELL_REPORT)
