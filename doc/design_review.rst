@@ -93,3 +93,29 @@ The plan of Calendula-HPT was reviewed before design work by reading the require
      - The first ADC bit was not defined against ADC_SCLK, and ``adc_fsync`` had no edge or timing rule, so receiver and ADC could disagree by one bit.
      - ``adc_fsync`` changes on the falling ADC_SCLK edge, each ADC samples it at the rising edge E0 and launches frame bit i after E(i + 1). ``adc_fsync`` is constrained against ``adc_sclk`` at its pin.
      - ADC models of the testbench in every run; pad-rule checker on ``adc_fsync``; the output constraint of ``adc_fsync``.
+
+Changes after the first synthesis
+=================================
+
+Three changes to the plan followed the first synthesis, and each was reviewed in the same way by reading the specification, the interface manual and the requirements. No failing case was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 40 25
+
+   * - ID
+     - Change
+     - What was worked through
+     - Covered by
+   * - C1
+     - MULT_COUNT 4 (T = 5) in place of 5
+     - The T = 5 schedule has no multiplier clash modulo 5 and W = 21 is not a multiple of 5. An output pass at D = 2 ends after about 12,330 cycles and the pass pair after about 17,530, against two tick periods of at least 17,968. Over D = 2 to 16 at 16 tick phases no frame is dropped, at least 433 idle cycles remain before each output frame, and latency stays between 70 and 116 cycles. Eight credits hold 96 cycles of port work against a round trip of about 25 cycles.
+     - ``workload`` (throughput and latency figures); tests/run_mult.sh at MULT_COUNT 4 and 10.
+   * - C2
+     - 43 clock gates on the top's wide storage
+     - Every gated register has an asynchronous reset to its documented value, and the reset term in the enable only adds edges while reset is asserted. Shift mode holds test_mode at 1, which opens every gate. The gated clocks belong to ``clk``, so the design keeps one clock domain, and the SPI shifter and BIST registers are ungated.
+     - Every bench run; the four-state reset check; the scan shift simulation.
+   * - C3
+     - Lane outline 1,629.12 x 1,088.64 um in place of about 1,650 x 940 um
+     - The core becomes about 1,969 x 2,257 um and the square die about 3.07 mm. Each side then has 2,430 um between corners, room for 30 pads at 80 um against 25 on the east side, and the supply pairs stay on their sides. The result pins and ``res_clk`` use one pad cell and one load, launched by one clock edge.
+     - Floorplan check of the lane; the top's floorplan and its result pin timing.
