@@ -57,7 +57,9 @@
       "+test=decimation",
       "+test=rotation",
       "+test=reset",
-      "+test=innovation"
+      "+test=innovation",
+      "+test=registers",
+      "+test=schedule"
     ],
     "timescale": "1ns/1ps",
     "defines": [

@@ -31,10 +31,13 @@ OP_BIST = 0x0D
 OP_WORKLOAD = 0x0E
 OP_RESET_BURST = 0x0F
 OP_OUTPUT_COUNT = 0x10
+OP_PARTIAL = 0x11
+OP_MODE_RESET = 0x12
 
 FLAG_BURST = 1
 FLAG_GE = 2
 FLAG_TICK_AT_RELEASE = 1
+FLAG_REFERENCE = 1
 
 PIN_IRQ = 0
 PIN_BIST_FAIL = 1
@@ -97,6 +100,16 @@ class Case:
 
     def clear_status(self):
         self.write(tm.REG_STATUS, 0xFF)
+
+    def partial(self, addr, data, bits, write=True):
+        """A transaction cut off after some bits, which changes nothing."""
+        frame = (int(write) << 23) | (addr << 16) | (data & 0xFFFF)
+        self.op(OP_PARTIAL, frame, bits)
+
+    def mode_reset(self, test_mode, reference=False, shift=0):
+        """Reset into or out of test mode; shift is the expected move of the first adc_sclk rise."""
+        self.op(OP_MODE_RESET, 4, int(test_mode), shift, flags=FLAG_REFERENCE if reference else 0)
+        self.chip.reset()
 
     def output_count(self):
         self.op(OP_OUTPUT_COUNT, len(self.words))
@@ -377,7 +390,18 @@ def case_decimation():
     case.read(tm.REG_DECIM)
     case.write(tm.REG_DECIM, 31)
     case.read(tm.REG_DECIM)
+    # the clamp reads all 16 bits, so values whose low five bits are small still store 16
+    case.write(tm.REG_DECIM, 0x0022)
+    case.read(tm.REG_DECIM)
+    case.write(tm.REG_DECIM, 0x0101)
+    case.read(tm.REG_DECIM)
     case.check_status_stopped()
+
+    # a clear and a BIST start in one write: the clear runs, the start is refused
+    case.clear_status()
+    case.write(tm.REG_CMD, 3)
+    case.poll(tm.REG_STATUS, tm.ST_CLEAR_DONE, tm.ST_CLEAR_DONE | tm.ST_CLEARING)
+    case.check_status()
 
     # a frame that finds no free bank
     overrun(case)
@@ -658,8 +682,217 @@ def case_innovation():
     return case
 
 
+LISTED = ([tm.REG_ID, tm.REG_CTRL, tm.REG_CMD, tm.REG_STATUS, tm.REG_IRQ_EN, tm.REG_DECIM, tm.REG_ROT_HALF, tm.REG_P0]
+          + [tm.REG_R0 + k for k in range(8)] + [tm.REG_WIN_ADDR]
+          + [tm.REG_WIN_WDATA0 + k for k in range(4)] + [tm.REG_WIN_MASK0 + k for k in range(4)]
+          + [tm.REG_WIN_WRITE] + [tm.REG_WIN_RDATA0 + k for k in range(4)]
+          + [tm.REG_WIN_STAT, tm.REG_BIST_FAIL, tm.REG_BIST_CYCLES, tm.REG_VALID0, tm.REG_VALID1,
+             tm.REG_SAMPLES, tm.REG_QN])
+
+
+def read_all(case):
+    for addr in LISTED:
+        case.read(addr, burst=addr != LISTED[-1])
+
+
+def case_registers():
+    case = Case("registers", 10)
+
+    # reset values
+    read_all(case)
+
+    # unlisted addresses, some one address bit away from a register
+    for addr in (0x1F, 0x26, 0x27, 0x41, 0x45, 0x47, 0x64, 0x7F):
+        case.write(addr, 0xFFFF)
+        case.read(addr, 0)
+    read_all(case)
+
+    # every writable register, and the reserved bits of each
+    for addr, data in ((tm.REG_IRQ_EN, 0xFF00), (tm.REG_DECIM, 0x000B), (tm.REG_P0, 0xA5C3),
+                       (tm.REG_QN, 0x5A3C), (tm.REG_WIN_ADDR, 0x8E5A)):
+        case.write(addr, data)
+        case.read(addr)
+    for k in range(8):
+        case.write(tm.REG_R0 + k, 0x1357 * (k + 1) ^ (0x8000 >> k))
+        case.write(tm.REG_WIN_WDATA0 + k, 0xFFFF ^ (0x0F0F << k))
+    for addr in [tm.REG_R0 + k for k in range(8)] + [tm.REG_WIN_WDATA0 + k for k in range(8)]:
+        case.read(addr)
+    case.write(tm.REG_CTRL, 0xFFFE)
+    case.read(tm.REG_CTRL)
+    case.write(tm.REG_CTRL, 0xFFFC)
+    case.read(tm.REG_CTRL)
+    case.write(tm.REG_ROT_HALF, 0xFFFF)
+    case.check_status_stopped()
+    case.write(tm.REG_ROT_HALF, 0xFFFE)
+    case.check_status_stopped()
+    case.write(tm.REG_CMD, 0xFFFC)
+    case.read(tm.REG_CMD)
+    case.write(tm.REG_WIN_WRITE, 0)
+    case.read(tm.REG_WIN_WRITE)
+    case.check_status_stopped()
+
+    # decimation limits
+    for value in (0, 1, 2, 3, 9, 15, 16, 17, 31):
+        case.write(tm.REG_DECIM, value)
+        case.read(tm.REG_DECIM)
+
+    # cut-off transactions change nothing
+    case.write(tm.REG_P0, 0x0240)
+    for bits in (1, 8, 16, 23):
+        case.partial(tm.REG_P0, 0x7E81, bits)
+        case.read(tm.REG_P0)
+    case.partial(tm.REG_CTRL, 0x0002, 23)
+    case.partial(tm.REG_CMD, 0x0003, 20)
+    case.partial(tm.REG_STATUS, 0, 12, write=False)
+    case.read(tm.REG_CTRL)
+    case.check_status_stopped()
+    case.write(tm.REG_P0, 0x0100, burst=True)
+    case.op(OP_PARTIAL, (1 << 23) | (tm.REG_QN << 16) | 0x4444, 23)
+    case.read(tm.REG_P0)
+    case.read(tm.REG_QN)
+
+    # each sticky bit, its irq enable and its write-one-to-clear
+    case.write(tm.REG_CTRL, 1)
+    case.write(tm.REG_WIN_ADDR, 6 << 9)
+    case.write(tm.REG_WIN_WRITE, 1)
+    case.check_status_stopped()
+    for bit in range(8):
+        case.write(tm.REG_IRQ_EN, 1 << bit)
+        case.pin(PIN_IRQ, case.chip.irq())
+    case.write(tm.REG_IRQ_EN, 0xFF)
+    case.write(tm.REG_STATUS, tm.ST_RUN_REFUSED)
+    case.check_status_stopped()
+    case.pin(PIN_IRQ, 1)
+    case.write(tm.REG_STATUS, 0xFF00)
+    case.check_status_stopped()
+    case.write(tm.REG_STATUS, tm.ST_WIN_REFUSED)
+    case.check_status_stopped()
+    case.pin(PIN_IRQ, 0)
+
+    # status while a clear runs, then a window read that waits for the next clear
+    expected = case.chip.status() | tm.ST_CLEARING
+    case.op(OP_WRITE, tm.REG_CMD, 1, flags=FLAG_BURST)
+    case.read(tm.REG_STATUS, expected, 0x7FFF)
+    case.chip.host_write(tm.REG_CMD, 1)
+    case.poll(tm.REG_STATUS, tm.ST_CLEAR_DONE, tm.ST_CLEAR_DONE | tm.ST_CLEARING)
+    case.check_status_stopped()
+    case.op(OP_WRITE, tm.REG_CMD, 1, flags=FLAG_BURST)
+    case.op(OP_WRITE, tm.REG_WIN_ADDR, (tm.MACRO_COV1 << 9) | 0x040, flags=FLAG_BURST)
+    case.read(tm.REG_WIN_STAT, 2)
+    case.chip.host_write(tm.REG_CMD, 1)
+    case.chip.host_write(tm.REG_WIN_ADDR, (tm.MACRO_COV1 << 9) | 0x040)
+    case.poll(tm.REG_WIN_STAT, 1, 3)
+    case.window.append((case.chip.win_rdata, case.chip.win_rdata))
+    case.op(OP_WINCHECK, len(case.window) - 1)
+    case.pin(PIN_IRQ, 1)
+    case.check_status_stopped()
+    case.read(tm.REG_VALID0)
+    case.read(tm.REG_VALID1)
+
+    # auto increment wraps from 511 to 0 and skips refused writes
+    case.write(tm.REG_WIN_ADDR, (1 << 14) | (tm.MACRO_STATE0 << 9) | 0x1FF)
+    case.poll(tm.REG_WIN_STAT, 1, 1)
+    for k, data in enumerate((0x1234, 0x5678, 0x9ABC)):
+        case.write(tm.REG_WIN_WDATA0 + 1 + k, data, burst=True)
+        case.write(tm.REG_WIN_MASK0 + 1 + k, 0xFFFF, burst=True)
+    case.write(tm.REG_WIN_MASK0, 0x00FF, burst=True)
+    case.write(tm.REG_WIN_WDATA0, 0xDEF0, burst=True)
+    case.write(tm.REG_WIN_WDATA0, 0x0FED)
+    case.read(tm.REG_WIN_ADDR)
+    case.read(tm.REG_VALID0)
+    case.write(tm.REG_WIN_ADDR, (1 << 14) | (7 << 9) | 0x010)
+    case.write(tm.REG_WIN_WDATA0, 0x1111)
+    case.write(tm.REG_WIN_WRITE, 1)
+    case.read(tm.REG_WIN_ADDR)
+    case.read(tm.REG_WIN_STAT)
+    for addr in (0x1FF, 0x000, 0x001):
+        case.read_window_now(0, tm.MACRO_STATE0, addr)
+
+    # both lanes under a mask, then each lane read back
+    case.window_write(1, tm.MACRO_COV1, 0x0A5, 0x0123456789ABCDEF, 0xF0F0F0F0FFFF0000, both=True)
+    case.window_write(0, tm.MACRO_ROT, 0x1C3, 0xFFFFFFFF87654321, 0xFFFFFFFFFFFFFFFF, both=True)
+    case.window_write(1, tm.MACRO_STATE1, 0x1E0, 0x00000000FFFFFFFF, 0x00000000FFFF0000)
+    for lane in range(2):
+        case.read_window_now(lane, tm.MACRO_COV1, 0x0A5)
+        case.read_window_now(lane, tm.MACRO_ROT, 0x1C3)
+        case.read_window_now(lane, tm.MACRO_STATE1, 0x1E0)
+    for k in range(4):
+        case.read(tm.REG_WIN_RDATA0 + k)
+    case.read(tm.REG_VALID0)
+    case.read(tm.REG_VALID1)
+    case.check_status_stopped()
+
+    # test mode takes the reset straight from the pad, two clk edges ahead of the synchronizer;
+    # the register clock gates are open in test mode, so nothing is written there
+    case.mode_reset(False, reference=True)
+    case.mode_reset(True, shift=-2)
+    case.mode_reset(True, shift=-2)
+    case.mode_reset(False, shift=0)
+    read_all(case)
+    case.check_status_stopped()
+    case.output_count()
+    return case
+
+
+def case_schedule():
+    case = Case("schedule", 11)
+    case.standard_setup(decimation=2)
+    case.tracked_pass()
+
+    # D changes before each pass, so that every D from 6 to 15 decides one or two passes
+    for decimation in (13, 14, 6, 12, 15, 6, 7, 11, 9, 10, 11, 12, 13, 14, 15):
+        case.poll(tm.REG_SAMPLES, case.chip.pass_count, 0xFFFF, ge=True)
+        case.write(tm.REG_DECIM, decimation)
+        case.tracked_pass()
+
+    # state and covariance writes are refused while tracking
+    case.window_write(0, tm.MACRO_COV0, (4 << 5) | 3, 0x0FFFFF0000012345, (1 << 60) - 1)
+    case.window_write(1, tm.MACRO_STATE1, (11 << 5) | 30, 0x7FFFFF0000000000, 0xFFFFFFFFFFFFFFFF, both=True)
+    case.check_status(0x00FF)
+    case.read(tm.REG_VALID0)
+    case.read(tm.REG_VALID1)
+    case.clear_status()
+
+    # a pending pass is dropped with its bank when run is cleared
+    case.poll(tm.REG_SAMPLES, case.chip.pass_count, 0xFFFF, ge=True)
+    case.write(tm.REG_DECIM, 16)
+    case.tracked_pass()
+    case.poll(tm.REG_SAMPLES, case.chip.pass_count, 0xFFFF, ge=True)
+    case.op(OP_TICK)
+    case.send_frame(case.make_frame())
+    case.wait(1200)
+    case.write(tm.REG_CMD, 1)
+    case.write(tm.REG_CTRL, 2)
+    case.read(tm.REG_STATUS, case.chip.status() | tm.ST_BUSY, 0x7FFF)
+    case.wait_idle()
+    case.read(tm.REG_SAMPLES)
+    case.check_status_stopped()
+
+    # a frame that ends after run is cleared is dropped, and a tick while stopped is ignored
+    case.start(3)
+    case.op(OP_TICK)
+    case.send_frame(case.make_frame())
+    case.write(tm.REG_CTRL, 2)
+    case.wait(1200)
+    case.op(OP_TICK)
+    case.wait(1200)
+    case.read(tm.REG_SAMPLES)
+    case.check_status_stopped()
+
+    # tracking resumes on the next frames
+    case.start(3)
+    case.passes(2)
+    case.stop()
+    case.read_window_now(0, tm.MACRO_COV0, (4 << 5) | 3)
+    case.read_window_now(1, tm.MACRO_STATE1, (11 << 5) | 30)
+    case.check_status_stopped()
+    case.output_count()
+    return case
+
+
 CASES = [case_workload, case_bist, case_restart, case_decimation, case_rotation,
-         case_reset, case_innovation]
+         case_reset, case_innovation, case_registers,
+         case_schedule]
 
 
 def main():

@@ -127,9 +127,43 @@ def test_registers():
     check("rotation write to the other half accepted", chip.host_write(tm.REG_WIN_WRITE, 1))
 
 
+def test_decimation():
+    chip = tm.Chip()
+    chip.host_write(tm.REG_CTRL, 2)
+    chip.host_write(tm.REG_CTRL, 3)
+    flags = []
+    for decimation in (2, 13, 14, 6, 12, 15, 6, 7, 11, 9, 10):
+        chip.host_write(tm.REG_DECIM, decimation)
+        flags.append(chip.start_pass())
+    check("output passes follow the count since run", flags == [True] + [False] * 5 + [True, True, False, True, True])
+    chip.host_write(tm.REG_CTRL, 2)
+    chip.host_write(tm.REG_CTRL, 3)
+    check("a start resets the pass count", chip.read_register(tm.REG_SAMPLES) == 0 and chip.start_pass())
+
+
+def test_window_modes():
+    chip = tm.Chip()
+    chip.host_write(tm.REG_WIN_ADDR, (1 << 14) | (tm.MACRO_STATE0 << 9) | 0x1FF)
+    chip.host_write(tm.REG_WIN_MASK0, 0xFFFF)
+    chip.host_write(tm.REG_WIN_WDATA0, 0x0001)
+    chip.host_write(tm.REG_WIN_WDATA0, 0x0002)
+    check("auto increment wraps to 0", chip.read_register(tm.REG_WIN_ADDR) == (1 << 14) | 1
+          and chip.window_word(0, tm.MACRO_STATE0, 0x1FF) == 1 and chip.window_word(0, tm.MACRO_STATE0, 0) == 2)
+    chip.host_write(tm.REG_WIN_ADDR, (1 << 14) | (5 << 9) | 0x010)
+    refused = not chip.host_write(tm.REG_WIN_WDATA0, 0x0003)
+    check("a refused write keeps the address", refused and chip.read_register(tm.REG_WIN_ADDR) & 0x1FF == 0x010
+          and chip.sticky & tm.ST_WIN_REFUSED)
+    chip.clear()
+    chip.host_write(tm.REG_WIN_ADDR, (1 << 13) | (tm.MACRO_COV1 << 9) | 0x0A5)
+    chip.host_write(tm.REG_WIN_WRITE, 1)
+    marked = 0xFFFF & ~(1 << 5)
+    check("a write to both lanes marks a channel of each", chip.read_register(tm.REG_VALID0) == marked
+          and chip.read_register(tm.REG_VALID1) == marked and chip.window_word(1, tm.MACRO_COV1, 0x0A5) & 0xFFFF == 3)
+
+
 def main():
     for test in (test_rounding, test_reciprocal, test_bin_by_hand, test_words,
-                 test_invariants, test_priming, test_registers):
+                 test_invariants, test_priming, test_registers, test_decimation, test_window_modes):
         test()
     passed = sum(1 for _, ok in results if ok)
     failed = len(results) - passed

@@ -264,19 +264,23 @@ class Chip:
         if addr == REG_CTRL:
             return self._write_ctrl(data)
         if addr == REG_CMD:
-            accepted = True
             if data & 1:
-                accepted &= self.clear()
+                accepted = self.clear()
+                if data & 2:
+                    # a clear and a BIST start in one write: the clear is taken, the start refused
+                    self.sticky |= ST_BIST_REFUSED
+                    accepted = False
+                return accepted
             if data & 2:
-                accepted &= self.start_bist()
-            return accepted
+                return self.start_bist()
+            return True
         if addr == REG_STATUS:
             self.sticky &= ~(data & 0xFF)
             return True
         if addr == REG_IRQ_EN:
             self.irq_en = data & 0xFF
         elif addr == REG_DECIM:
-            self.decim = min(max(data & 0x1F, 2), 16)
+            self.decim = min(max(data, 2), 16)
         elif addr == REG_ROT_HALF:
             self.rot_half = data & 1
             if self.stopped():

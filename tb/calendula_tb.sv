@@ -23,6 +23,8 @@ module calendula_tb;
   localparam logic [7:0] OP_WORKLOAD = 8'h0E;
   localparam logic [7:0] OP_RESET_BURST = 8'h0F;
   localparam logic [7:0] OP_OUTPUT_COUNT = 8'h10;
+  localparam logic [7:0] OP_PARTIAL = 8'h11;
+  localparam logic [7:0] OP_MODE_RESET = 8'h12;
 
   localparam logic [6:0] REG_STATUS = 7'h03;
   localparam logic [6:0] REG_CMD = 7'h02;
@@ -112,6 +114,7 @@ module calendula_tb;
   pad_checker u_pads (
     .clk       (clk_in),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .adc_sclk  (adc_sclk),
     .adc_fsync (adc_fsync),
     .res_clk   (res_clk),
@@ -159,13 +162,27 @@ module calendula_tb;
 
   // spi access
   task automatic spi_write(input logic [6:0] addr, input logic [15:0] data, input logic hold);
-    logic [15:0] unused;
-    u_spi.transfer({1'b1, addr, data}, hold, unused);
+    logic [15:0] returned;
+    u_spi.transfer({1'b1, addr, data}, hold, returned);
+    if (returned !== 16'h0000)
+      fail($sformatf("spi_miso sent %04h during a write of register %02h", returned, addr));
   endtask
 
   task automatic spi_read(input logic [6:0] addr, input logic hold, output logic [15:0] data);
     u_spi.transfer({1'b0, addr, 16'h0000}, hold, data);
   endtask
+
+  // a frame request raises adc_fsync at the first adc_sclk fall after the
+  // two-stage synchronizer, so within 14 cycles of the tick
+  realtime tick_rise = -1.0;
+
+  always @(posedge sample_tick)
+    tick_rise = $realtime;
+
+  always @(posedge adc_fsync) begin
+    if (rst_n === 1'b1 && (tick_rise < 0.0 || $realtime - tick_rise > 14.0 * period_ns))
+      fail($sformatf("adc_fsync rose %0.1f ns after the last tick", $realtime - tick_rise));
+  end
 
   task automatic tick_pulse();
     sample_tick = 1'b1;
@@ -348,6 +365,38 @@ module calendula_tb;
       fail("reset inside the burst did not happen");
   endtask
 
+  // reset in either mode, timed by the first rise of adc_sclk after the release
+  int sclk_reference = -1;
+
+  task automatic do_mode_reset(input logic [127:0] op);
+    int edges;
+    @(posedge clk_in);
+    #2.1;
+    rst_n = 1'b0;
+    repeat (2) @(posedge clk_in);
+    test_mode = op[32];
+    repeat (int'(op[95:64])) @(posedge clk_in);
+    #3.3;
+    rst_n = 1'b1;
+    edges = 0;
+    while (edges < 32) begin
+      @(posedge clk_in);
+      edges++;
+      #0.5;
+      if (adc_sclk === 1'b1)
+        break;
+    end
+    $display("adc_sclk rises at edge %0d after the reset release, test_mode %b", edges, test_mode);
+    if (op[112]) begin
+      sclk_reference = edges;
+    end else if (sclk_reference < 0) begin
+      fail("no reference release before a timed reset");
+    end else if (edges - sclk_reference != int'($signed(op[31:0]))) begin
+      fail($sformatf("adc_sclk rises %0d edges after the release, expected %0d", edges, sclk_reference + int'($signed(op[31:0]))));
+    end
+    repeat (8) @(posedge clk_in);
+  endtask
+
   task automatic execute(input logic [127:0] op);
     logic [15:0] data;
     logic [15:0] mask;
@@ -407,6 +456,10 @@ module calendula_tb;
         do_workload(op);
       OP_RESET_BURST:
         do_reset_burst(int'(op[95:64]), int'(op[63:32]), int'(op[31:0]));
+      OP_PARTIAL:
+        u_spi.transfer_bits(op[87:64], int'(op[63:32]), op[112], data);
+      OP_MODE_RESET:
+        do_mode_reset(op);
       OP_OUTPUT_COUNT: begin
         repeat (64) @(posedge clk_in);
         if (u_receiver.received != int'(op[95:64]))

@@ -3,6 +3,7 @@
 module pad_checker (
   input logic        clk,
   input logic        rst_n,
+  input logic        test_mode,
   input logic        adc_sclk,
   input logic        adc_fsync,
   input logic        res_clk,
@@ -47,7 +48,7 @@ module pad_checker (
       reset_cycles = reset_cycles + 1;
       if (reset_cycles >= 2) begin
         armed = 1'b1;
-        if (res_data !== 16'h0 || res_valid !== 1'b0 || res_sof !== 1'b0 || adc_fsync !== 1'b0)
+        if ((res_data & (test_mode ? 16'hff00 : 16'hffff)) !== 16'h0 || res_valid !== 1'b0 || res_sof !== 1'b0 || adc_fsync !== 1'b0)
           fail("result or frame pins not 0 in reset");
         if (irq !== 1'b0 || bist_fail !== 1'b0 || spi_miso !== 1'b0)
           fail("irq, bist_fail or spi_miso not 0 in reset");
@@ -106,8 +107,13 @@ module pad_checker (
     end
   end
 
-  // result pins move only with a falling res_clk
-  always @(res_data or res_valid or res_sof) begin
+  // result pins move only with a falling res_clk; in test mode the low byte
+  // of res_data carries the scan chain outputs
+  logic [7:0] function_low;
+
+  assign function_low = test_mode ? 8'h00 : res_data[7:0];
+
+  always @(res_data[15:8] or function_low or res_valid or res_sof) begin
     realtime changed;
     changed = $realtime;
     #0.001;

@@ -26,9 +26,14 @@ module spi_host (
     phase_ns = phase;
   endtask
 
-  // select is aligned to a core clock edge so that the phase offset sets
-  // where the slave's synchronizers see each edge
   task automatic transfer(input logic [23:0] frame, input logic hold, output logic [15:0] data);
+    transfer_bits(frame, 24, hold, data);
+  endtask
+
+  // select is aligned to a core clock edge so that the phase offset sets
+  // where the slave's synchronizers see each edge; with fewer than 24 bits
+  // the deselect that follows aborts the transaction
+  task automatic transfer_bits(input logic [23:0] frame, input int bits, input logic hold, output logic [15:0] data);
     data = '0;
     if (!selected) begin
       @(posedge clk);
@@ -37,7 +42,7 @@ module spi_host (
       selected = 1'b1;
       burst_edges = 0;
     end
-    for (int i = 23; i >= 0; i--) begin
+    for (int i = 23; i >= 24 - bits; i--) begin
       spi_mosi = frame[i];
       #(half_ns);
       spi_sck = 1'b1;
