@@ -14,3 +14,5 @@ endef
 define run_pnr
 	$(PNR) $(PNR_FLAGS) $(1) > $(2) 2>&1
 endef
+
+SIM_RUN := poppy sim --threads $(THREADS)
