@@ -1,14 +1,18 @@
 include tools/tools.mk
 include flow/top/top.mk
+include tests/ci.mk
+include scripts/checks.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all lane synth-lane floorplan-lane pdn-lane place-lane check-lane picture-lane test-floorplan-check clean-lane FORCE
+.PHONY: all lane synth-lane floorplan-lane pdn-lane place-lane cts-lane route-lane finish-lane views-lane \
+	signoff-lane check-lane picture-lane test-floorplan-check clean-lane FORCE
 .DELETE_ON_ERROR:
 
 all: lane
 
 VIEWER := openroad
+LAYOUT_VIEWER := klayout
 
 # lane
 LANE_MULT_COUNT ?= 4
@@ -22,6 +26,10 @@ synth-lane: $(LANE_BUILD)/synth.v
 floorplan-lane: $(LANE_BUILD)/floorplan.odb
 pdn-lane: $(LANE_BUILD)/pdn.odb
 place-lane: $(LANE_BUILD)/place.odb
+cts-lane: $(LANE_BUILD)/cts.odb
+route-lane: $(LANE_BUILD)/route.odb
+finish-lane: $(LANE_BUILD)/final.gds
+	$(MAKE) views-lane LANE_VIEW_STAGE=final
 
 # A stage reruns when the hash of its inputs changes. The hash file is rewritten
 # only then, so its date moves with the content and make can compare it.
@@ -44,7 +52,16 @@ $(LANE_BUILD)/pdn.hash: $(LANE_BUILD)/floorplan.odb FORCE
 	$(call input_hash,$@,,$(LANE_BUILD)/floorplan.def $(call LANE_STAGE_INPUTS,pdn))
 
 $(LANE_BUILD)/place.hash: $(LANE_BUILD)/pdn.odb FORCE
-	$(call input_hash,$@,,$(LANE_BUILD)/pdn.def $(call LANE_STAGE_INPUTS,place))
+	$(call input_hash,$@,,$(LANE_BUILD)/pdn.def flow/lane/stitch.tcl $(call LANE_STAGE_INPUTS,place))
+
+$(LANE_BUILD)/cts.hash: $(LANE_BUILD)/place.odb FORCE
+	$(call input_hash,$@,,$(LANE_BUILD)/place.def $(call LANE_STAGE_INPUTS,cts))
+
+$(LANE_BUILD)/route.hash: $(LANE_BUILD)/cts.odb FORCE
+	$(call input_hash,$@,,$(LANE_BUILD)/cts.def $(call LANE_STAGE_INPUTS,route))
+
+$(LANE_BUILD)/final.hash: $(LANE_BUILD)/route.odb FORCE
+	$(call input_hash,$@,,$(LANE_BUILD)/route.def flow/lane/merge.py $(call LANE_STAGE_INPUTS,finish))
 
 $(LANE_BUILD)/synth.v: $(LANE_BUILD)/synth.hash
 	@test -n "$(LANE_RTL)" || { echo "no lane RTL found"; exit 1; }
@@ -61,6 +78,46 @@ $(LANE_BUILD)/pdn.odb: $(LANE_BUILD)/pdn.hash
 $(LANE_BUILD)/place.odb: $(LANE_BUILD)/place.hash
 	LANE_BUILD=$(LANE_BUILD) LANE_SDC=$(LANE_SDC) $(call run_pnr,flow/lane/place.tcl,$(LANE_BUILD)/place.log)
 
+$(LANE_BUILD)/cts.odb: $(LANE_BUILD)/cts.hash
+	LANE_BUILD=$(LANE_BUILD) LANE_SDC=$(LANE_SDC) $(call run_pnr,flow/lane/cts.tcl,$(LANE_BUILD)/cts.log)
+
+$(LANE_BUILD)/route.odb: $(LANE_BUILD)/route.hash
+	LANE_BUILD=$(LANE_BUILD) LANE_SDC=$(LANE_SDC) $(call run_pnr,flow/lane/route.tcl,$(LANE_BUILD)/route.log)
+
+$(LANE_BUILD)/final.odb: $(LANE_BUILD)/final.hash
+	LANE_BUILD=$(LANE_BUILD) LANE_SDC=$(LANE_SDC) $(call run_pnr,flow/lane/finish.tcl,$(LANE_BUILD)/finish.log)
+
+# the kit's cell and SRAM layouts merged under the routed DEF
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.odb flow/lane/merge.py
+	$(LAYOUT_VIEWER) -zz -r flow/lane/merge.py -rd def_file=$(LANE_BUILD)/final.def -rd gds_file=$@ > $(LANE_BUILD)/merge.log 2>&1
+
+# Views for the top, one corner a session, from the latest database: the routed lane once
+# there is one, else the placed one. Their SDC leaves out the driving cell of the inputs.
+LANE_VIEWS := $(LANE_BUILD)/views
+LANE_VIEW_STAGE ?= $(if $(wildcard $(LANE_BUILD)/final.odb),final,place)
+LANE_VIEW_CORNERS := slow typ fast
+
+views-lane: $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEWS)/tracker_lane_$(corner).lib)
+
+$(LANE_VIEWS)/views.sdc: $(LANE_SDC)
+	@mkdir -p $(LANE_VIEWS)
+	sed '/set_driving_cell/d' $< > $@
+
+$(LANE_VIEWS)/views.hash: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb FORCE
+	$(call input_hash,$@,$(LANE_VIEW_STAGE),$(LANE_BUILD)/$(LANE_VIEW_STAGE).def $(LANE_VIEWS)/views.sdc \
+		flow/lane/views.tcl flow/lane/common.tcl tools/tools.mk)
+
+$(LANE_VIEWS)/tracker_lane_%.lib: $(LANE_VIEWS)/views.hash $(LANE_VIEWS)/views.sdc
+	LANE_BUILD=$(LANE_BUILD) LANE_SDC=$(LANE_SDC) VIEW_CORNER=$* VIEW_STAGE=$(LANE_VIEW_STAGE) \
+	VIEW_SDC=$(LANE_VIEWS)/views.sdc $(call run_pnr,flow/lane/views.tcl,$(LANE_VIEWS)/$*.log)
+
+$(LANE_VIEWS)/tracker_lane.lef: $(LANE_VIEWS)/tracker_lane_slow.lib
+
+# whole sign-off of the lane, one run at a time
+LANE_SIGNOFF ?= build/signoff/tracker_lane
+signoff-lane: $(LANE_BUILD)/final.gds
+	signoff run signoff/tracker_lane.toml --out $(LANE_SIGNOFF) $(SIGNOFF_FLAGS) > $(LANE_BUILD)/signoff.out 2>&1
+
 check-lane: $(LANE_BUILD)/place.odb
 	python3 flow/check_floorplan.py $(LANE_BUILD)/place.def --settings flow/lane/common.tcl
 
@@ -68,6 +125,11 @@ picture-lane: $(LANE_BUILD)/placed.png
 
 $(LANE_BUILD)/placed.png: $(LANE_BUILD)/place.odb flow/lane/picture.tcl
 	QT_QPA_PLATFORM=offscreen LANE_BUILD=$(LANE_BUILD) $(VIEWER) -exit -no_init -no_splash flow/lane/picture.tcl > $(LANE_BUILD)/picture.log 2>&1
+
+# routed lane for the documents, drawn from the GDS since the viewer can't read the routed DEF's vias
+doc/lane.png: $(LANE_BUILD)/final.gds flow/lane/picture.py
+	$(LAYOUT_VIEWER) -zz -r flow/lane/picture.py -rd gds_file=$< -rd png_file=$@ -rd width=960 -rd height=642 \
+	> $(LANE_BUILD)/picture_final.log 2>&1
 
 # the floorplan check must fail on a macro turned by 90 degrees
 test-floorplan-check: $(LANE_BUILD)/place.odb

@@ -52,3 +52,57 @@ One row per run that reached a stage worth recording. WNS, TNS and hold are in n
      - -
      - -
      - 522,994
+   * - 2026-12-22-lane-scan
+     - tracker_lane
+     - detailed placement, scan chains stitched, ideal clocks
+     - 0.567
+     - 0
+     - -0.243
+     - -
+     - -
+     - 502,732
+   * - 2026-12-22-lane-clock (first)
+     - tracker_lane
+     - clock tree and repair, SRAM clock leads 0.23 to 0.68 ns
+     - 1.141
+     - 0
+     - 0.100
+     - -
+     - -
+     - -
+   * - 2026-12-22-lane-clock (second)
+     - tracker_lane
+     - clock tree and repair, SRAM clock leads 0.47 to 0.70 ns
+     - 0.909
+     - 0
+     - 0.100
+     - -
+     - -
+     - 514,542
+   * - 2026-12-22-lane-route
+     - tracker_lane
+     - detailed route, extracted with nominal rules
+     - 1.111
+     - 0
+     - 0.058
+     - 0
+     - 0
+     - 520,854
+   * - 2026-12-22-lane-signoff (slack, electrical)
+     - tracker_lane
+     - timing sign-off of the routed lane
+     - 1.102
+     - 0
+     - 0.047
+     - -
+     - -
+     - 520,854
+   * - 2026-12-22-lane-signoff
+     - tracker_lane
+     - whole sign-off, failed on gatesim and mutants
+     - 1.102
+     - 0
+     - 0.047
+     - 0
+     - 0
+     - 520,854

@@ -6,6 +6,25 @@ synth = "build/tracker_lane/synth.v"
 def = "build/tracker_lane/final.def"
 gds = "build/tracker_lane/final.gds"
 
+
+# lane port budgets, derived in the specification (section Lane port budgets): inputs arrive at 40% of
+# the period and outputs are due at 40%, counted from the mean clock arrival at the lane's registers
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.1, 3.478]
+output_ns = [0.0, 5.217]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.1, 16.0]
+output_ns = [0.0, 24.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
@@ -44,3 +63,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[coverage.exclude]]
+module = "lane_host"
+text = ["default: rdata <= '0;"]
+reason = "the SPI registers refuse window accesses to macro numbers 5 to 7, so the lane never receives such a select"

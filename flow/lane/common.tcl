@@ -1,12 +1,15 @@
 set build $::env(LANE_BUILD)
 set sdc_file $::env(LANE_SDC)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 
 # views
+# the technology and cell LEF are the flow platform's, which the sign-off reads too; the kit's own
+# technology LEF names a TopMetal1 via rule that the platform's lacks
 proc read_physical {} {
-    read_lef $::kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $::kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $::platform/lef/sg13g2_tech.lef
+    read_lef $::platform/lef/sg13g2_stdcell.lef
     foreach cell $::sram_cells { read_lef $::kit/sg13g2_sram/lef/$cell.lef }
 }
 
@@ -57,3 +60,41 @@ proc set_corner_rc {} {
 # routing layers; signals stay off TopMetal1 and TopMetal2, which carry supply
 set signal_layers Metal1-Metal5
 set clock_layers Metal2-Metal5
+
+# timing reports of a stage
+proc report_stage_timing {report {path_count 10}} {
+    set memories [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
+    set memory_inputs [get_pins -of_objects $memories -filter "direction == input"]
+    set memory_outputs [get_pins -of_objects $memories -filter "direction == output"]
+    set out [open $report w]
+    puts $out "corner  setup_wns  setup_tns  hold_wns  hold_tns"
+    foreach corner {slow fast} {
+        puts $out [format "%-6s  %9.3f  %9.3f  %8.3f  %8.3f" $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+    puts $out ""
+    close $out
+    report_checks -path_delay max -corner slow -path_group clk -group_path_count $path_count \
+        -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 3 >> $report
+    report_checks -path_delay max -corner slow -from $memory_outputs -group_path_count 3 \
+        -endpoint_path_count 1 -digits 3 >> $report
+    report_checks -path_delay max -corner slow -path_group asynchronous -group_path_count 3 \
+        -endpoint_path_count 1 -digits 3 >> $report
+    report_checks -path_delay min -corner fast -group_path_count $path_count -endpoint_path_count 1 \
+        -digits 3 >> $report
+    report_checks -path_delay min -corner fast -to $memory_inputs -group_path_count $path_count \
+        -endpoint_path_count 1 -digits 3 >> $report
+    report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -format end \
+        >> $report
+    report_checks -path_delay min -corner slow -to $memory_inputs -group_path_count $path_count \
+        -endpoint_path_count 1 -digits 3 >> $report
+    foreach corner {fast slow} {
+        report_checks -path_delay min -corner $corner -to $memory_inputs -group_path_count 1000 \
+            -endpoint_path_count 1 -format end -digits 3 >> $report
+    }
+    report_design_area >> $report
+}
+
+# extraction rules, the kit's own
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
