@@ -4,6 +4,7 @@ module adc_model #(
   parameter int INDEX = 0,
   parameter int MAX_FRAMES = 128
 ) (
+  input  logic rst_n,
   input  logic adc_sclk,
   input  logic adc_fsync,
   output logic adc_data
@@ -16,6 +17,7 @@ module adc_model #(
   int          frame = 0;
   int          bit_index = 0;
   logic        active = 1'b0;
+  logic        armed = 1'b0;
   logic [95:0] shift = '0;
   int          errors = 0;
 
@@ -24,6 +26,10 @@ module adc_model #(
     for (int f = 0; f < MAX_FRAMES; f++)
       last_launch_edge[f] = 0.0;
   end
+
+  // the chip's outputs mean nothing before its first reset has acted
+  always @(posedge rst_n)
+    armed = 1'b1;
 
   task automatic load(input string path, input int frames);
     $readmemh(path, samples);
@@ -52,7 +58,7 @@ module adc_model #(
         launch(1'b0);
       end
     end
-    if (adc_fsync === 1'b1) begin
+    if (armed && rst_n === 1'b1 && adc_fsync === 1'b1) begin
       frame = frame_count;
       frame_count = frame_count + 1;
       if (frame >= frames_loaded) begin

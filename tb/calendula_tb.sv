@@ -84,6 +84,7 @@ module calendula_tb;
 
   for (genvar k = 0; k < 8; k++) begin : g_adc
     adc_model #(.INDEX(k), .MAX_FRAMES(MAX_FRAMES)) u_adc (
+      .rst_n     (rst_n),
       .adc_sclk  (adc_sclk),
       .adc_fsync (adc_fsync),
       .adc_data  (adc_data[k])
