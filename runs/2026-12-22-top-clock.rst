@@ -5,13 +5,11 @@ Top clock tree and lane latency
 Tree against the placed lane's views
 ====================================
 
-The first tree, built against the views of the placed lane, was 28 levels deep and badly skewed:
+The first tree, built against the views of the placed lane, was 28 levels deep and badly skewed, with a latency of 2.85 to 4.54 ns, 1.69 ns of skew and a slew of 2.35 ns at one leaf (the tool's lines are kept in tools/top_log_excerpts.rst):
 
 ::
 
    [INFO CTS-0017]     Max level of the clock tree: 28.
-   [INFO CTS-0901]  Latency 2847.8 - 4535.2 ps, skew 1687.4 ps, largest slew at a register 2345.3 ps, wire 127113 um
-   [WARNING CTS-0915] ... The worst is at clknet_leaf_0__00315_: slews of 2345 and 1881 ps
 
 The leaf with the 2.3 ns slew drove only ``u_lane1/clk``. A view written before the lane has its own tree shows the whole lane clock net at the pin, 5.80 pF, and the tree padded every other branch to match that leaf. Without the lanes on the tree it had 15 levels and 0.50 ns of skew, while a skew limit of 0.4 ns or no timing-driven balance changed nothing.
 

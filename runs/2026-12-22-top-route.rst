@@ -9,12 +9,11 @@ Before global routing a diode (sg13g2_antennanp) is placed beside each lane inpu
 
 ::
 
-   [INFO GRT-9010] 21 gcell edges exceed the adjusted capacity by 28 tracks; all have free tracks.
    [INFO GRT-0012] Found 63 antenna violations.
    [INFO GRT-0302] Inserted 67 jumpers for 63 nets.
    [INFO DRT-0199]   Number of violations = 0.
 
-The edges over the reduced capacity lie in the west column next to the lane inputs, where the diodes stand, and all of them still have free tracks, so nothing overflows the real tracks. Detailed routing ended with no violation in under a minute. The router's checker leaves out 15 TopMetal1 spacing markers between the north bond pads and the I/O fillers beside them, which come from the pad ring as placed and are judged by the sign-off's own checks. Fill is plain sg13g2_fill_1 to _8, placed before detailed routing.
+Global routing left 21 gcell edges over the reduced capacity, by 28 tracks in all. They lie in the west column next to the lane inputs, where the diodes stand, and all of them still have free tracks, so nothing overflows the real tracks. Detailed routing ended with no violation in under a minute. The router's checker leaves out 15 TopMetal1 spacing markers between the north bond pads and the I/O fillers beside them, which come from the pad ring as placed and are judged by the sign-off's own checks. Fill is plain sg13g2_fill_1 to _8, placed before detailed routing.
 
 Timing sign-off between layouts
 ===============================
@@ -42,8 +41,12 @@ Each layout was judged by ``signoff run signoff/calendula.toml --only slack,elec
      - slack: ``res_data[5]`` in func and bist
    * - result window centred
      - 0.363
-     - 0.080
+     - 0.084
      - none
+   * - lockup tie nets renamed
+     - -0.426
+     - 
+     - slack: reset into the result port, setup and recovery
 
 Output pads
 -----------
@@ -87,3 +90,18 @@ The result pins must change within 1.5 ns of the falling ``res_clk`` at the pads
    * - after
      - 0.363 (``res_data[5]``)
      - 0.469 (``res_data[15]``)
+
+Reset into the result port
+--------------------------
+
+The whole sign-off stopped at once because each lockup latch's tie cell and its net had one name, which the netlist reader refuses. With the net renamed the layout came out differently, and the reset now missed:
+
+::
+
+   fail recovery/func/slow_1p08V_125C: -0.3686 ns (at least 0), u_reset_sync.stages[1]$_DFF_PN0_/Q to
+        u_result_port.g_entry[5].entry1[33]$_DFF_PP0_/RESET_B; 47 of 3035 endpoints miss, by 7.256 ns in all
+   fail setup/func/slow_1p08V_125C: -0.42552 ns (at least 0), u_reset_sync.stages[1]$_DFF_PN0_/Q to
+        u_result_port.g_entry[7].u_clock_gate0.u_cell/GATE; 3 of 6702 endpoints miss, by 1.166 ns in all
+
+The path from the reset synchronizer in the north-west to the result port in the east column ran through 40 buffers in a row, most of them sg13g2_buf_1 and buf_2 driving under 10 fF each, which took 6.8 ns of the period. Timing repair on the global routes ended 0.276 ns short and judged further steps not worth their area. The route stage now removes every buffer that drives a single buffer (82 of them) after the first setup repair, and buffers and repairs those nets afresh. On the global routes the worst setup went from -0.276 to +1.389 ns.
+

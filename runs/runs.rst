@@ -106,3 +106,84 @@ One row per run that reached a stage worth recording. WNS, TNS and hold are in n
      - 0
      - 0
      - 520,854
+   * - 2026-12-22-top-floorplan
+     - calendula
+     - placement against the placed lane's views, chains stitched (placement estimate, ideal clocks)
+     - -3.795
+     - -66.808
+     - 0.168
+     - -
+     - -
+     - 246,563
+   * - 2026-12-22-top-clock (lane pin unbuffered)
+     - calendula
+     - clock tree and repair against the placed lane's views, 28 levels
+     - 0.828
+     - 0
+     - -0.083
+     - -
+     - -
+     - 275,787
+   * - 2026-12-22-top-clock (lane pin buffered)
+     - calendula
+     - clock tree and repair against the placed lane's views, 15 levels
+     - 1.039
+     - 0
+     - 0.050
+     - -
+     - -
+     - 259,089
+   * - 2026-12-22-top-route (placed lane's views)
+     - calendula
+     - timing sign-off, failed on electrical (output pads)
+     - 0.116
+     - 0
+     - 0.079
+     - 0
+     - 0
+     - -
+   * - 2026-12-22-top-route (routed lane's views)
+     - calendula
+     - timing sign-off, failed on electrical (scan_en slew)
+     - 0.378
+     - 0
+     - 0.082
+     - 0
+     - 0
+     - -
+   * - 2026-12-22-top-route (scan_en free)
+     - calendula
+     - timing sign-off, failed on slack (res_data[5] window)
+     - -0.116
+     - -0.116
+     - 0.080
+     - 0
+     - 0
+     - -
+   * - 2026-12-22-top-route (result window)
+     - calendula
+     - timing sign-off of the routed top, 109 of 109 items passed
+     - 0.363
+     - 0
+     - 0.084
+     - 0
+     - 0
+     - 277,595
+   * - 2026-12-22-lane-macro-pins (route hold margin 0.1)
+     - tracker_lane
+     - timing sign-off, SRAM pin rule kept
+     - 1.354
+     - 0
+     - 0.007
+     - 0
+     - 0
+     - 521,618
+   * - 2026-12-22-lane-macro-pins
+     - tracker_lane
+     - timing sign-off, SRAM pin rule kept
+     - 1.412
+     - 0
+     - 0.060
+     - 0
+     - 0
+     - 524,013

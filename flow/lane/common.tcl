@@ -61,6 +61,25 @@ proc set_corner_rc {} {
 set signal_layers Metal1-Metal5
 set clock_layers Metal2-Metal5
 
+# SRAM inputs and the nets behind them, back through buffers and delay cells to the last flop
+proc memory_input_nets {} {
+    set memories [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
+    set nets {}
+    foreach pin [get_pins -of_objects $memories -filter "direction == input"] {
+        if {[string match *CLK [get_property $pin lib_pin_name]]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        while {[llength $net]} {
+            lappend nets $net
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1} break
+            set cell [get_cells -of_objects $driver]
+            if {![regexp {^sg13g2_(buf_|dlygate)} [get_property $cell ref_name]]} break
+            set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+        }
+    }
+    return [lsort -unique $nets]
+}
+
 # timing reports of a stage
 proc report_stage_timing {report {path_count 10}} {
     set memories [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]

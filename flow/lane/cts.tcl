@@ -135,7 +135,13 @@ report_clock_latency -corner fast
 
 # repair
 repair_design
+# Setup repair rebuffers with inverter pairs, which may not stand between the last flop and an
+# SRAM input, so the nets into the SRAMs are kept from it. Hold repair may pad them, since it
+# inserts only buffers and delay cells.
+set memory_nets [memory_input_nets]
+set_dont_touch $memory_nets
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_touch $memory_nets
 
 set before_hold {}
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }

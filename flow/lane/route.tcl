@@ -12,7 +12,9 @@ set block [ord::get_db_block]
 # sizes
 set layer_adjustment 0.3
 set antenna_margin 10
-set hold_margin 0.1
+# Extraction at the fast corner reads SRAM input hold some 0.09 ns below the global-route
+# estimate, so the repair here keeps 0.15 ns in hand.
+set hold_margin 0.15
 set setup_margin 0.05
 
 # The lane's abstract carries no antenna areas, so the top can't see what its wires into the
@@ -41,7 +43,11 @@ global_route -congestion_report_file $build/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing $build/groute_timing.rpt
 
+# nets into the SRAMs are kept from setup repair, as behind the clock tree
+set memory_nets [memory_input_nets]
+set_dont_touch $memory_nets
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_touch $memory_nets
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
