@@ -67,7 +67,7 @@ The plan of Calendula-HPT was reviewed before design work by reading the require
      - medium
      - Hold into the SRAM data and mask pins (1.05 ns at the slow corner) was budgeted from the address figure, so one delay cell a pin fell short.
      - Two delay cells on each data pin, unless the macros are clocked ahead of their interface flops. Mask and BIST pins take their delay once ahead of the fan-out.
-     - Hold reports of the lane at both corners after repair.
+     - Hold reports of the lane at both corners after repair (runs/2026-12-22-lane-clock.rst and runs/2026-12-22-lane-macro-pins.rst). The macros are clocked 0.47 to 0.70 ns early, and 278 buffers and delay cells (3,513 um2) remain on the 1,292 macro inputs; sign-off hold slack is 0.060 ns.
    * - P1
      - high
      - A host write to one word of channel 3 made only that channel prime. In an output pass lane 0 sent no phasors for it while lane 1 sent channel 19, so the formatter waited for lane 0 forever, or paired the wrong channels.

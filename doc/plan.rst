@@ -392,6 +392,11 @@ Lane
 
 The lane is sized from its synthesized cell area. At MULT_COUNT 4 the netlist holds 408,365 um2 of standard cells, and swapping its 4,101 flops for scan flops adds 59,527 um2. With 5% for hold cells, the logic needs 491,000 um2, which at 53% utilization takes 926,956 um2 of free area. The four banks sit flush with the die edges in two rows, state banks along the north edge (R0, pins facing down) and covariance banks along the south edge (MX, pins facing up), with the banks of one parity stacked. The die width is two bank widths and the two 30 um halos between them, on the 0.48 um site grid: 1,629.12 um. Each bank row takes a band of 191.34 um plus a 30 um halo toward the channel. ``u_rot`` stands at the channel's west end, clear of the west pins, and blocks its area with its halo. The channel is therefore (926,956 + rotation area with halo) / 1,629.12 = 646 um, and the die is 1,629.12 x 1,088.64 um (288 rows of 3.78 um), 1,773,525 um2. Inputs enter on the west edge and outputs leave on the east edge. Signals route on Metal1 to Metal5, and the lane's supply pins are its TopMetal1 straps.
 
+Lane clock tree
+---------------
+
+The SRAMs are clocked about 0.5 ns ahead of their interface flops (0.47 to 0.70 ns measured). With balanced clocks the placed lane missed hold only at the SRAM inputs, by up to 0.56 ns at the slow corner, while the read path of ``u_rot`` was the slowest setup path. The lead takes most of the hold miss away and gives the same time to the read path, and the address and write paths into the macros have several nanoseconds to spare. The tree is built with the macro clock pins apart, and each macro then gets its own buffer from the net of the free tree whose arrival, less the lead, lies nearest the mean arrival at its interface flops. The flops behind each A_DOUT pin are placed just outside the SRAM halo, and the nets into and out of the macros are kept out of setup repair, so that only buffers and delay cells sit in front of a macro input and nothing between A_DOUT and its flop. Hold repair leaves 278 buffers and delay cells (3,513 um2) in front of the 1,292 macro inputs.
+
 Lane port budgets
 -----------------
 
