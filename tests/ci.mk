@@ -27,6 +27,13 @@ ci-flow: place-lane check-lane test-floorplan-check
 	LANE_BUILD=$(LANE_BUILD) LANE_SDC=$(LANE_SDC) $(call run_pnr,flow/lane/check_placed.tcl,$(LANE_BUILD)/check_placed.log) \
 		|| { grep -E '^FAIL|check' $(LANE_BUILD)/check_placed.log; exit 1; }
 	@grep 'placed check passed' $(LANE_BUILD)/check_placed.log
+	@mkdir -p $(CI_OUT)
+	cp $(LANE_SDC) $(CI_OUT)/unmatched.sdc
+	echo 'set_input_delay 1.0 -clock clk [get_ports no_such_port]' >> $(CI_OUT)/unmatched.sdc
+	@if LANE_BUILD=$(LANE_BUILD) LANE_SDC=$(CI_OUT)/unmatched.sdc \
+		$(call run_pnr,flow/lane/check_placed.tcl,$(CI_OUT)/check_unmatched.log); then \
+		echo "placed check passed a constraint that matches nothing"; exit 1; fi
+	@grep -q 'no_such_port matches nothing' $(CI_OUT)/check_unmatched.log
 
 ci-equiv: place-lane
 	NETLIST_STAGE=place LANE_BUILD=$(LANE_BUILD) LANE_SDC=$(LANE_SDC) \

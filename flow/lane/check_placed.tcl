@@ -8,11 +8,23 @@ proc fail {text} {
     incr ::failures
 }
 
+# every object query of the constraints must match something
+foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+    rename $command real_$command
+    proc $command {args} [string map [list COMMAND $command] {
+        set found [real_COMMAND {*}$args]
+        if {[llength $found] == 0 && "-quiet" ni $args} { fail "$::mode: COMMAND $args matches nothing" }
+        return $found
+    }]
+}
+
 # constraints in every mode
 foreach mode {func bist shift} {
+    set ::mode $mode
     set ::lane_mode $mode
     with_output_to_variable messages { read_sdc $sdc_file }
     foreach line [split $messages \n] {
+        if {[regexp {^FAIL} $line]} { puts $line }
         if {[regexp {Warning|Error} $line]} { fail "$mode: $line" }
     }
     with_output_to_variable messages { check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks }
