@@ -187,3 +187,21 @@ One row per run that reached a stage worth recording. WNS, TNS and hold are in n
      - 0
      - 0
      - 524,013
+   * - 2026-12-22-top-route (lockup tie nets renamed)
+     - calendula
+     - timing sign-off, failed on slack (reset into the result port)
+     - -0.426
+     - -1.167
+     - 0.092
+     - 0
+     - 0
+     - -
+   * - 2026-12-22-top-route (buffer chains removed)
+     - calendula
+     - timing sign-off of the final layout, 109 of 109 items passed
+     - 0.728
+     - 0
+     - 0.070
+     - 0
+     - 0
+     - 282,918

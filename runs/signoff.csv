@@ -2,15 +2,15 @@ name,figure,value
 tracker_lane,bench_bist_cycles,5138
 tracker_lane,bench_latency_cycles,69
 tracker_lane,bench_mbins_per_s,26.214
-tracker_lane,cell_area_um2,520854
+tracker_lane,cell_area_um2,524013
 tracker_lane,core_area_um2,1.04687e+06
 tracker_lane,die_area_um2,1.77353e+06
 tracker_lane,excepted_endpoints,0
 tracker_lane,exceptions,5
-tracker_lane,hold_slack_ns,0.047342
+tracker_lane,hold_slack_ns,0.059969
 tracker_lane,period_ns,8.6956
-tracker_lane,power_mw,19.9919
-tracker_lane,setup_slack_ns,1.10157
+tracker_lane,power_mw,20.0525
+tracker_lane,setup_slack_ns,1.41188
 tracker_lane,synth_cells,25701
 tracker_lane,timed_endpoints,30572
-tracker_lane,wire_length_um,2.26571e+06
+tracker_lane,wire_length_um,2.34328e+06
