@@ -392,6 +392,11 @@ Lane
 
 The lane is sized from its synthesized cell area. At MULT_COUNT 4 the netlist holds 408,365 um2 of standard cells, and swapping its 4,101 flops for scan flops adds 59,527 um2. With 5% for hold cells, the logic needs 491,000 um2, which at 53% utilization takes 926,956 um2 of free area. The four banks sit flush with the die edges in two rows, state banks along the north edge (R0, pins facing down) and covariance banks along the south edge (MX, pins facing up), with the banks of one parity stacked. The die width is two bank widths and the two 30 um halos between them, on the 0.48 um site grid: 1,629.12 um. Each bank row takes a band of 191.34 um plus a 30 um halo toward the channel. ``u_rot`` stands at the channel's west end, clear of the west pins, and blocks its area with its halo. The channel is therefore (926,956 + rotation area with halo) / 1,629.12 = 646 um, and the die is 1,629.12 x 1,088.64 um (288 rows of 3.78 um), 1,773,525 um2. Inputs enter on the west edge and outputs leave on the east edge. Signals route on Metal1 to Metal5, and the lane's supply pins are its TopMetal1 straps.
 
+Chip
+----
+
+The die is square and follows from the core. The core holds a 200 um west column, the lane width of 1,629.12 um and a 140 um east column, 1,969.12 um in all, and in height the two lanes of 1,088.64 um, the 40 um channel between them and a 40 um margin above ``u_lane0``, 2,257.28 um in all (4.445 mm2). Each side outside the core needs 405 um: 70 um of seal ring, 70 um of bond pad, 180 um of pad cell and 85 um for the core ring and the pad wires. The taller core side sets the die at 2,257.28 + 2 x 405 = 3,067.28 um, rounded up to 3,070 um (9.425 mm2). The pad ring alone would need 2,640 um, set by the 25 east pads at 80 um between two 180 um corners, so the die is limited by the core. The flow reads the lane's size from its LEF.
+
 Lane clock tree
 ---------------
 

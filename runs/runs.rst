@@ -205,3 +205,12 @@ One row per run that reached a stage worth recording. WNS, TNS and hold are in n
      - 0
      - 0
      - 282,918
+   * - 2026-12-22-top-signoff (whole, unfinished when recorded)
+     - calendula
+     - whole sign-off of the final layout; slack, electrical, equiv, rtl, sdc, lvs and ir failed, drc still running
+     - 0.728
+     - 0
+     - -0.062
+     - 0
+     - -
+     - 282,918

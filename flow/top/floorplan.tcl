@@ -4,41 +4,18 @@ read_verilog $build/synth.v
 link_design calendula
 read_sdc $sdc_file
 
-# die and core
-# The core sets the die: 25 east pads of 80 um would need only 2640 um of side.
-set die_size 2800.0
-set core_width 1990.0
-set core_height 1960.0
-set core_x [expr {($die_size - $core_width) / 2}]
-set core_y [expr {($die_size - $core_height) / 2}]
-initialize_floorplan -site CoreSite \
-    -die_area [list 0 0 $die_size $die_size] \
-    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+# lane outline
+set lane_master [[ord::get_db] findMaster tracker_lane]
+set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
+set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
 
-make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-make_tracks Metal4 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
-
-# pad ring
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^vdd$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^vss$} -ground
-add_global_connection -net IOVDD -inst_pattern {.*} -pin_pattern {^iovdd$} -power
-add_global_connection -net IOVSS -inst_pattern {.*} -pin_pattern {^iovss$} -ground
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-global_connect
-
-set seal_ring 70.0
-set bond_pad 70.0
-set pad_depth 180.0
-make_fake_io_site -name IOLibSite -width 1 -height $pad_depth
-make_fake_io_site -name IOLibCSite -width $pad_depth -height $pad_depth
-make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
-    -offset [expr {$seal_ring + $bond_pad}]
+# core
+set west_column 200.0
+set east_column 140.0
+set channel 40.0
+set top_margin 40.0
+set core_width [expr {$west_column + $lane_width + $east_column}]
+set core_height [expr {2 * $lane_height + $channel + $top_margin}]
 
 # A signal pad is found through its port, a supply pad by its cell and side.
 proc pad_instance {item} {
@@ -75,6 +52,55 @@ for {set bit 0} {$bit < 16} {incr bit} {
 lappend east_pads {IOVss east 0} {IOVdd east 0}
 set south_pads {{Vdd south 0} {Vss south 0} {IOVdd south 0} {IOVss south 0} {Vdd south 1} {Vss south 1}}
 
+# die
+# The ring depth counts seal ring, bond pad, pad cell and the gap for the core ring and the pad wires.
+set seal_ring 70.0
+set bond_pad 70.0
+set pad_depth 180.0
+set pad_gap 85.0
+set ring_depth [expr {$seal_ring + $bond_pad + $pad_depth + $pad_gap}]
+set side_length 0.0
+foreach side [list $north_pads $west_pads $east_pads $south_pads] {
+    set pads_width 0.0
+    foreach item $side {
+        set master [[[ord::get_db_block] findInst [pad_instance $item]] getMaster]
+        set pads_width [expr {$pads_width + [ord::dbu_to_microns [$master getWidth]]}]
+    }
+    set side_length [tcl::mathfunc::max $side_length $pads_width]
+}
+set pad_limit [expr {$side_length + 2 * ($pad_depth + $seal_ring + $bond_pad)}]
+set core_limit [expr {[tcl::mathfunc::max $core_width $core_height] + 2 * $ring_depth}]
+set die_size [expr {ceil([tcl::mathfunc::max $pad_limit $core_limit] / 10.0) * 10.0}]
+set core_x [expr {($die_size - $core_width) / 2}]
+set core_y [expr {($die_size - $core_height) / 2}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_size $die_size] \
+    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+puts [format "lane %.2f x %.2f um, core %.2f x %.2f um, die %.0f um (pads need %.0f, core %.2f)" \
+    $lane_width $lane_height $core_width $core_height $die_size $pad_limit $core_limit]
+
+make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal4 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# pad ring
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -inst_pattern {.*} -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -inst_pattern {.*} -pin_pattern {^iovss$} -ground
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+make_fake_io_site -name IOLibSite -width 1 -height $pad_depth
+make_fake_io_site -name IOLibCSite -width $pad_depth -height $pad_depth
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
+    -offset [expr {$seal_ring + $bond_pad}]
+
 foreach {row items} [list IO_NORTH $north_pads IO_WEST $west_pads IO_EAST $east_pads IO_SOUTH $south_pads] {
     place_pads -row $row [lmap item $items { pad_instance $item }]
 }
@@ -95,10 +121,6 @@ place_io_terminals -allow_non_top_layer */pad
 remove_io_rows
 
 # lanes
-set lane_width 1650.0
-set lane_height 940.0
-set west_column 200.0
-set channel 40.0
 set site_width 0.48
 set row_height 3.78
 set block [ord::get_db_block]

@@ -11,4 +11,4 @@ read_def $build/$stage.def
 
 gui::set_display_controls "Instances/Physical/*" visible true
 gui::set_display_controls "Misc/Instances/names" visible true
-save_image -resolution 1.5 $build/$stage.png
+save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)

@@ -1,11 +1,14 @@
 set stage_input pdn
 source [file join [file dirname [info script]] setup.tcl]
-read_sdc $sdc_file
+read_flow_constraints
 source $platform/setRC.tcl
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 
 # global placement
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# scan chains
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # repair
 estimate_parasitics -placement

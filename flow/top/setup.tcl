@@ -27,3 +27,10 @@ if {![info exists stage_input]} {
 }
 
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# The function mode holds scan_en at 0. The flow frees it, so that its net gets a buffer tree
+# and the shift paths get hold repair.
+proc read_flow_constraints {} {
+    read_sdc $::sdc_file
+    unset_case_analysis [get_ports scan_en]
+}

@@ -1,0 +1,82 @@
+set stage_input place
+source [file join [file dirname [info script]] setup.tcl]
+read_flow_constraints
+source $platform/setRC.tcl
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+
+# lane clock pins
+# A lane view written before the lane's own tree shows its whole clock net at the pin (several pF),
+# which the tree cannot drive in balance. Such a pin gets a buffer of its own beside it.
+set block [ord::get_db_block]
+set lane_clock_load [get_property [lindex [get_lib_pins tracker_lane/clk] 0] capacitance]
+if {$lane_clock_load > 0.5} {
+    foreach lane {u_lane0 u_lane1} {
+        set pin_box [[[$block findInst $lane] findITerm clk] getBBox]
+        set location [list [expr {[ord::dbu_to_microns [$pin_box xMin]] - 25.0}] [ord::dbu_to_microns [$pin_box yMin]]]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $lane/clk] -location $location \
+            -buffer_name ${lane}_clock -net_name ${lane}_clock]
+        set_dont_touch $buffer
+    }
+    detailed_placement
+}
+
+# clock tree
+# The lanes' views carry their own insertion delay (max_clock_tree_path), which the tree
+# balances against, so their clk pins are reached that much earlier than the top's flops.
+# Liberty's fanout limit of 8 binds the tree too.
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+    -sink_clustering_size 8 -max_skew 0.2
+set_propagated_clock [all_clocks]
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The forwarded clocks res_clk and adc_sclk take the latency of one corner only when that corner
+# is alone in the session, so their pin checks are left out of repair here and judged at sign-off,
+# one corner at a time.
+set forwarded_ports [get_ports {res_data[*] res_valid res_sof adc_fsync}]
+set_false_path -to $forwarded_ports
+set_false_path -from [get_ports {adc_data[*]}]
+
+# repair
+repair_design
+detailed_placement
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.1
+
+# result window
+# The result pins must change within 1.5 ns of res_clk at the pads, and a rising data pad is about
+# 0.75 ns slower than the falling res_clk pad it is judged against. The test-mode muxes ahead of
+# res_data[7:0] get the stronger drive, and res_clk a delay cell, which centres the window.
+foreach bit {0 1 2 3 4 5 6 7} {
+    set pad_net [get_nets -of_objects [get_pins u_pad_res_data$bit/c2p]]
+    set driver [get_cells -of_objects [get_pins -of_objects $pad_net -filter "direction == output"]]
+    replace_cell $driver sg13g2_mux2_2
+    set_dont_touch $driver
+}
+set_dont_touch [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list u_pad_res_clk/c2p] \
+    -buffer_name res_clk_delay -net_name res_clk_delay]
+detailed_placement
+check_placement -verbose
+global_connect
+
+# timing behind the tree
+estimate_parasitics -placement
+report_design_area
+foreach {corner delay} {slow max fast min} {
+    puts [format "%s %s: worst slack %.3f ns, total negative slack %.3f ns" $corner $delay \
+        [worst_slack -$delay -corner $corner] [total_negative_slack -$delay -corner $corner]]
+}
+report_clock_skew
+report_clock_latency
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -format full_clock_expanded
+report_checks -path_delay min -corner fast -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build/cts.odb
+write_def $build/cts.def
