@@ -97,7 +97,7 @@ The plan of Calendula-HPT was reviewed before design work by reading the require
 Changes after the first synthesis
 =================================
 
-Three changes to the plan followed the first synthesis, and each was reviewed in the same way by reading the specification, the interface manual and the requirements. No failing case was found.
+Four changes to the plan followed the first synthesis, and each was reviewed in the same way by reading the specification, the interface manual and the requirements. No failing case was found.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +119,7 @@ Three changes to the plan followed the first synthesis, and each was reviewed in
      - Lane outline 1,629.12 x 1,088.64 um in place of about 1,650 x 940 um
      - The core becomes about 1,969 x 2,257 um and the square die about 3.07 mm. Each side then has 2,430 um between corners, room for 30 pads at 80 um against 25 on the east side, and the supply pairs stay on their sides. The result pins and ``res_clk`` use one pad cell and one load, launched by one clock edge.
      - Floorplan check of the lane; the top's floorplan and its result pin timing.
+   * - C4
+     - Each scan chain runs through its lane segment before its top segment
+     - With the top segment first, the lanes' ``scan_in`` pins were driven by lockup latches where the RTL drives them from ``adc_data``, so the lanes' inputs differed from the RTL in function mode. With the lane first, the only rewiring is behind the lanes' ``scan_out``, which the RTL reads only at the result pins' test-mode muxes. Those muxes pass ``result_word`` while ``test_mode`` is 0. The lockup latch opens while ``clk`` is low, so the top's first flop takes the lane's bit one cycle after it was launched, whatever the lanes' clock latency is, as long as it stays under half a period.
+     - Equivalence and RTL checks of the top's sign-off with ``test_mode`` and ``scan_en`` held at 0; chain length check; scan shift simulation of both final netlists.

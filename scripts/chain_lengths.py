@@ -120,7 +120,9 @@ def trace_chain(top, chain, lane_segments, used):
     top_flops = 0
     lane_flops = 0
     latches = 0
-    latch_before_lane = False
+    # A lockup latch must stand between a top flop and a lane segment, in either order.
+    previous_owner = "pad"
+    latch_since = False
     lane_seen = None
     inversions = 0
     for _ in range(len(top.cells) + 1):
@@ -130,22 +132,27 @@ def trace_chain(top, chain, lane_segments, used):
         if kind == "flop":
             if step[1] in used:
                 raise Broken(f"meets {step[1]} a second time")
+            if previous_owner == "lane" and not latch_since:
+                raise Broken(f"runs from {lane_seen} into {step[1]} with no lockup latch")
             used.add(step[1])
             top_flops += 1
-            latch_before_lane = False
+            previous_owner = "top"
+            latch_since = False
             net = top.net(step[1], "Q")
         elif kind == "latch":
             latches += 1
-            latch_before_lane = True
+            latch_since = True
             net = top.net(step[1], "Q")
         elif kind == "lane":
             instance, pin = step[1], step[2]
             wanted = (f"u_lane{chain // LANE_SEGMENTS}", f"scan_in[{chain % LANE_SEGMENTS}]")
             if (instance, pin) != wanted:
                 raise Broken(f"enters {instance}/{pin}, not {wanted[0]}/{wanted[1]}")
-            if not latch_before_lane:
+            if previous_owner == "top" and not latch_since:
                 raise Broken(f"enters {instance} with no lockup latch after the last top flop")
             lane_seen = instance
+            previous_owner = "lane"
+            latch_since = False
             lane_flops += len(lane_segments[chain % LANE_SEGMENTS][0])
             inversions += lane_segments[chain % LANE_SEGMENTS][1]
             net = top.net(instance, pin.replace("scan_in", "scan_out"))

@@ -44,12 +44,32 @@ for {set k 0} {$k < $chain_count} {incr k} {
 }
 
 # stitch
+# Each chain enters its lane segment straight from the ADC pad, as the RTL connects it, and
+# continues from the lane's scan output through a lockup latch into the top segment, whose last
+# flop takes the place of the lane's scan output at the result pin's test-mode mux.
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
 for {set k 0} {$k < $chain_count} {incr k} {
     set lane [$block findInst u_lane[expr {$k / $lane_segments}]]
-    set lane_input [$lane findITerm "scan_in\[[expr {$k % $lane_segments}]\]"]
-    set previous [$lane_input getNet]
+    set lane_output [$lane findITerm "scan_out\[[expr {$k % $lane_segments}]\]"]
+    set lane_net [$lane_output getNet]
+    set readers {}
+    foreach iterm [$lane_net getITerms] {
+        if {[$iterm getInst] ne $lane} { lappend readers $iterm }
+    }
+
+    # The lockup latch opens on the low phase of clk, so that the top's first flop cannot
+    # catch the lane's next bit, whatever the lanes' clock latency.
+    set latch [odb::dbInst_create $block $latch_master scan_lockup_$k]
+    set tie [odb::dbInst_create $block $tie_master scan_lockup_tie_$k]
+    set tie_net [odb::dbNet_create $block scan_lockup_high_$k]
+    set previous [odb::dbNet_create $block scan_lane_out_$k]
+    [$tie findITerm L_HI] connect $tie_net
+    [$latch findITerm RESET_B] connect $tie_net
+    [$latch findITerm D] connect $lane_net
+    [$latch findITerm GATE_N] connect [[$lane findITerm clk] getNet]
+    [$latch findITerm Q] connect $previous
+
     set walk [lindex $segments $k]
     foreach inst $walk {
         set scan_data [$inst findITerm SCD]
@@ -57,31 +77,22 @@ for {set k 0} {$k < $chain_count} {incr k} {
         $scan_data connect $previous
         set previous [[$inst findITerm Q] getNet]
     }
+    foreach iterm $readers {
+        $iterm disconnect
+        $iterm connect $previous
+    }
 
-    # The lockup latch opens on the low phase of clk, so that the lane's later clock
-    # cannot catch the top's next bit.
-    set latch [odb::dbInst_create $block $latch_master scan_lockup_$k]
-    set tie [odb::dbInst_create $block $tie_master scan_lockup_tie_$k]
-    set tie_net [odb::dbNet_create $block scan_lockup_high_$k]
-    set chain_net [odb::dbNet_create $block scan_lane_in_$k]
-    [$tie findITerm L_HI] connect $tie_net
-    [$latch findITerm RESET_B] connect $tie_net
-    [$latch findITerm D] connect $previous
-    [$latch findITerm GATE_N] connect [[$lane findITerm clk] getNet]
-    [$latch findITerm Q] connect $chain_net
-    $lane_input disconnect
-    $lane_input connect $chain_net
-
-    # beside the lane's pin, outside the halo
-    set pin_box [$lane_input getBBox]
-    set latch_x [expr {[$pin_box xMin] - [ord::microns_to_dbu 30.0]}]
+    # east of the lane's pin, outside the halo
+    set pin_box [$lane_output getBBox]
+    set latch_x [expr {[$pin_box xMax] + [ord::microns_to_dbu 30.0]}]
     set latch_y [$pin_box yMin]
     $latch setLocation $latch_x $latch_y
     $latch setPlacementStatus PLACED
-    $tie setLocation [expr {$latch_x - [ord::microns_to_dbu 10.0]}] $latch_y
+    $tie setLocation [expr {$latch_x + [ord::microns_to_dbu 10.0]}] $latch_y
     $tie setPlacementStatus PLACED
 
-    puts [format "scan chain %d: %d top flops, from %s to %s, into %s/scan_in\[%d\]" $k [llength $walk] \
-        [[lindex $walk 0] getName] [[lindex $walk end] getName] [$lane getName] [expr {$k % $lane_segments}]]
+    puts [format "scan chain %d: %s/scan_out\[%d\], then %d top flops from %s to %s, into %d readers" $k \
+        [$lane getName] [expr {$k % $lane_segments}] [llength $walk] [[lindex $walk 0] getName] \
+        [[lindex $walk end] getName] [llength $readers]]
 }
 global_connect
