@@ -375,7 +375,7 @@ All logic runs on ``clk``. The divided clocks leave the chip only, and the regis
 Scan
 ====
 
-There are eight chains of mux-D scan flops on ``clk``. Chain k enters on ``adc_data[k]``, runs through top segment k, then through segment k mod 4 of lane k / 4, and leaves on ``res_data[k]``. The top's flops are split into eight equal segments and each lane's into four, so the chain lengths differ by at most two flops. Lockup latches (sg13g2_dllrq_1) join the top and lane segments. In test mode ``reset_sync`` passes ``rst_n`` straight through, so that shifting never resets the chip, and ``res_data[7:0]`` show the chain outputs.
+There are eight chains of mux-D scan flops on ``clk``. Chain k enters on ``adc_data[k]``, runs through segment k mod 4 of lane k / 4, then through top segment k, and leaves on ``res_data[k]``. The lane segment comes first because the RTL connects the lanes' ``scan_in`` to ``adc_data`` and their ``scan_out`` to the result pins' test-mode muxes, so the lanes' inputs stay as the RTL has them and only the top's own flops are inserted between a lane and its result pin. The top's flops are split into eight equal segments and each lane's into four, so the chain lengths differ by at most two flops. A lockup latch (sg13g2_dllrq_1), open while ``clk`` is low, joins each lane segment to its top segment. In test mode ``reset_sync`` passes ``rst_n`` straight through, so that shifting never resets the chip, and ``res_data[7:0]`` show the chain outputs.
 
 Size
 ====
@@ -396,6 +396,8 @@ Chip
 ----
 
 The die is square and follows from the core. The core holds a 200 um west column, the lane width of 1,629.12 um and a 140 um east column, 1,969.12 um in all, and in height the two lanes of 1,088.64 um, the 40 um channel between them and a 40 um margin above ``u_lane0``, 2,257.28 um in all (4.445 mm2). Each side outside the core needs 405 um: 70 um of seal ring, 70 um of bond pad, 180 um of pad cell and 85 um for the core ring and the pad wires. The taller core side sets the die at 2,257.28 + 2 x 405 = 3,067.28 um, rounded up to 3,070 um (9.425 mm2). The pad ring alone would need 2,640 um, set by the 25 east pads at 80 um between two 180 um corners, so the die is limited by the core. The flow reads the lane's size from its LEF.
+
+The core outline follows from 53% utilization of the area that the lanes and their 10 um halos leave free. The two lanes take 3,656,561 um2 with their halos. The placed top logic, scan flops included, is 245,485 um2, and with 5% for hold cells it needs 486,338 um2 of free area at 53%. The core height is fixed by the two stacked lanes, the channel and the margin at 2,257.28 um, so that free area gives a core of (3,656,561 + 486,338) / 2,257.28 = 1,835.35 um by 2,257.28 um, 4,142,899 um2, with 206 um of columns beside the lanes. The die is set by the core's taller side in either case, so the columns are widened to 200 um in the west and 140 um in the east at no cost in die area. The west column then has room for the clock root, the ADC and SPI logic and the lanes' input diodes, and the east column for the result port. The core is 1,969.12 x 2,257.28 um, 4,444,855 um2, and the square die that the pad ring and this core need is 3,070 x 3,070 um, 9,424,900 um2. The routed top logic fills 34.5% of the core's free area of 788,294 um2.
 
 Lane clock tree
 ---------------
