@@ -42,7 +42,7 @@ set_false_path -to $forwarded_ports
 set_false_path -from [get_ports {adc_data[*]}]
 
 # repair
-repair_design
+repair_design_with_test_mode
 detailed_placement
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1

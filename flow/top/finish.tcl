@@ -1,4 +1,4 @@
-set stage_input route
+set stage_input eco
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 read_flow_constraints

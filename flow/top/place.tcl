@@ -12,7 +12,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # repair
 estimate_parasitics -placement
-repair_design
+repair_design_with_test_mode
 detailed_placement
 # Before the tree the forwarded clocks carry no latency, so their pins miss by the whole pad delay.
 # Repair leaves such far misses alone, and they are judged once the tree is built.

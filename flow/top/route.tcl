@@ -56,7 +56,7 @@ global_route -congestion_report_file $build/congestion.rpt
 # repair on global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design_with_test_mode
 repair_timing -setup -setup_margin 0.05
 
 # buffer chains
@@ -77,7 +77,7 @@ foreach buffer [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*"] {
 puts "chained buffers: [llength $chained]"
 if {[llength $chained] > 0} {
     remove_buffers {*}$chained
-    repair_design
+    repair_design_with_test_mode
     repair_timing -setup -setup_margin 0.05
 }
 repair_timing -hold -hold_margin 0.1
@@ -102,3 +102,8 @@ detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer Metal1 -to
 
 write_db $build/route.odb
 write_def $build/route.def
+
+# The database is written ahead of extraction, which drops the router's patches. The hold repair of
+# the next stage reads these parasitics.
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -allow_connection_faults
+write_spef $build/route.spef

@@ -34,3 +34,11 @@ proc read_flow_constraints {} {
     read_sdc $::sdc_file
     unset_case_analysis [get_ports scan_en]
 }
+
+# Design repair leaves nets under case analysis alone, so test_mode is freed while it runs, to give
+# the pad's wide fanout a buffer tree. Timing repair keeps it at 0.
+proc repair_design_with_test_mode {} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design
+    set_case_analysis 0 [get_ports test_mode]
+}

@@ -17,7 +17,7 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) KLAYOUT_HOME=$(KLAYOUT_TECH)
 
-.PHONY: top synth-top floorplan-top pdn-top place-top cts-top route-top finish-top signoff-top \
+.PHONY: top synth-top floorplan-top pdn-top place-top cts-top route-top eco-top finish-top signoff-top \
 	picture-top doc-picture-top clean-top
 
 top: finish-top picture-top
@@ -27,6 +27,7 @@ pdn-top: $(TOP_BUILD)/pdn.odb
 place-top: $(TOP_BUILD)/place.odb
 cts-top: $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/route.odb
+eco-top: $(TOP_BUILD)/eco.odb
 finish-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.odb
 picture-top: $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/place.png $(TOP_BUILD)/final.png
 doc-picture-top: doc/calendula.png
@@ -60,8 +61,11 @@ $(TOP_BUILD)/cts.hash: $(TOP_BUILD)/place.odb FORCE
 $(TOP_BUILD)/route.hash: $(TOP_BUILD)/cts.odb FORCE
 	$(call input_hash,$@,,$(TOP_BUILD)/cts.def $(call TOP_STAGE_INPUTS,route))
 
-$(TOP_BUILD)/finish.hash: $(TOP_BUILD)/route.odb FORCE
-	$(call input_hash,$@,,$(TOP_BUILD)/route.def $(call TOP_STAGE_INPUTS,finish))
+$(TOP_BUILD)/eco.hash: $(TOP_BUILD)/route.odb FORCE
+	$(call input_hash,$@,,$(TOP_BUILD)/route.def $(TOP_BUILD)/route.spef $(call TOP_STAGE_INPUTS,eco))
+
+$(TOP_BUILD)/finish.hash: $(TOP_BUILD)/eco.odb FORCE
+	$(call input_hash,$@,,$(TOP_BUILD)/eco.def $(call TOP_STAGE_INPUTS,finish))
 
 $(TOP_BUILD)/gds.hash: $(TOP_BUILD)/final.def FORCE
 	$(call input_hash,$@,,$(TOP_BUILD)/final.def $(LANE_GDS) $(TOP_LANE_LEF) \
@@ -121,5 +125,5 @@ doc/calendula.png: FORCE
 
 clean-top:
 	rm -rf $(TOP_BUILD)/synth.* $(TOP_BUILD)/floorplan.* $(TOP_BUILD)/pdn.* $(TOP_BUILD)/place.* \
-		$(TOP_BUILD)/cts.* $(TOP_BUILD)/route.* $(TOP_BUILD)/finish.* $(TOP_BUILD)/final.* \
+		$(TOP_BUILD)/cts.* $(TOP_BUILD)/route.* $(TOP_BUILD)/eco.* $(TOP_BUILD)/finish.* $(TOP_BUILD)/final.* \
 		$(TOP_BUILD)/gds.hash $(TOP_BUILD)/*.gds $(TOP_BUILD)/*.png
