@@ -118,6 +118,19 @@ LANE_SIGNOFF ?= build/signoff/tracker_lane
 signoff-lane: $(LANE_BUILD)/final.gds
 	signoff run signoff/tracker_lane.toml --out $(LANE_SIGNOFF) $(SIGNOFF_FLAGS) > $(LANE_BUILD)/signoff.out 2>&1
 
+# Every level from its sources to GDS and through the whole sign-off, lane first, since the top's
+# run reads the lane's report, then the project's own checks on the final netlists, the bench's
+# BIST run and the scan shift simulation included. Each step stops the target when it fails.
+.PHONY: signoff
+signoff:
+	$(MAKE) finish-lane
+	$(MAKE) signoff-lane SIGNOFF_FLAGS=--record
+	tail -n 1 $(LANE_BUILD)/signoff.out
+	$(MAKE) finish-top
+	$(MAKE) signoff-top
+	$(MAKE) checks
+	tests/run_bench.sh bist
+
 check-lane: $(LANE_BUILD)/place.odb
 	python3 flow/check_floorplan.py $(LANE_BUILD)/place.def --settings flow/lane/common.tcl
 
