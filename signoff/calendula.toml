@@ -10,7 +10,10 @@ gds = "build/calendula/final.gds"
 
 
 # port budgets beyond the specification's: adc_fsync must be stable 5 ns around the ADC's sampling edge,
-# the slow status outputs get a quarter of the period, and shift mode gives each scan pin 40% of its cycle
+# the slow status outputs get a quarter of the period, and shift mode gives each scan pin 40% of its cycle.
+# The status outputs and the shift-mode pins count from the mean clock arrival at the registers, as the
+# constraints give them: the status outputs are read against spi_sck or as levels, and a tester strobes
+# the scan pins against the chip's own clock, which reaches the registers about 2.5 ns after clk_in.
 [[timing.port]]
 name = "adc_fsync"
 modes = ["func", "bist"]
@@ -21,17 +24,20 @@ load_ff = 5000
 name = ["spi_miso", "irq", "bist_fail"]
 modes = ["func", "bist"]
 output_ns = [0.0, 2.174]
+against = "mean"
 load_ff = 5000
 
 [[timing.port]]
 name = "adc_data*"
 modes = ["shift"]
 input_ns = [0.0, 16.0]
+against = "mean"
 
 [[timing.port]]
 name = ["adc_fsync", "res_data*", "res_valid", "res_sof"]
 modes = ["shift"]
 output_ns = [0.0, 16.0]
+against = "mean"
 
 [[timing.port]]
 name = ["res_data*", "res_valid", "res_sof", "res_clk"]
@@ -42,6 +48,7 @@ load_ff = 10000
 name = ["spi_miso", "irq", "bist_fail"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+against = "mean"
 
 [[timing.port]]
 name = "*"
@@ -85,6 +92,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "tracker_lane"
 lef = "build/calendula/tracker_lane.lef"
 gds = "build/tracker_lane/final.gds"
+report = "build/signoff/tracker_lane/report.json"
 lib = { slow = "build/tracker_lane/views/tracker_lane_slow.lib", typical = "build/tracker_lane/views/tracker_lane_typ.lib", fast = "build/tracker_lane/views/tracker_lane_fast.lib" }
 
 [[crossing]]
