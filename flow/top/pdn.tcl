@@ -11,7 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set strap_pitch 75.6
 set strap_width 6.0
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 12.0 \
+# The inner ring must stay clear of u_lane1's halo at the core's south edge: at an offset of 12 um its
+# south side was cut between the two south VSS pads, which left them unconnected.
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 20.0 \
     -connect_to_pads -connect_to_pad_layers {TopMetal1 TopMetal2}
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 13.6 -extend_to_core_ring
