@@ -45,9 +45,6 @@ set_load 10.0 $result_ports
 set_load 10.0 [get_ports res_clk]
 set_load 5.0 [get_ports {adc_sclk adc_fsync spi_miso irq bist_fail}]
 
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-
 # asynchronous inputs
 set async_inputs [get_ports {spi_sck spi_cs_n spi_mosi sample_tick}]
 if {$mode ne "shift"} {
@@ -59,17 +56,23 @@ set_max_delay 8.6956 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # host outputs
-# spi_miso is sampled half an spi_sck period after it changes, and irq and bist_fail are sticky flags,
-# so a quarter period is left for the board.
-set_output_delay {*}$outside -max [expr {0.25 * $clk_period}] [get_ports {spi_miso irq bist_fail}]
-set_output_delay {*}$outside -min 0.0 [get_ports {spi_miso irq bist_fail}]
+# spi_miso is sampled half an spi_sck period (at least 50 ns) after it changes, and irq and bist_fail are
+# sticky flags, so each only has to settle at its pin within the clk_in period that launches it. In shift
+# mode they have 10 ns of the period left for the tester.
+if {$mode eq "shift"} {
+    set_output_delay -clock clk -max 10.0 [get_ports {spi_miso irq bist_fail}]
+} else {
+    set_output_delay -clock clk -max 0.0 [get_ports {spi_miso irq bist_fail}]
+}
+set_output_delay -clock clk -min 0.0 [get_ports {spi_miso irq bist_fail}]
 
 # adc interface
 if {$mode eq "shift"} {
-    set_input_delay {*}$outside -max [expr {0.4 * $clk_period}] [get_ports {adc_data[*]}]
-    set_input_delay {*}$outside -min 0.0 [get_ports {adc_data[*]}]
-    set_output_delay {*}$outside -max [expr {0.4 * $clk_period}] [get_ports adc_fsync]
-    set_output_delay {*}$outside -min 0.0 [get_ports adc_fsync]
+    # The tester holds each scan input 4 ns after the clk_in edge, as the ADCs hold their data.
+    set_input_delay -clock clk -max [expr {0.4 * $clk_period}] [get_ports {adc_data[*]}]
+    set_input_delay -clock clk -min 4.0 [get_ports {adc_data[*]}]
+    set_output_delay -clock clk -max [expr {0.4 * $clk_period}] [get_ports adc_fsync]
+    set_output_delay -clock clk -min 0.0 [get_ports adc_fsync]
 } else {
     set_input_delay -clock adc_sclk -max 14.0 [get_ports {adc_data[*]}]
     set_input_delay -clock adc_sclk -min 4.0 [get_ports {adc_data[*]}]
@@ -89,8 +92,8 @@ if {$mode eq "shift"} {
 
 # result interface
 if {$mode eq "shift"} {
-    set_output_delay {*}$outside -max [expr {0.4 * $clk_period}] $result_ports
-    set_output_delay {*}$outside -min 0.0 $result_ports
+    set_output_delay -clock clk -max [expr {0.4 * $clk_period}] $result_ports
+    set_output_delay -clock clk -min 0.0 $result_ports
 } else {
     # Data change on the clk edge that lowers res_clk and must stay within 1.5 ns of that edge at the
     # pads, so setup and hold compare them with the fall of res_clk from the same clk edge.

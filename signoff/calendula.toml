@@ -9,11 +9,9 @@ odb = "build/calendula/final.odb"
 gds = "build/calendula/final.gds"
 
 
-# port budgets beyond the specification's: adc_fsync must be stable 5 ns around the ADC's sampling edge,
-# the slow status outputs get a quarter of the period, and shift mode gives each scan pin 40% of its cycle.
-# The status outputs and the shift-mode pins count from the mean clock arrival at the registers, as the
-# constraints give them: the status outputs are read against spi_sck or as levels, and a tester strobes
-# the scan pins against the chip's own clock, which reaches the registers about 2.5 ns after clk_in.
+# port budgets beyond the specification's, against the clk_in pin: adc_fsync must be stable 5 ns around
+# the ADC's sampling edge, the status outputs settle within the period that launches them, and shift mode
+# gives each scan pin 40% of its cycle, with the scan inputs held 4 ns as the ADCs hold their data
 [[timing.port]]
 name = "adc_fsync"
 modes = ["func", "bist"]
@@ -23,21 +21,18 @@ load_ff = 5000
 [[timing.port]]
 name = ["spi_miso", "irq", "bist_fail"]
 modes = ["func", "bist"]
-output_ns = [0.0, 2.174]
-against = "mean"
+output_ns = [0.0, 0.0]
 load_ff = 5000
 
 [[timing.port]]
 name = "adc_data*"
 modes = ["shift"]
-input_ns = [0.0, 16.0]
-against = "mean"
+input_ns = [4.0, 16.0]
 
 [[timing.port]]
 name = ["adc_fsync", "res_data*", "res_valid", "res_sof"]
 modes = ["shift"]
 output_ns = [0.0, 16.0]
-against = "mean"
 
 [[timing.port]]
 name = ["res_data*", "res_valid", "res_sof", "res_clk"]
@@ -48,7 +43,6 @@ load_ff = 10000
 name = ["spi_miso", "irq", "bist_fail"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
-against = "mean"
 
 [[timing.port]]
 name = "*"

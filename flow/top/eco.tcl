@@ -20,6 +20,8 @@ foreach {corner delay} {slow max fast min} {
         $corner $delay [worst_slack -$delay -corner $corner] [total_negative_slack -$delay -corner $corner]]
 }
 report_checks -path_delay min -corner fast -group_path_count 10 -format end
+report_checks -path_delay max -corner slow -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set block [ord::get_db_block]
 set placed {}
@@ -27,8 +29,14 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# A gate can also end up over its capacitance limit once its wire is extracted (an inv_1 with 356 fF
+# against 300), so design repair runs again first. Its margins cover the sign-off's slow corner, which
+# scales wire capacitance by about 11% over this extraction.
 remove_fillers
 global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
+repair_design -cap_margin 15 -slew_margin 15
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -hold -hold_margin 0.05
 
 # Only new and resized cells move in legalization.
@@ -82,3 +90,4 @@ foreach {corner delay} {slow max fast min} {
         $corner $delay [worst_slack -$delay -corner $corner] [total_negative_slack -$delay -corner $corner]]
 }
 report_checks -path_delay min -corner fast -group_path_count 10 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
