@@ -26,8 +26,41 @@ class Broken(Exception):
     pass
 
 
+def test_mode_nets(design):
+    """Nets that carry test_mode from its pad, through buffers and inverters, with their inversions."""
+    pads = [instance for instance, pin in design.loads.get(design.find("test_mode"), [])
+            if instance and re.fullmatch(PAD_IN, design.cells[instance])]
+    if len(pads) != 1:
+        raise Broken(f"test_mode reaches {len(pads)} input pads")
+    found = {}
+    pending = [(design.net(pads[0], "p2c"), 0)]
+    while pending:
+        net, inversions = pending.pop()
+        if net is None or net in found:
+            continue
+        found[net] = inversions % 2
+        for instance, pin in design.loads.get(net, []):
+            if not instance:
+                continue
+            master = design.cells[instance]
+            if re.fullmatch(PASSING, master):
+                pending.append((design.net(instance, "X"), inversions))
+            elif re.fullmatch(INVERTER, master):
+                pending.append((design.net(instance, "Y"), inversions + 1))
+    return found
+
+
+def test_input(design, mux):
+    """The input of a mux that test_mode selects, or None where test_mode does not drive its select."""
+    select = design.net(mux, "S")
+    if select not in design.test_mode:
+        return None
+    return "A0" if design.test_mode[select] else "A1"
+
+
 def endpoints(design, net, through_mux):
-    """Scan pins reached from a net through buffers, delay cells, inverters and, if asked, muxes.
+    """Scan pins reached from a net through buffers, delay cells, inverters and, if asked, the input
+    of a mux that test_mode selects.
 
     Each comes with the number of inversions on the way (the repair turns some buffers into
     inverter pairs)."""
@@ -45,7 +78,8 @@ def endpoints(design, net, through_mux):
                     found.append(("port", pin, inversions))
                 continue
             master = design.cells[instance]
-            if re.fullmatch(PASSING, master) or (through_mux and re.fullmatch(MUX, master) and pin in ("A0", "A1")):
+            if re.fullmatch(PASSING, master) or (through_mux and re.fullmatch(MUX, master)
+                                                 and pin == test_input(design, instance)):
                 following = design.net(instance, "X")
                 if following:
                     pending.append((following, inversions))
@@ -187,6 +221,13 @@ def main():
         lane = netlist.Design(lane_module, netlist.masters_from(netlist.KIT_LEFS + args.lef))
         top = netlist.load(args.top_netlist, "calendula", args.lef, [lane_module])
     except (netlist.NetlistError, OSError) as error:
+        print(f"FAIL: {error}")
+        return 1
+
+    try:
+        top.test_mode = test_mode_nets(top)
+        lane.test_mode = {}
+    except Broken as error:
         print(f"FAIL: {error}")
         return 1
 

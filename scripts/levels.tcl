@@ -43,13 +43,60 @@ proc read_corner {corner} {
 }
 
 # Every net with a driver must carry parasitics, or the timing would be that of an unrouted design.
+# A signal port's net only joins its bond pad to its pad cell by abutment, and an output that the top
+# leaves unread has no wire either, so extraction gives such nets nothing. They are counted apart, and
+# every other unannotated driver fails the check.
+proc unread_output {pin} {
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} { return 0 }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { return 1 }
+    return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 \
+        && [llength [get_ports -quiet -of_objects $net]] == 0}]
+}
+
+proc pad_net {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { set net [get_nets -quiet [get_full_name $pin]] }
+    if {$net eq ""} { return 0 }
+    foreach other [get_pins -quiet -of_objects $net] {
+        set cell [get_cells -of_objects $other]
+        set master [get_property $cell ref_name]
+        if {![string match sg13g2_IOPad* $master] && ![string match bondpad_* $master]} { return 0 }
+    }
+    return 1
+}
+
 proc check_annotation {} {
-    with_output_to_variable text { report_parasitic_annotation }
-    if {![regexp {Found (\d+) unannotated drivers} $text -> missing]} {
+    with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
         give_up "no annotation report: $text"
     }
     regexp {Found (\d+) partially unannotated drivers} $text -> partial
-    puts "parasitics: $missing unannotated and [expr {[info exists partial] ? $partial : 0}] partly annotated drivers"
+    set missing 0
+    set pads 0
+    set unread 0
+    set names {}
+    foreach line [split $text "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { set pin [get_ports -quiet $name] }
+        if {$pin eq ""} { give_up "unannotated driver $name is neither a pin nor a port" }
+        if {[pad_net $pin]} {
+            incr pads
+        } elseif {[unread_output $pin]} {
+            incr unread
+        } else {
+            incr missing
+            lappend names $name
+        }
+    }
+    if {$pads + $unread + $missing != $listed} {
+        give_up "the annotation report lists $listed unannotated drivers, and [expr {$pads + $unread + $missing}] were read"
+    }
+    puts "parasitics: $missing unannotated drivers, $pads pad nets without wire, $unread unread outputs,\
+        [expr {[info exists partial] ? $partial : 0}] partly annotated drivers"
+    if {$missing} { puts "unannotated: [lrange $names 0 9]" }
     return $missing
 }
 
