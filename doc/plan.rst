@@ -399,6 +399,8 @@ The die is square and follows from the core. The core holds a 200 um west column
 
 The core outline follows from 53% utilization of the area that the lanes and their 10 um halos leave free. The two lanes take 3,656,561 um2 with their halos. The placed top logic, scan flops included, is 245,485 um2, and with 5% for hold cells it needs 486,338 um2 of free area at 53%. The core height is fixed by the two stacked lanes, the channel and the margin at 2,257.28 um, so that free area gives a core of (3,656,561 + 486,338) / 2,257.28 = 1,835.35 um by 2,257.28 um, 4,142,899 um2, with 206 um of columns beside the lanes. The die is set by the core's taller side in either case, so the columns are widened to 200 um in the west and 140 um in the east at no cost in die area. The west column then has room for the clock root, the ADC and SPI logic and the lanes' input diodes, and the east column for the result port. The core is 1,969.12 x 2,257.28 um, 4,444,855 um2, and the square die that the pad ring and this core need is 3,070 x 3,070 um, 9,424,900 um2. The routed top logic fills 34.5% of the core's free area of 788,294 um2.
 
+The lane's GDS carries no metal fill. The chip's fill covers the whole die inside the seal ring, the lanes included on Metal2 to Metal5, and keeps Metal2 to Metal4 off the SRAMs, so that every 800 um window meets the kit's 25% coverage rule.
+
 Lane clock tree
 ---------------
 
