@@ -214,3 +214,39 @@ One row per run that reached a stage worth recording. WNS, TNS and hold are in n
      - 0
      - -
      - 282,918
+   * - 2026-12-22-top-second-pass (lane-first chains, test_mode repair, 6 um straps, routed hold repair)
+     - calendula
+     - slack, electrical, clocks, grid and routing sign-off; ir 1.70% on VSS
+     - 0.322
+     - 0
+     - 0.087
+     - 0
+     - 0
+     - -
+   * - 2026-12-22-top-second-pass (inner ring at 20 um)
+     - calendula
+     - whole sign-off, stopped: lock refused the port budgets' reference, one capacitance miss
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - 2026-12-22-top-second-pass (budgets against the pin, routed design repair)
+     - calendula
+     - lock, sdc, slack, electrical and clocks sign-off; one capacitance miss
+     - 0.756
+     - 0
+     - 0.101
+     - 0
+     - -
+     - -
+   * - 2026-12-22-top-second-pass (design repair margin 15%)
+     - calendula
+     - whole sign-off
+     - 0.756
+     - 0
+     - 0.101
+     - 0
+     - 0
+     - 281,535

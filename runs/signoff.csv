@@ -1,4 +1,21 @@
 name,figure,value
+calendula,bench_bist_cycles,5138
+calendula,bench_latency_cycles,69
+calendula,bench_mbins_per_s,26.214
+calendula,cell_area_um2,281535
+calendula,core_area_um2,4.43583e+06
+calendula,die_area_um2,9.4249e+06
+calendula,excepted_endpoints,204
+calendula,exceptions,13
+calendula,hold_slack_ns,0.100782
+calendula,max_delays_ns,8.6956
+calendula,multicycles,15
+calendula,period_ns,8.6956
+calendula,power_mw,59.8713
+calendula,setup_slack_ns,0.756075
+calendula,synth_cells,7066
+calendula,timed_endpoints,26238
+calendula,wire_length_um,1.5577e+06
 tracker_lane,bench_bist_cycles,5138
 tracker_lane,bench_latency_cycles,69
 tracker_lane,bench_mbins_per_s,26.214
