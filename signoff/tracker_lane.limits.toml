@@ -19,3 +19,7 @@ ir_drop_pct = 1.5
 
 [routing]
 top_layer = "Metal5"
+
+[[goal]]
+figure = "die_area_um2"
+max = 1773525
