@@ -2,6 +2,8 @@ include tools/tools.mk
 include flow/top/top.mk
 include tests/ci.mk
 include scripts/checks.mk
+include scripts/test.mk
+include flow/handoff.mk
 
 .DEFAULT_GOAL := all
 
