@@ -14,10 +14,7 @@ fi
 
 # build
 mkdir -p "$build"
-verilator --binary --timing -j 4 --timescale 1ns/1ps \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-ASSIGNIN \
-  "${defines[@]}" --top-module calendula_tb -Mdir "$build/obj" -f tb/sim.f \
-  > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
+tools/bench_build.sh "$build/obj" calendula_tb "${defines[@]}" -f tb/sim.f > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
 
 # runs
 passed=0
@@ -27,7 +24,7 @@ for run in "${runs[@]}"; do
   start=$(date +%s.%N)
   "$build/obj/Vcalendula_tb" +test=$run +period_ns=8.6956 > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  # verilator appends its own report lines after the bench's last line
+  # the simulator appends its own report lines after the bench's last line
   if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ]; then
     result=PASS
     passed=$((passed + 1))
