@@ -84,7 +84,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "tracker_lane"
-lef = "build/calendula/tracker_lane.lef"
+lef = "build/tracker_lane/views/tracker_lane.lef"
 gds = "build/tracker_lane/final.gds"
 report = "build/signoff/tracker_lane/report.json"
 lib = { slow = "build/tracker_lane/views/tracker_lane_slow.lib", typical = "build/tracker_lane/views/tracker_lane_typ.lib", fast = "build/tracker_lane/views/tracker_lane_fast.lib" }

@@ -59,8 +59,9 @@ set rot_width [microns [[$macro(u_rot) getMaster] getWidth]]
 set rot_height [microns [[$macro(u_rot) getMaster] getHeight]]
 
 # Banks sit flush with the die edges, so the halos of a bank row cover its whole
-# width and only the rotation macro takes area out of the channel.
-set die_width [expr {ceil((2 * $bank_width + 2 * $halo) / $site_width) * $site_width}]
+# width and only the rotation macro takes area out of the channel. The width is rounded down
+# to the site grid, so the gap between the banks of a row is a little under two halos.
+set die_width [expr {floor((2 * $bank_width + 2 * $halo) / $site_width) * $site_width}]
 set bank_band [expr {$bank_height + $halo}]
 set rot_blocked [expr {($rot_width + 2 * $halo) * ($rot_height + 2 * $halo)}]
 set channel [expr {($free_area + $rot_blocked) / $die_width}]

@@ -42,5 +42,42 @@ if {$stage eq "place"} {
 
 write_timing_model -library_name tracker_lane_$corner $views/tracker_lane_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/tracker_lane.lef
+    # abstract
+    # Every layer in use is closed over the whole block, except TopMetal1. It holds only the supply
+    # straps, which are pins, so the top's grid can drop its vias onto them and nothing else is covered.
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+                    error "signal net [$net getName] has a TopMetal1 shape, so the abstract cannot open TopMetal1"
+                }
+            }
+        }
+    }
+    set def [open $build/$stage.def]
+    set in_nets 0
+    while {[gets $def line] >= 0} {
+        if {[string match "NETS *" $line]} { set in_nets 1 }
+        if {[string match "END NETS*" $line]} break
+        if {$in_nets && [string match "*TopMetal1*" $line]} {
+            error "a signal net is routed on TopMetal1, so the abstract cannot open TopMetal1: $line"
+        }
+    }
+    close $def
+
+    set closed $views/tracker_lane_closed.lef
+    write_abstract_lef -bloat_occupied_layers $closed
+    set source [open $closed]
+    set lef [open $views/tracker_lane.lef w]
+    set obstruction 0
+    set skip 0
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\s*OBS\s*$} $line]} { set obstruction 1 }
+        if {$obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} { set skip [expr {$layer eq "TopMetal1"}] }
+        if {$obstruction && [regexp {^\s*END\s*$} $line]} { set obstruction 0; set skip 0 }
+        if {!$skip} { puts $lef $line }
+    }
+    close $source
+    close $lef
 }

@@ -5,7 +5,7 @@ LANE_VIEWS ?= build/tracker_lane/views
 LANE_GDS ?= build/tracker_lane/final.gds
 TOP_RTL ?= rtl/tracker_lane.sv $(filter-out rtl/tracker_lane.sv rtl/lane_%.sv rtl/mult_25x20.sv \
 	rtl/sram_512x64.sv rtl/sram_512x32.sv, $(wildcard rtl/*.sv))
-TOP_LANE_LEF := $(TOP_BUILD)/tracker_lane.lef
+TOP_LANE_LEF := $(LANE_VIEWS)/tracker_lane.lef
 TOP_VIEWS := $(TOP_LANE_LEF) $(LANE_VIEWS)/tracker_lane_slow.lib $(LANE_VIEWS)/tracker_lane_fast.lib
 TOP_SIGNOFF := signoff/calendula.toml
 SIGNOFF_ONLY ?=
@@ -32,18 +32,11 @@ finish-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.odb
 picture-top: $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/place.png $(TOP_BUILD)/final.png
 doc-picture-top: doc/calendula.png
 
-# The lane's abstract blocks TopMetal1 over the whole block, its supply straps included, which
-# keeps the top's grid from dropping vias onto them. The top reads a copy without that blockage.
-$(TOP_LANE_LEF): $(LANE_VIEWS)/tracker_lane.lef
-	@mkdir -p $(TOP_BUILD)
-	awk '/^  OBS/ {obs = 1} obs && /^    LAYER / {skip = ($$2 == "TopMetal1")} obs && /^  END/ {obs = 0; skip = 0} !skip' \
-		$< > $@
-
 # Each stage reruns when the hash of its inputs changes (input_hash in the root Makefile).
 TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS) tools/synth_top.tcl tools/tools.mk
 TOP_STAGE_INPUTS = $(TOP_SDC) $(TOP_VIEWS) flow/top/setup.tcl flow/top/$(1).tcl tools/tools.mk
 
-$(TOP_BUILD)/synth.hash: $(TOP_LANE_LEF) FORCE
+$(TOP_BUILD)/synth.hash: $(TOP_VIEWS) FORCE
 	$(call input_hash,$@,MULT_COUNT=$(TOP_MULT_COUNT),$(TOP_SYNTH_INPUTS))
 
 $(TOP_BUILD)/floorplan.hash: $(TOP_BUILD)/synth.v FORCE
@@ -53,7 +46,7 @@ $(TOP_BUILD)/pdn.hash: $(TOP_BUILD)/floorplan.odb FORCE
 	$(call input_hash,$@,,$(TOP_BUILD)/floorplan.def $(call TOP_STAGE_INPUTS,pdn))
 
 $(TOP_BUILD)/place.hash: $(TOP_BUILD)/pdn.odb FORCE
-	$(call input_hash,$@,,$(TOP_BUILD)/pdn.def $(call TOP_STAGE_INPUTS,place) flow/top/scan_stitch.tcl)
+	$(call input_hash,$@,,$(TOP_BUILD)/pdn.def $(call TOP_STAGE_INPUTS,place) flow/top/scan_stitch.tcl flow/top/reset_tree.tcl)
 
 $(TOP_BUILD)/cts.hash: $(TOP_BUILD)/place.odb FORCE
 	$(call input_hash,$@,,$(TOP_BUILD)/place.def $(call TOP_STAGE_INPUTS,cts))
