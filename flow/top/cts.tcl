@@ -72,6 +72,7 @@ foreach {corner delay} {slow max fast min} {
 }
 report_clock_skew
 report_clock_latency
+report_reset_slack
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -format full_clock_expanded

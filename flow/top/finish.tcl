@@ -46,6 +46,7 @@ foreach {corner delay} {slow max fast min} {
         [worst_slack -$delay -corner $corner] [total_negative_slack -$delay -corner $corner]]
 }
 report_clock_skew
+report_reset_slack
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -format full_clock_expanded

@@ -9,14 +9,6 @@ set lane_master [[ord::get_db] findMaster tracker_lane]
 set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
 set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
 
-# core
-set west_column 200.0
-set east_column 140.0
-set channel 40.0
-set top_margin 40.0
-set core_width [expr {$west_column + $lane_width + $east_column}]
-set core_height [expr {2 * $lane_height + $channel + $top_margin}]
-
 # A signal pad is found through its port, a supply pad by its cell and side.
 proc pad_instance {item} {
     set block [ord::get_db_block]
@@ -52,6 +44,41 @@ for {set bit 0} {$bit < 16} {incr bit} {
 lappend east_pads {IOVss east 0} {IOVdd east 0}
 set south_pads {{Vdd south 0} {Vss south 0} {IOVdd south 0} {IOVss south 0} {Vdd south 1} {Vss south 1}}
 
+# logic area once scanned, by column: the result port in the east, all other logic in the west
+source [file join [file dirname [info script]] scan_swap.tcl]
+set west_area 0.0
+set east_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad]} continue
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[string match u_result_port* [$inst getName]]} {
+        set east_area [expr {$east_area + $area}]
+    } else {
+        set west_area [expr {$west_area + $area}]
+    }
+}
+
+# core
+# The core is 53% utilized in the area that the lanes and their halos leave free, with 5% of the logic
+# added for hold cells. Its height is set by the stacked lanes, the channel between them and the margin
+# above u_lane0, so the area sets its width. The columns beside the lanes share that width in proportion
+# to the logic that each holds.
+set utilization 0.53
+set hold_share 0.05
+set lane_halo 10.0
+set channel 40.0
+set top_margin 40.0
+set core_height [expr {2 * $lane_height + $channel + $top_margin}]
+set lanes_area [expr {2 * ($lane_width + 2 * $lane_halo) * ($lane_height + 2 * $lane_halo)}]
+set logic_area [expr {($west_area + $east_area) * (1 + $hold_share) / $utilization}]
+set columns [expr {($lanes_area + $logic_area) / $core_height - $lane_width}]
+set west_column [expr {round($columns * $west_area / ($west_area + $east_area) / 0.48) * 0.48}]
+set east_column [expr {ceil(($columns - $west_column) / 0.48) * 0.48}]
+set core_width [expr {$west_column + $lane_width + $east_column}]
+puts [format "logic %.0f um2 west, %.0f um2 east once scanned, core %.0f um2 needed, columns %.2f and %.2f um" \
+    $west_area $east_area [expr {$lanes_area + $logic_area}] $west_column $east_column]
+
 # die
 # The ring depth counts seal ring, bond pad, pad cell and the gap for the core ring and the pad wires.
 set seal_ring 70.0
@@ -71,7 +98,7 @@ foreach side [list $north_pads $west_pads $east_pads $south_pads] {
 set pad_limit [expr {$side_length + 2 * ($pad_depth + $seal_ring + $bond_pad)}]
 set core_limit [expr {[tcl::mathfunc::max $core_width $core_height] + 2 * $ring_depth}]
 set die_size [expr {ceil([tcl::mathfunc::max $pad_limit $core_limit] / 10.0) * 10.0}]
-set core_x [expr {($die_size - $core_width) / 2}]
+set core_x [expr {floor(($die_size - $core_width) / 2 / 0.48) * 0.48}]
 set core_y [expr {($die_size - $core_height) / 2}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_size $die_size] \
@@ -137,7 +164,6 @@ foreach name {u_lane0 u_lane1} {
 }
 
 # Rows stop short of the lanes, so that cells leave their pins free.
-set lane_halo 10.0
 cut_rows -halo_width_x $lane_halo -halo_width_y $lane_halo
 
 # Cells in the channel and in the margin above u_lane0 are held to half density, to leave room for
@@ -172,9 +198,6 @@ foreach iterm [[[$clock_pad findITerm p2c] getNet] getITerms] {
 place_inst -name [$root getName] -location [list $root_x [ord::dbu_to_microns $row_y]] -orientation $row_orient \
     -status FIRM
 $root setDoNotTouch 1
-
-# scan flops
-source [file join [file dirname [info script]] scan_swap.tcl]
 
 write_db $build/floorplan.odb
 write_def $build/floorplan.def

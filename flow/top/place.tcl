@@ -19,6 +19,10 @@ detailed_placement
 repair_timing -setup -setup_margin 0.1 -within_reach
 detailed_placement
 improve_placement
+
+# reset tree
+source [file join [file dirname [info script]] reset_tree.tcl]
+detailed_placement
 check_placement -verbose
 global_connect
 
@@ -29,6 +33,7 @@ foreach {corner delay} {slow max fast min} {
     puts [format "%s %s: worst slack %.3f ns, total negative slack %.3f ns" $corner $delay \
         [worst_slack -$delay -corner $corner] [total_negative_slack -$delay -corner $corner]]
 }
+report_reset_slack
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -format full_clock_expanded

@@ -42,3 +42,14 @@ proc repair_design_with_test_mode {} {
     repair_design
     set_case_analysis 0 [get_ports test_mode]
 }
+
+# recovery and removal at the reset pins of the top's registers and at the lanes' rst_n
+proc report_reset_slack {} {
+    set pins [concat [get_pins -hierarchical */RESET_B] [get_pins {u_lane0/rst_n u_lane1/rst_n}]]
+    foreach {corner delay check} {slow max recovery fast max recovery slow min removal fast min removal} {
+        set paths [find_timing_paths -path_delay $delay -to $pins -corner $corner]
+        if {[llength $paths] == 0} { error "no $check path to the reset pins at the $corner corner" }
+        puts [format "reset %s at the %s corner: worst slack %.3f ns" $check $corner \
+            [get_property [lindex $paths 0] slack]]
+    }
+}
