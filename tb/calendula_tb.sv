@@ -106,6 +106,7 @@ module calendula_tb;
 
   result_receiver #(.MAX_SETS(MAX_SETS)) u_receiver (
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .res_clk   (res_clk),
     .res_data  (res_data),
     .res_valid (res_valid),

@@ -5,6 +5,7 @@ module result_receiver #(
   parameter int MAX_SETS = 24
 ) (
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        res_clk,
   input  logic [15:0] res_data,
   input  logic        res_valid,
@@ -19,6 +20,8 @@ module result_receiver #(
   int          received = 0;
   int          errors = 0;
   int          aborted = 0;
+  int          held = 0;
+  logic [15:0] last_word = '0;
   string       run_name = "";
 
   initial begin
@@ -49,10 +52,28 @@ module result_receiver #(
 
   // a reset drops the rest of a set in flight
   always @(negedge rst_n) begin
+    last_word = '0;
     if (received % SET_WORDS != 0) begin
       received = (received / SET_WORDS + 1) * SET_WORDS;
       aborted = aborted + 1;
     end
+  end
+
+  // between words res_data keeps the last word sent, or 0 after reset; in test mode
+  // its low byte carries the scan outputs
+  always @(posedge res_clk) begin
+    logic [15:0] compared;
+    compared = test_mode ? 16'hff00 : 16'hffff;
+    if (rst_n === 1'b1 && res_valid === 1'b0) begin
+      held = held + 1;
+      if ((res_data & compared) !== (last_word & compared)) begin
+        if (errors < 10)
+          $display("BENCH ERROR run %s: res_data is %04h between words, the last word sent was %04h", run_name, res_data, last_word);
+        errors = errors + 1;
+      end
+    end
+    if (rst_n === 1'b1 && res_valid === 1'b1)
+      last_word = res_data;
   end
 
   always @(posedge res_clk) begin
