@@ -58,7 +58,8 @@
       "+test=reset",
       "+test=innovation",
       "+test=registers",
-      "+test=schedule"
+      "+test=schedule",
+      "+test=passes"
     ],
     "timescale": "1ns/1ps",
     "defines": [

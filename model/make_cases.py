@@ -244,7 +244,7 @@ class Case:
             out.write(HEADER)
             for count in (len(self.ops), len(self.frames), len(self.words), len(self.window)):
                 out.write("%08x\n" % count)
-        assert len(self.ops) <= 8192 and len(self.frames) <= 128
+        assert len(self.ops) <= 8192 and len(self.frames) <= 320
         assert len(self.words) <= 24 * tm.WORDS_PER_SET and len(self.window) <= 256
         print("%-12s ops %5d frames %4d sets %3d window %3d" % (
             self.name, len(self.ops), len(self.frames), len(self.words) // tm.WORDS_PER_SET, len(self.window)))
@@ -890,9 +890,26 @@ def case_schedule():
     return case
 
 
+def case_passes():
+    case = Case("passes", 12)
+    case.standard_setup(decimation=16)
+
+    # SAMPLES counts past bit 8, with every 16th pass an output pass
+    case.passes(250)
+    for _ in range(7):
+        case.tracked_pass()
+        case.poll(tm.REG_SAMPLES, case.chip.pass_count, 0xFFFF, ge=True)
+        case.read(tm.REG_SAMPLES)
+    case.stop()
+    case.read(tm.REG_SAMPLES)
+    case.check_status_stopped()
+    case.output_count()
+    return case
+
+
 CASES = [case_workload, case_bist, case_restart, case_decimation, case_rotation,
          case_reset, case_innovation, case_registers,
-         case_schedule]
+         case_schedule, case_passes]
 
 
 def main():

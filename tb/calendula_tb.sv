@@ -3,7 +3,7 @@
 module calendula_tb;
 
   localparam int MAX_OPS = 8192;
-  localparam int MAX_FRAMES = 128;
+  localparam int MAX_FRAMES = 320;
   localparam int MAX_SETS = 24;
   localparam int MAX_WINDOW = 256;
   localparam int SET_WORDS = 6144;
