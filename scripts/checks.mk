@@ -6,6 +6,8 @@ CHECK_LANE_RUN ?= build/signoff/tracker_lane
 CHECK_TOP_RUN ?= build/signoff/calendula
 CHECK_LANE_NETLIST ?= $(CHECK_LANE_RUN)/layout/final.v
 CHECK_TOP_NETLIST ?= $(CHECK_TOP_RUN)/layout/final.v
+CHECK_LANE_FLOORPLAN ?= build/tracker_lane/floorplan.def
+CHECK_LANE_PLACED ?= build/tracker_lane/place.def
 CHECK_LANE_DEF ?= build/tracker_lane/final.def
 CHECK_CORNERS := slow fast
 CHECK_MODES := func bist shift
@@ -62,7 +64,7 @@ check-ir:
 	python3 scripts/ir_shares.py $(CHECK_LANE_RUN)/report.json $(CHECK_TOP_RUN)/report.json
 
 check-utilization:
-	python3 scripts/utilization.py $(CHECK_LANE_DEF)
+	python3 scripts/utilization.py $(CHECK_LANE_FLOORPLAN) --placed $(CHECK_LANE_PLACED) --routed $(CHECK_LANE_DEF)
 
 # Each check must fail on an input spoiled on purpose. Where the original is missing, nothing
 # can be spoiled and this target fails, since a check that fails on a missing file proves little.
@@ -117,7 +119,7 @@ test-checks:
 			$(CHECK_LANE_RUN)/report.json > $(CHECK_BAD)/lane_report.json; \
 		expect_failure 'VDD: lane drop 2.9' python3 scripts/ir_shares.py $(CHECK_BAD)/lane_report.json $(CHECK_TOP_RUN)/report.json; }; \
 	name=utilization; \
-	original $(CHECK_LANE_DEF) && { \
-		sed -E 's/ \+ HALO [0-9 ]+;/ ;/' $(CHECK_LANE_DEF) > $(CHECK_BAD)/lane_no_halo.def; \
+	original $(CHECK_LANE_FLOORPLAN) && { \
+		sed -E 's/ \+ HALO [0-9 ]+;/ ;/' $(CHECK_LANE_FLOORPLAN) > $(CHECK_BAD)/lane_no_halo.def; \
 		expect_failure 'FAIL: utilization' python3 scripts/utilization.py $(CHECK_BAD)/lane_no_halo.def --halo 0; }; \
 	if [ $$failed -ne 0 ]; then echo "check tests failed"; exit 1; fi; echo "every check failed on its spoiled input"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cell area over the core area that the macros and their halos leave free."""
+"""Lane utilization by the sizing rule, on the floorplan, with the placed and routed figures beside it."""
 
 import argparse
 import os
@@ -13,10 +13,12 @@ import check_floorplan  # noqa: E402
 # Fill and decap cells go in after routing and would count the whole free area.
 NOT_COUNTED = r"sg13g2_(fill|decap)_\d+"
 
-# The lane was sized for 53% with its scan flops and 5% of hold cells. Repair after placement adds
-# or removes a few points around that estimate, so the floorplan check's window of 50% to 56% holds
-# here as well.
-LOW, HIGH = (100 * share for share in check_floorplan.UTILIZATION_RANGE)
+# The lane outline is sized for 53% of the free area, from the synthesized cells with their scan
+# flops and 5% added for hold cells. The floorplan holds exactly those cells, since the flops are
+# swapped there. Rounding the die to whole rows and sites moves the figure by well under a point.
+TARGET = 53.0
+TOLERANCE = 1.0
+HOLD_SHARE = 0.05
 
 
 def lef_classes(paths):
@@ -41,66 +43,40 @@ def def_rows(path, units):
     return rows
 
 
-def main():
-    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file")
-    parser.add_argument("--lef", action="append", default=[
-        os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-        os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_512x64_c2_bm_bist.lef"),
-        os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_512x32_c2_bm_bist.lef"),
-    ])
-    parser.add_argument("--halo", type=float, default=30.0, help="um around a macro whose DEF gives no halo")
-    parser.add_argument("--target", type=float, default=53.0, help="%%")
-    parser.add_argument("--tolerance", type=float, default=(HIGH - LOW) / 2, help="%% either side of the target")
-    args = parser.parse_args()
+def fail(message):
+    print(f"FAIL: {message}")
+    print("utilization check failed")
+    return 1
 
-    for path in [args.def_file] + args.lef:
-        if not os.path.isfile(path):
-            print(f"FAIL: {path} does not exist")
-            print("utilization check failed")
-            return 1
 
-    sizes, blocks = check_floorplan.read_lef_sizes(args.lef)
-    classes = lef_classes(args.lef)
+def measure(def_file, sizes, blocks, classes, halo):
+    """Free area of the core and standard-cell area of one DEF, or an error text."""
     try:
-        die, components, _ = check_floorplan.read_def(args.def_file)
+        die, components, _ = check_floorplan.read_def(def_file)
     except (AttributeError, KeyError) as error:
-        print(f"FAIL: {args.def_file} lacks a section that the reader needs ({error})")
-        print("utilization check failed")
-        return 1
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(args.def_file).read(2000000)).group(1))
-    failures = []
-
+        return f"{def_file} lacks a section that the reader needs ({error})"
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(def_file).read(2000000)).group(1))
     unknown = sorted({c["master"] for c in components if c["master"] not in sizes})
     if unknown:
-        failures.append(f"no LEF for {', '.join(unknown[:5])}")
-    unplaced = [c["name"] for c in components if c["origin"] is None]
-    if unplaced:
-        failures.append(f"{len(unplaced)} components are not placed, such as {unplaced[0]}")
-    if failures:
-        for failure in failures:
-            print(f"FAIL: {failure}")
-        print("utilization check failed")
-        return 1
+        return f"{def_file}: no LEF for {', '.join(unknown[:5])}"
 
     # macros with their halos
     macros = [c for c in components if c["master"] in blocks]
+    if not macros:
+        return f"{def_file}: no macro found"
+    if any(macro["origin"] is None for macro in macros):
+        return f"{def_file}: a macro is not placed"
     keep_outs = []
     for macro in macros:
         box = check_floorplan.footprint(macro, sizes)
-        left, bottom, right, top = macro["halo"] or (args.halo,) * 4
+        left, bottom, right, top = macro["halo"] or (halo,) * 4
         keep_outs.append(check_floorplan.clip((box[0] - left, box[1] - bottom, box[2] + right, box[3] + top), die))
-    if not macros:
-        failures.append("no macro found")
 
     # The DEF holds no core box, and rows are cut around the macros, so the core is taken as the box
     # around the rows and the keep-out areas.
-    rows = def_rows(args.def_file, units)
+    rows = def_rows(def_file, units)
     if not rows:
-        print("FAIL: the DEF has no rows")
-        print("utilization check failed")
-        return 1
+        return f"{def_file} has no rows"
     row_height = min(size[1] for name, size in sizes.items() if classes.get(name) == "CORE" and size[1] > 0)
     row_boxes = [(x, y, x + max(across * step_x, step_x), y + max(up * step_y, row_height))
                  for x, y, across, up, step_x, step_y in rows]
@@ -108,24 +84,64 @@ def main():
     core = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     blocked = check_floorplan.union_area([check_floorplan.clip(box, core) for box in keep_outs])
-    free_area = core_area - blocked
 
     cells = [c for c in components
              if classes.get(c["master"]) == "CORE" and not re.fullmatch(NOT_COUNTED, c["master"])]
     cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells)
-    utilization = 100.0 * cell_area / free_area
+    return {"core": core, "macros": len(macros), "blocked": blocked, "free": core_area - blocked,
+            "cells": len(cells), "cell_area": cell_area}
 
-    low, high = args.target - args.tolerance, args.target + args.tolerance
-    print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {len(macros)} macros block {blocked:.0f} um2, "
-          f"free area {free_area:.0f} um2")
-    print(f"{len(cells)} cells of {cell_area:.0f} um2: utilization {utilization:.1f}% "
-          f"(target {args.target:g}%, allowed {low:g}% to {high:g}%)")
-    if not low <= utilization <= high:
-        failures.append(f"utilization {utilization:.1f}% lies outside {low:g}% to {high:g}%")
-    for failure in failures:
-        print(f"FAIL: {failure}")
-    print("utilization check " + ("failed" if failures else "passed"))
-    return 1 if failures else 0
+
+def main():
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("floorplan_def", help="the floorplan, with the scan flops swapped in and no other cell added")
+    parser.add_argument("--placed", help="placed DEF, reported beside the rule's figure")
+    parser.add_argument("--routed", help="routed DEF, reported beside the rule's figure")
+    parser.add_argument("--lef", action="append", default=[
+        os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+        os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_512x64_c2_bm_bist.lef"),
+        os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_512x32_c2_bm_bist.lef"),
+    ])
+    parser.add_argument("--halo", type=float, default=30.0, help="um around a macro whose DEF gives no halo")
+    args = parser.parse_args()
+
+    stages = [("floorplan", args.floorplan_def), ("placed", args.placed), ("routed", args.routed)]
+    stages = [(stage, path) for stage, path in stages if path]
+    for path in [path for _, path in stages] + args.lef:
+        if not os.path.isfile(path):
+            return fail(f"{path} does not exist")
+
+    sizes, blocks = check_floorplan.read_lef_sizes(args.lef)
+    classes = lef_classes(args.lef)
+    figures = {}
+    for stage, path in stages:
+        figure = measure(path, sizes, blocks, classes, args.halo)
+        if isinstance(figure, str):
+            return fail(figure)
+        figures[stage] = figure
+
+    sizing = figures["floorplan"]
+    core = sizing["core"]
+    print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {sizing['macros']} macros block "
+          f"{sizing['blocked']:.0f} um2, free area {sizing['free']:.0f} um2")
+    for stage, figure in figures.items():
+        if figure["free"] != sizing["free"]:
+            return fail(f"the {stage} free area of {figure['free']:.0f} um2 differs from the floorplan's")
+    needed = sizing["cell_area"] * (1 + HOLD_SHARE)
+    utilization = 100.0 * needed / sizing["free"]
+    print(f"floorplan: {sizing['cells']} cells of {sizing['cell_area']:.0f} um2 with scan flops, "
+          f"{needed:.0f} um2 with {100 * HOLD_SHARE:g}% for hold cells: utilization {utilization:.1f}% "
+          f"(rule {TARGET:g}%, allowed {TARGET - TOLERANCE:g}% to {TARGET + TOLERANCE:g}%)")
+    for stage in ("placed", "routed"):
+        if stage in figures:
+            figure = figures[stage]
+            print(f"{stage}: {figure['cells']} cells of {figure['cell_area']:.0f} um2: "
+                  f"{100.0 * figure['cell_area'] / figure['free']:.1f}% (reported, not judged)")
+    if not TARGET - TOLERANCE <= utilization <= TARGET + TOLERANCE:
+        return fail(f"utilization {utilization:.1f}% lies outside {TARGET - TOLERANCE:g}% to {TARGET + TOLERANCE:g}%")
+    print("utilization check passed")
+    return 0
 
 
 if __name__ == "__main__":
