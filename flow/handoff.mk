@@ -1,0 +1,99 @@
+# TOP_BUILD, TOP_LANE_LEF, LANE_BUILD, LANE_VIEWS and run_pnr come from the flow and the tool layer.
+
+HANDOFF := build/handoff
+HANDOFF_TOP_RUN ?= build/signoff/calendula
+HANDOFF_LANE_RUN ?= build/signoff/tracker_lane
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func bist shift
+HANDOFF_UNSIGNED ?=
+HANDOFF_SDC := constraints/calendula.sdc constraints/tracker_lane.sdc
+handoff_run_calendula = $(HANDOFF_TOP_RUN)
+handoff_run_tracker_lane = $(HANDOFF_LANE_RUN)
+
+# source:copy, one pair a view
+HANDOFF_COPIES = $(TOP_BUILD)/final.gds:calendula.gds \
+	$(LANE_VIEWS)/tracker_lane.lef:tracker_lane.lef \
+	$(foreach corner,slow typ fast,$(LANE_VIEWS)/tracker_lane_$(corner).lib:tracker_lane_$(corner).lib) \
+	$(foreach level,calendula tracker_lane,$(foreach kind,v pg.v, \
+		$(handoff_run_$(level))/layout/final.$(kind):$(level).$(kind))) \
+	$(foreach level,calendula tracker_lane,$(foreach corner,$(HANDOFF_CORNERS), \
+		$(handoff_run_$(level))/parasitics/$(corner).spef:$(level)_$(corner).spef))
+
+# The views must be those that the sign-off runs read: each file's hash must stand in the report of
+# its run, and the top's DEF must be the run's own copy. HANDOFF_UNSIGNED=1 hands off a changed layout
+# all the same, for a trial, and lists what differs in NOT_SIGNED_OFF in the folder.
+HANDOFF_SIGNED = $(TOP_BUILD)/final.gds:$(HANDOFF_TOP_RUN)/report.json \
+	$(TOP_BUILD)/final.odb:$(HANDOFF_TOP_RUN)/report.json \
+	$(TOP_LANE_LEF):$(HANDOFF_TOP_RUN)/report.json \
+	$(foreach corner,slow typ fast,$(LANE_VIEWS)/tracker_lane_$(corner).lib:$(HANDOFF_TOP_RUN)/report.json) \
+	$(LANE_BUILD)/final.def:$(HANDOFF_LANE_RUN)/report.json
+
+HANDOFF_INPUTS = $(foreach pair,$(HANDOFF_COPIES),$(firstword $(subst :, ,$(pair)))) \
+	$(foreach pair,$(HANDOFF_SIGNED),$(subst :, ,$(pair))) \
+	$(TOP_BUILD)/final.def $(HANDOFF_TOP_RUN)/layout/final.def $(HANDOFF_SDC)
+
+.PHONY: handoff doc-pads
+
+# Copies what the flow and the sign-off runs left, and builds nothing of theirs. A missing or changed
+# input stops the target before anything is copied.
+handoff:
+	@missing=0; \
+	for file in $(sort $(HANDOFF_INPUTS)); do \
+		if [ ! -f $$file ]; then echo "handoff: missing $$file"; missing=1; fi; \
+	done; \
+	if [ $$missing -ne 0 ]; then echo "handoff failed: inputs missing"; exit 1; fi
+	@mkdir -p $(HANDOFF)
+	@rm -f $(HANDOFF)/NOT_SIGNED_OFF; differences=$(HANDOFF)/differences.txt; : > $$differences; \
+	for pair in $(HANDOFF_SIGNED); do \
+		file=$${pair%%:*}; report=$${pair#*:}; \
+		hash=$$(sha256sum $$file | cut -d ' ' -f 1); \
+		if ! grep -q "\"$$file\": \"$$hash\"" $$report; then \
+			echo "handoff: $$file is not the one that $$report signed off" | tee -a $$differences; \
+		fi; \
+	done; \
+	if ! cmp -s $(TOP_BUILD)/final.def $(HANDOFF_TOP_RUN)/layout/final.def; then \
+		echo "handoff: $(TOP_BUILD)/final.def differs from $(HANDOFF_TOP_RUN)/layout/final.def" | tee -a $$differences; \
+	fi; \
+	if [ ! -s $$differences ]; then rm $$differences; \
+	elif [ "$(HANDOFF_UNSIGNED)" = 1 ]; then mv $$differences $(HANDOFF)/NOT_SIGNED_OFF; \
+	else rm $$differences; echo "handoff failed: the layout changed after its sign-off run"; exit 1; fi
+
+	@for pair in $(HANDOFF_COPIES); do \
+		source=$${pair%%:*}; copy=$(HANDOFF)/$${pair#*:}; \
+		if [ ! -f $$copy ] || [ $$source -nt $$copy ] || [ $$copy -nt $$source ]; then \
+			cp -p $$source $$copy && echo "copied $$source"; \
+		fi; \
+	done
+
+	@# one SDC a mode, with the mode set in the file in place of the variables that select it
+	@for sdc in $(HANDOFF_SDC); do for mode in $(HANDOFF_MODES); do \
+		copy=$(HANDOFF)/$$(basename $$sdc .sdc)_$$mode.sdc; \
+		awk -v mode=$$mode '/SIGNOFF_MODE|lane_mode/ { if ($$0 ~ /\{$$/) skip = 1; next } \
+			skip { if ($$0 ~ /^\}/) skip = 0; next } \
+			/^set mode / { print "set mode " mode; next } { print }' $$sdc > $$copy; \
+		if [ "$$(grep -c "^set mode $$mode$$" $$copy)" != 1 ] || grep -q 'SIGNOFF_MODE\|lane_mode' $$copy; then \
+			echo "handoff failed: $$copy does not select mode $$mode"; rm -f $$copy; exit 1; \
+		fi; \
+	done; done
+
+	@# chip abstract, from the DEF that the sign-off database was read from
+	@if [ ! -f $(HANDOFF)/calendula.lef ] || [ $(TOP_BUILD)/final.def -nt $(HANDOFF)/calendula.lef ] \
+			|| [ flow/top/abstract.tcl -nt $(HANDOFF)/calendula.lef ]; then \
+		ABSTRACT_DEF=$(TOP_BUILD)/final.def ABSTRACT_LEF=$(HANDOFF)/calendula.lef LANE_LEF=$(TOP_LANE_LEF) \
+		$(call run_pnr,flow/top/abstract.tcl,$(HANDOFF)/abstract.log) \
+			|| { tail -n 3 $(HANDOFF)/abstract.log; rm -f $(HANDOFF)/calendula.lef; exit 1; }; \
+		grep '^abstract:' $(HANDOFF)/abstract.log; \
+	fi
+
+	@python3 scripts/pad_list.py --def $(TOP_BUILD)/final.def --csv $(HANDOFF)/pads.csv
+	@for report in $(HANDOFF_TOP_RUN)/report.json $(HANDOFF_LANE_RUN)/report.json; do \
+		printf '%s ' $$report; grep -m 1 '"verdict"' $$report; \
+	done > $(HANDOFF)/verdicts.txt
+	@cd $(HANDOFF) && sha256sum $$(ls | grep -v -e '^SHA256SUMS$$' -e '\.log$$') > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
+	@if [ -f $(HANDOFF)/NOT_SIGNED_OFF ]; then echo "handoff: NOT SIGNED OFF, see $(HANDOFF)/NOT_SIGNED_OFF"; fi
+
+# pad list and bonding diagram of the documents, from the final layout
+doc-pads:
+	python3 scripts/pad_list.py --def $(TOP_BUILD)/final.def --rst doc/pads.rst
+	python3 scripts/bonding_diagram.py --def $(TOP_BUILD)/final.def --png doc/bonding.png
