@@ -1,0 +1,395 @@
+=========================
+Calendula-HPT integration
+=========================
+
+Calendula-HPT is a 3,070 x 3,070 um die in IHP SG13G2 with 60 wire-bonded pads in one ring, a seal ring and metal fill. It runs from one 115 MHz clock on ``clk_in``, receives eight serial ADCs on the west side, streams results on a 16-bit source-synchronous port on the east side and is configured over SPI on the north side. The core holds two hardened ``tracker_lane`` blocks, each placed from the same layout. The pins and registers are defined in the interface manual (Calendula-HPT interface), and every pad's number, cell and bond-pad centre is in the Pad list, which is generated from the final layout together with its bonding diagram.
+
+Figures in this manual come from the recorded whole sign-off runs of both levels (runs/signoff.csv) and from the reports of those runs. The runs are named in section Sign-off. A figure marked as an estimate rests on an abstract view of the lane or on the typical corner alone.
+
+Supplies
+========
+
+The chip has two supply domains. The core domain feeds the logic, the SRAMs and the core side of every pad cell. The I/O domain feeds the drivers and receivers of the signal pads. Each supply has five pads, spread over the four sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Domain
+     - Nominal
+     - Signed-off range
+     - Pins
+   * - VDD
+     - core
+     - 1.2 V
+     - 1.08 to 1.32 V
+     - 11, 15, 19, 22, 49
+   * - VSS
+     - core
+     - 0 V
+     -
+     - 12, 16, 20, 21, 48
+   * - IOVDD
+     - I/O
+     - 3.3 V
+     - 3.0 to 3.6 V
+     - 13, 17, 24, 45, 47
+   * - IOVSS
+     - I/O
+     - 0 V
+     -
+     - 14, 18, 23, 44, 46
+
+The ranges are those of the three sign-off corners: slow at 1.08 V, 3.0 V and 125 C, typical at 1.2 V, 3.3 V and 25 C, and fast at 1.32 V, 3.6 V and -40 C. The design sets no power-up order, and none was analysed. Two of the I/O supply pairs stand at either end of the result group on the east side.
+
+Power
+-----
+
+Power was measured on the testbench's ``workload`` test, which runs the chip for 1.80 ms in the function mode, at the typical corner. Activity comes from a simulation without cell delays, so glitch power is left out. Each lane is counted with the figure of its own whole run, because the top sees it as a black box. The figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Run
+   * - Chip total
+     - 59.87
+     - top whole sign-off
+   * - Two lanes, 20.05 mW each
+     - 40.10
+     - lane whole sign-off
+   * - Pad cells
+     - 16.20
+     - top whole sign-off
+   * - Top logic (clock 1.64, registers 1.85, combinational 0.08)
+     - 3.56
+     - top whole sign-off
+   * - Leakage, top and one lane
+     - 0.004 and 0.008
+     - both runs
+
+The workload takes 107.8 uJ. The run does not divide the pad power between VDD and IOVDD. Without the pad cells the chip takes 43.7 mW, about 36 mA from VDD at 1.2 V.
+
+Static IR drop was analysed with ideal supplies at the pads. The pads' own current is left out, and IOVDD and IOVSS are not analysed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - Top
+     - 0.566% (6.79 mV)
+     - 0.714% (8.57 mV)
+     - 1.5%
+     - top whole sign-off
+   * - Lane
+     - 0.052% (0.62 mV)
+     - 0.040% (0.48 mV)
+     - 1.5%
+     - lane whole sign-off
+   * - Sum of both levels (estimate)
+     - 0.618%
+     - 0.754%
+     - 3%
+     - ``make checks`` (scripts/ir_shares.py)
+
+Clocks
+======
+
+Every register and macro runs on ``clk``, which enters on ``clk_in``. The two other clocks are divided from it and leave the chip only. Registers that serve them use phase enables, so the design has one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Edges
+   * - ``clk``
+     - ``clk_in``, input
+     - 8.6956 ns (115 MHz) in function and BIST, 40 ns (25 MHz) in scan shift
+     - rising edges clock the design (50% duty cycle assumed)
+   * - ``adc_sclk``
+     - ``adc_sclk``, output
+     - 69.565 ns, ``clk`` / 8
+     - high for four ``clk`` cycles and low for four, free running from eight cycles after reset
+   * - ``res_clk``
+     - ``res_clk``, output
+     - 17.391 ns, ``clk`` / 2
+     - result pins change at its falling edge and are sampled at its rising edge
+
+The constraints reserve 0.3 ns of setup and 0.05 ns of hold uncertainty on every clock for jitter and skew, and derate cell and wire delays by 5% either way. The clock reaches the registers 2.57 ns (slow), 1.64 ns (typical) and 1.10 ns (fast) after ``clk_in`` on average, with at most 0.15 ns spread over the registers that serve the pins (top whole sign-off).
+
+The forwarded clocks leave through their own registers and pad cells. Their delay from ``clk_in`` at the pins, on the late path of the top whole sign-off with the 5% derate, is given below. The board timing of both interfaces is referred to these pins, not to ``clk_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge at the pin
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``adc_sclk`` rising, after ``clk_in`` rising
+     - 6.47
+     - 3.96
+     - 2.68
+   * - ``res_clk`` falling, after ``clk_in`` rising
+     - 7.05
+     - 4.18
+     - 2.78
+
+Reset
+=====
+
+``rst_n`` low resets every register at once, without a clock. Its release passes a two-stage synchronizer (``reset_sync``), so the first functional edge is the third rising ``clk`` edge after ``rst_n`` rises. ``clk_in`` must therefore run while reset is released. The pin is not filtered, and a glitch on it resets the chip. After reset the chip is stopped and the result pins are 0, as the interface manual gives in section Reset.
+
+The synchronized reset meets recovery with 1.82 ns and removal with 0.42 ns to spare at the worst corner (top whole sign-off). The path from the pin to the synchronizer is bounded by one ``clk`` period.
+
+In scan shift (``test_mode`` = 1) the synchronizer is bypassed and the pin drives the internal reset directly. In function and BIST, ``test_mode`` and ``scan_en`` must be held low.
+
+ADC interface
+=============
+
+Each ADC k receives ``adc_sclk`` and ``adc_fsync`` and returns its serial data on ``adc_data[k]``. The ADC samples ``adc_fsync`` at the rising edge of ``adc_sclk`` and launches each frame bit after a rising edge. The chip captures each bit three ``clk`` cycles (26.1 ns) after the ``clk`` edge that raised ``adc_sclk``. The frame format is given in the interface manual (section ADC interface).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement at the chip's pins
+     - Value
+     - Margin at sign-off
+   * - ``adc_data`` valid after ``adc_sclk`` rises at its pin, earliest
+     - 4.0 ns
+     - 6.12 ns
+   * - ``adc_data`` valid after ``adc_sclk`` rises at its pin, latest
+     - 14.0 ns
+     - 4.18 ns
+   * - ``adc_fsync`` setup and hold at the ADC, around the ``adc_sclk`` rise
+     - 5.0 ns each
+     - 28.8 ns
+   * - Load on ``adc_sclk`` and ``adc_fsync``
+     - 5 pF
+     -
+
+The data window includes the ADC's clock-to-output and the board's delay in both directions. ``adc_fsync`` is launched at the ``clk`` edge that lowers ``adc_sclk``, half an ``adc_sclk`` period ahead of the edge that samples it. The margins are the worst over the three corners in the function mode (top whole sign-off). The worst data paths end at the lanes' scan inputs, which the top times by the lane's Liberty view, so the data margins are estimates. The flat timing check across both levels (``make checks``) passes in every mode.
+
+Result port
+===========
+
+``res_data[15:0]``, ``res_valid`` and ``res_sof`` change only at the ``clk`` edge that makes ``res_clk`` fall, and the receiver samples them at the rising edge of ``res_clk``. Each of the 19 pins, ``res_clk`` included, drives 10 pF.
+
+At the pins every data transition lies within 1.5 ns of the falling edge of ``res_clk``. The receiver therefore sees data stable for at least 7.2 ns before and after each rising edge of ``res_clk`` (half the period less the window), from which the board's skew between ``res_clk`` and the data traces must be taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result window at the pins
+     - Limit
+     - Signed off
+     - Pin and corner
+   * - Latest transition after ``res_clk`` falls
+     - 1.5 ns
+     - 0.74 ns (0.756 ns margin)
+     - ``res_data[1]``, typical
+   * - Earliest transition before ``res_clk`` falls
+     - 1.5 ns
+     - 1.31 ns (0.195 ns margin)
+     - ``res_data[9]``, slow
+
+These figures come from the top whole sign-off in the function and BIST modes. They rest on the 30 mA pad cells driving 10 pF, which lies above the cells' own Liberty limit (section Pad cells).
+
+SPI and status pins
+===================
+
+The SPI slave uses mode 0 at up to 10 MHz, with the transactions and registers of the interface manual. ``spi_sck``, ``spi_cs_n``, ``spi_mosi`` and ``sample_tick`` are asynchronous to ``clk`` and are oversampled through two-stage synchronizers. The path from each of these pins to its first synchronizer stage is bounded by one ``clk`` period, with at least 6.39 ns to spare (top whole sign-off).
+
+``spi_mosi`` passes a synchronizer of the same depth as ``spi_sck`` and is taken at the ``clk`` edge that first sees ``spi_sck`` high. It must therefore be stable from one ``clk`` period before each rising edge of ``spi_sck`` to two periods after it (8.7 ns and 17.4 ns at the pins). ``spi_miso`` changes within three ``clk`` cycles of the falling edge of ``spi_sck``, and reaches its pin within the following cycle, so it is valid at most 34.8 ns after that edge. At 10 MHz the host samples it 50 ns after the edge, which leaves 15.2 ns for the board and the host's setup. A rising edge of ``sample_tick`` is seen when the pin stays high and then low for at least two ``clk`` periods each. These figures follow from the design and are not checked by the sign-off, whose crossing check judges the synchronizers' structure only.
+
+``irq`` and ``bist_fail`` are registered sticky flags. These two pins and ``spi_miso`` settle within the ``clk`` period that launches them, into 5 pF, with at least 1.23 ns to spare (top whole sign-off).
+
+Scan test
+=========
+
+With ``test_mode`` and ``scan_en`` high and ``clk_in`` at 25 MHz, the eight scan chains shift from ``adc_data[7:0]`` to ``res_data[7:0]``. The tester must hold each scan input for 4 ns after the rising edge of ``clk_in`` and present it within 16 ns (40% of the cycle) of that edge. The scan outputs, ``adc_fsync`` and the result pins are valid within 24 ns of the edge, which leaves the tester 16 ns, and ``spi_miso``, ``irq`` and ``bist_fail`` within 30 ns. The chains are 1,404 to 1,406 flops long (``make checks`` on both runs' netlists).
+
+Pad cells
+=========
+
+All signal pads are cells of the kit's sg13g2_io library. The supply pads are sg13g2_IOPadVdd, sg13g2_IOPadVss, sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss, and sg13g2_Corner cells fill the corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Pins
+     - Drive
+     - Liberty limit at the pad, slow to fast
+     - Board at sign-off
+   * - sg13g2_IOPadIn
+     - 16 inputs
+     - 0.22 pF input capacitance
+     - 3.5 ns input transition
+     - driven by a sharp edge (sg13g2_buf_4)
+   * - sg13g2_IOPadOut16mA
+     - ``adc_sclk``, ``adc_fsync``, ``spi_miso``, ``irq``, ``bist_fail``
+     - 16 mA
+     - 2.10 to 6.50 pF
+     - 5 pF
+   * - sg13g2_IOPadOut30mA
+     - ``res_data[15:0]``, ``res_valid``, ``res_sof``, ``res_clk``
+     - 30 mA
+     - 2.63 to 9.69 pF
+     - 10 pF
+
+The board loads lie above the output cells' Liberty capacitance limits at the slow and typical corners (and at every corner for the result group), though inside the range of their delay tables. The sign-off therefore holds the output pins' load to the table range and does not judge their slew. A board design should check the edge rates of these pins with its own model of the pad cells.
+
+Sign-off
+========
+
+Each level has its own whole sign-off run. The top sees each lane as a black box with the lane's LEF, Liberty views and GDS, and reads the lane's run for what lies inside it. The kit's pad cells, bond pads and SRAMs are checked as black boxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - Verdict
+     - Covers
+   * - lane whole sign-off
+     - Lane whole sign-off (second run, in runs/signoff.csv)
+     - OPEN, on the mutant bar
+     - the lane's bench, coverage and mutants, equivalence and gate-level simulation of the routed netlist, timing in three modes at three corners against the lane port budgets, electrical and clock checks, static IR drop, DRC without density, LVS, antennas and power
+   * - top whole sign-off
+     - Top second pass and whole sign-off (second whole run, in runs/signoff.csv)
+     - OPEN, on the mutant bar and the levels check
+     - the chip's bench, coverage and mutants, equivalence and gate-level simulation, timing of every pin in three modes at three corners with the lanes by their Liberty views, electrical and clock checks, static IR drop, DRC of the whole die with fill, seal ring and density, LVS, antennas and power
+   * - project's own checks
+     - ``make checks`` on both runs' netlists and parasitics
+     - lane utilization open, as listed below
+     - flat timing across both levels (setup 0.745 ns, hold 0.049 ns), chain lengths, scan shift of all eight chains, clock trees, the IR sum and the SRAM pin rule
+
+Not signed off
+--------------
+
+The first four rows are the open items of the sign-off, with their reasons in signoff/pending. The others are limits of what the runs check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+     - Run
+   * - Lane mutant bar
+     - 24 of 30 mutants caught
+     - 26
+     - lane whole sign-off
+   * - Top mutant bar
+     - 25 of 30 mutants caught
+     - 26
+     - top whole sign-off
+   * - Levels check of the top
+     - the lane's run is OPEN
+     - PASS
+     - top whole sign-off
+   * - Lane utilization
+     - 56.2% of the lane's free area
+     - 53% (50 to 56% allowed)
+     - ``make checks``
+   * - Output pad load and slew
+     - 5 pF and 10 pF, slew not judged
+     - 2.10 to 9.69 pF in the Liberty
+     - top whole sign-off
+   * - IR drop on IOVDD and IOVSS, and the pads' own current
+     - not analysed
+     -
+     - top whole sign-off
+   * - Power (estimate)
+     - 59.87 mW, typical corner, no glitch power
+     -
+     - top whole sign-off
+   * - Slow and fast parasitics
+     - the nominal extraction with capacitance scaled by 1.12 and 0.88
+     -
+     - both runs
+   * - Multicycle paths of the ADC and result interfaces
+     - not proved by the sign-off
+     -
+     - top whole sign-off
+   * - SPI and ``sample_tick`` stability at the pins
+     - derived from the design
+     -
+     - none
+   * - Chip abstract LEF and pad list
+     - generated from the signed-off DEF
+     -
+     - none
+   * - ``make signoff`` as one target from a clean build folder
+     - not run, its steps were run one at a time
+     -
+     - none
+
+The multicycle paths of the ADC and result interfaces are covered by the testbench instead. The ADC receiver asserts the capture phase of every bit, and the pad checker fails when a result pin or ``adc_fsync`` moves at any edge but a falling one of its clock.
+
+Hand-off views
+==============
+
+``make handoff`` collects the views below into build/handoff/. It copies what the flow and the sign-off runs left and writes only the chip abstract, the pad list and the per-mode SDC. It stops when an input is missing, or when a view's hash does not stand in the report of the run that signed it off, which happens after any layout change until both runs are repeated. The folder also holds SHA256SUMS and the verdicts of both runs. ``HANDOFF_UNSIGNED=1`` hands off a changed layout for a trial and lists what differs in NOT_SIGNED_OFF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Source
+     - Checked by
+   * - Chip layout
+     - calendula.gds
+     - the routed top streamed with the kit's cells and the lanes' GDS, metal fill and seal ring (``finish-top``)
+     - top whole sign-off: DRC and LVS
+   * - Chip abstract
+     - calendula.lef
+     - flow/top/abstract.tcl on the top's final DEF, each signal pin on its bond pad in TopMetal2
+     - no run
+   * - Lane abstract
+     - tracker_lane.lef
+     - the lane's views (``views-lane``)
+     - top whole sign-off: grid, routing and LVS at the lane's edge
+   * - Lane timing, slow, typical and fast
+     - tracker_lane_slow.lib, tracker_lane_typ.lib, tracker_lane_fast.lib
+     - the lane's views, one corner a session, on the routed lane extracted with nominal rules
+     - top whole sign-off: slack, and ``make checks`` flat timing
+   * - Top netlists, without and with supply pins
+     - calendula.v, calendula.pg.v
+     - the top whole sign-off's layout folder
+     - top whole sign-off: LVS, equivalence and gate-level simulation
+   * - Lane netlists, without and with supply pins
+     - tracker_lane.v, tracker_lane.pg.v
+     - the lane whole sign-off's layout folder
+     - lane whole sign-off: LVS, equivalence and gate-level simulation
+   * - Top parasitics
+     - calendula_slow_1p08V_125C.spef, calendula_typ_1p20V_25C.spef, calendula_fast_1p32V_m40C.spef
+     - the top whole sign-off's parasitics folder
+     - top whole sign-off: parasitics and slack
+   * - Lane parasitics
+     - tracker_lane_slow_1p08V_125C.spef, tracker_lane_typ_1p20V_25C.spef, tracker_lane_fast_1p32V_m40C.spef
+     - the lane whole sign-off's parasitics folder
+     - lane whole sign-off: parasitics and slack
+   * - Top constraints
+     - calendula_func.sdc, calendula_bist.sdc, calendula_shift.sdc
+     - constraints/calendula.sdc with the mode set in the file
+     - top whole sign-off: SDC, constrained and exception checks
+   * - Lane constraints
+     - tracker_lane_func.sdc, tracker_lane_bist.sdc, tracker_lane_shift.sdc
+     - constraints/tracker_lane.sdc with the mode set in the file
+     - lane whole sign-off: SDC, constrained and exception checks
+   * - Pad list
+     - pads.csv
+     - scripts/pad_list.py on the top's final DEF
+     - no run
+
+The lane's constraints take their port budgets from the sign-off command's SDC library (/opt/signoff/sdc.tcl), which must be present where they are read. The chip's constraints model every input as driven by sg13g2_buf_4 and load the outputs as given above.
