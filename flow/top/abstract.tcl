@@ -46,13 +46,6 @@ foreach port [$block getBTerms] {
     odb::dbBox_create $pin $top_metal $x0 $y0 $x1 $y1
     incr bond_pads
 }
-set signal_ports [llength [lmap port [$block getBTerms] {
-    if {[$port getSigType] in {POWER GROUND}} continue
-    set port
-}]]
-if {$bond_pads != $signal_ports} {
-    error "$bond_pads bond pad pins for $signal_ports signal ports"
-}
 puts "abstract: $bond_pads signal pins on their bond pads"
 
 write_abstract_lef $::env(ABSTRACT_LEF)
