@@ -16,3 +16,7 @@ define run_pnr
 endef
 
 SIM_RUN := poppy sim --threads $(THREADS)
+
+# routed delays from an SDF file at a scope of the bench; a timing violation makes its flop unknown
+# $(call sim_delays,FILE,SCOPE,min|max)
+sim_delays = +neg_tchk -tchk_xgen -sdf $(3):$(2)=$(abspath $(1))
