@@ -59,7 +59,9 @@
       "+test=innovation",
       "+test=registers",
       "+test=schedule",
-      "+test=passes"
+      "+test=passes",
+      "+test=edges",
+      "+test=window"
     ],
     "timescale": "1ns/1ps",
     "defines": [

@@ -357,6 +357,7 @@ WIN_ADDR selects a lane, a macro (0 ``u_state0``, 1 ``u_state1``, 2 ``u_cov0``, 
 * With WIN_ADDR[14] set, every accepted write increments the word address (bits 8 to 0, wrapping from 511 to 0), and a write of WIN_WDATA0 also commits a write as WIN_WRITE does. A table is then loaded with one or two transactions a word: the higher slices first, WIN_WDATA0 last.
 * Either access is refused, with window refused set, while another access is in progress, while BIST runs, or when the macro number is 5 to 7. A refused read leaves ready at 0. A refused WIN_ADDR write still stores the new address, and a read that it overtakes does not set ready.
 * A state or covariance write is also refused unless the chip is stopped. An accepted one marks the channel of its address (address bits 8 to 5) invalid, so that the channel's next pass is a priming pass.
+* A written word is taken as it is, with every field read as in the specification (section Arithmetic). A negative P11 or P22 field or a full-scale P12 is therefore allowed, and the covariance update of the priming pass clamps P11 and P22 to 0 or more before the rotation.
 * A rotation write follows the half rule above. A write refused by that rule sets both rotation refused and window refused.
 * Reads are accepted during tracking. A lane serves a window access in a cycle in which the addressed macro has no lane access, so it can be delayed by up to 2T cycles, and by up to 512 cycles during a clear.
 

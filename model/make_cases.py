@@ -890,9 +890,126 @@ def case_schedule():
     return case
 
 
+def cov_word(p11, p12, p22):
+    return ((p11 & 0xFFFFF) << 40) | ((p12 & 0xFFFFF) << 20) | (p22 & 0xFFFFF)
+
+
+def state_word(i, q, qn):
+    return ((i & 0xFFFFFF) << 40) | ((q & 0xFFFFFF) << 16) | (qn & 0xFFFF)
+
+
+def case_edges():
+    case = Case("edges", 13)
+
+    # bist leaves every word 0, a clear with P0 = 0 and QN = 0 keeps it so, and only
+    # port 0 of half 0 gets a rotation table
+    case.op(OP_BIST, 1)
+    case.chip.host_write(tm.REG_CMD, 2)
+    case.op(OP_BIST, 2)
+    case.chip.finish_bist()
+    case.write(tm.REG_ROT_HALF, 0)
+    case.load_half(0, PORT_FREQUENCY, words=64)
+    case.write(tm.REG_P0, 0)
+    case.write(tm.REG_QN, 0)
+    case.clear()
+    case.write(tm.REG_CTRL, 2)
+
+    # port 0 of lane 0 gets R = 0, so S of its channels is the sum of their P11 terms alone
+    case.write(tm.REG_R0, 0)
+    top = (1 << 19) - 1
+    full = 1 << 19
+    words = {
+        # one bin holds all of the channel's variance, so K1 of that bin is 1.0 at the
+        # clamp, with P12 at the negative end of its field
+        1: [(5, cov_word(top, -full, top), state_word((1 << 23) - 1, -(1 << 23), 0))],
+        # negative P11 and P22 fields, which the priming pass clamps to 0
+        2: [(9, cov_word(-full, top, -1), state_word(-(1 << 23), (1 << 23) - 1, 0)),
+            (10, cov_word(-5, -full, full - 1), state_word(12345, -54321, 0))],
+        # P11 at the top of its range next to a small one, P12 at both ends
+        3: [(0, cov_word(top, 0, 0), state_word(1 << 22, 0, 0)),
+            (33, cov_word(1, top, top), state_word(0, 0, 0)),
+            (63, cov_word(top, -full, 1), state_word(-1, -1, 0))],
+    }
+    for channel, bins in words.items():
+        for k, cov, state in bins:
+            addr = (channel << 5) | (k >> 1)
+            case.window_write(0, tm.MACRO_COV0 + (k & 1), addr, cov, (1 << 60) - 1)
+            case.window_write(0, tm.MACRO_STATE0 + (k & 1), addr, state, (1 << 64) - 1)
+            case.read_window_now(0, tm.MACRO_COV0 + (k & 1), addr)
+    case.read(tm.REG_VALID0)
+
+    # priming pass, then passes with the gains these words give
+    case.start(2)
+    clamped = 0
+    for _ in range(5):
+        case.tracked_pass()
+        clamped += int(np.sum(case.chip.last_gain[1:4] == 1 << 18))
+    case.stop()
+    assert clamped >= 3, "no bin reaches K1 = 1.0"
+
+    for channel in words:
+        case.read_window_now(0, tm.MACRO_COV1, (channel << 5) | 2)
+    case.check_status_stopped()
+    case.output_count()
+    return case
+
+
+def case_window():
+    case = Case("window", 14)
+
+    # known words everywhere: a clear with P0 and QN away from their reset values
+    case.write(tm.REG_P0, 0x0123)
+    case.write(tm.REG_QN, 0x0045)
+    case.clear()
+
+    # a read written 211 to 219 cycles after the clear command reaches the lane in the
+    # last cycles of the clear or just after it
+    for n, wait in enumerate(range(211, 220)):
+        case.clear_status()
+        case.write(tm.REG_CMD, 1)
+        case.wait(wait)
+        case.read_window_now(n & 1, tm.MACRO_COV0 + (n & 1), (n << 5) | (n & 3))
+        case.poll(tm.REG_STATUS, tm.ST_CLEAR_DONE, tm.ST_CLEAR_DONE | tm.ST_CLEARING)
+        case.check_status()
+
+    # a read that waits for the end of a clear, and a second read at the full SPI rate
+    # right after it, in one chip-select burst
+    for lane in range(2):
+        case.clear_status()
+        case.write(tm.REG_CMD, 1, burst=True)
+        case.write(tm.REG_WIN_ADDR, (lane << 12) | (tm.MACRO_COV0 << 9) | 0x020, burst=True)
+        case.read_window_now(lane, tm.MACRO_COV0, 0x021)
+        case.check_status()
+
+    # reads in the first transactions after a BIST and after a reset
+    case.op(OP_BIST, 1)
+    case.chip.host_write(tm.REG_CMD, 2)
+    case.op(OP_BIST, 2)
+    case.chip.finish_bist()
+    case.read_window_now(0, tm.MACRO_STATE1, 0x155)
+    case.window_write(0, tm.MACRO_COV1, 0x0AA, 0x0FEDCBA987654321, (1 << 64) - 1)
+    case.op(OP_RESET, 3)
+    case.chip.reset()
+    case.read_window_now(0, tm.MACRO_COV1, 0x0AA)
+    case.read_window_now(1, tm.MACRO_ROT, 0x1FF)
+    case.check_status_stopped()
+    case.output_count()
+    return case
+
+
 def case_passes():
     case = Case("passes", 12)
-    case.standard_setup(decimation=16)
+
+    # a short setup: bist leaves every word 0, so only port 0 of half 0 needs a table
+    case.op(OP_BIST, 1)
+    case.chip.host_write(tm.REG_CMD, 2)
+    case.op(OP_BIST, 2)
+    case.chip.finish_bist()
+    case.write(tm.REG_ROT_HALF, 0)
+    case.load_half(0, PORT_FREQUENCY, words=64)
+    case.clear()
+    case.write(tm.REG_CTRL, 2)
+    case.start(16)
 
     # SAMPLES counts past bit 8, with every 16th pass an output pass
     case.passes(250)
@@ -909,7 +1026,7 @@ def case_passes():
 
 CASES = [case_workload, case_bist, case_restart, case_decimation, case_rotation,
          case_reset, case_innovation, case_registers,
-         case_schedule, case_passes]
+         case_schedule, case_passes, case_edges, case_window]
 
 
 def main():

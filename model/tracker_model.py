@@ -420,6 +420,7 @@ class Chip:
         half = self.half_in_use
         phasors = np.zeros((CHANNELS, BINS, 2), dtype=np.int64)
         self.last_innovation = np.zeros(CHANNELS, dtype=np.int64)
+        self.last_gain = np.zeros(CHANNELS, dtype=np.int64)
         for lane_number, lane in enumerate(self.lanes):
             base = lane_number * LANE_CHANNELS
             state = np.where(WORD_BANK == 0, lane.state[0][WORD_ADDR], lane.state[1][WORD_ADDR])
@@ -457,6 +458,7 @@ class Chip:
                 total = int(result["p11_next"][c].sum()) + self.noise[g // 4]
                 self.s[g] = total if total != 0 else 1
                 self.valid[g] = True
+            self.last_gain[base:base + LANE_CHANNELS] = result["k1"].max(axis=1)
             phasors[base:base + LANE_CHANNELS, :, 0] = result["i_post"]
             phasors[base:base + LANE_CHANNELS, :, 1] = result["q_post"]
         self.last_phasors = phasors
