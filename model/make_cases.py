@@ -997,6 +997,40 @@ def case_window():
     return case
 
 
+def case_stop_race():
+    """Run = 0 written in each cycle around a pass start; the chip must come back to stopped.
+
+    The frozen RTL fails this run: when the write meets the cycle in which the pass start
+    is issued, the lanes ignore the start and the bank waits for the pass forever.
+    """
+    case = Case("stop_race", 15)
+    case.op(OP_BIST, 1)
+    case.chip.host_write(tm.REG_CMD, 2)
+    case.op(OP_BIST, 2)
+    case.chip.finish_bist()
+    case.write(tm.REG_ROT_HALF, 0)
+    case.load_half(0, PORT_FREQUENCY, words=64)
+
+    # pass 0 is an output pass after a clear; run = 0 is written near the start of pass 1,
+    # which may run or be dropped, so the next clear makes every word known again
+    for wait in range(470, 494):
+        case.write(tm.REG_CTRL, 2)
+        case.clear()
+        case.start(16)
+        case.tracked_pass()
+        case.poll(tm.REG_SAMPLES, 1)
+        case.wait_idle()
+        case.op(OP_TICK)
+        case.send_frame(case.make_frame())
+        case.wait(wait)
+        case.write(tm.REG_CTRL, 2)
+        case.wait_idle()
+        case.check_status()
+    case.check_status_stopped()
+    case.output_count()
+    return case
+
+
 def case_passes():
     case = Case("passes", 12)
 
@@ -1026,7 +1060,7 @@ def case_passes():
 
 CASES = [case_workload, case_bist, case_restart, case_decimation, case_rotation,
          case_reset, case_innovation, case_registers,
-         case_schedule, case_passes, case_edges, case_window]
+         case_schedule, case_passes, case_edges, case_window, case_stop_race]
 
 
 def main():
