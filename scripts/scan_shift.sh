@@ -1,5 +1,6 @@
 #!/bin/bash
-# usage: SIMULATOR="command" scripts/scan_shift.sh [TOP_NETLIST LANE_NETLIST]
+# usage: SIMULATOR="command" [SIM_DELAYS="options"] scripts/scan_shift.sh [TOP_NETLIST LANE_NETLIST]
+# SIM_DELAYS holds the simulator's options that annotate the routed delays; without it the run has no delays
 set -u
 cd "$(dirname "$0")/.."
 
@@ -7,6 +8,7 @@ top_netlist=${1:-build/signoff/calendula/layout/final.v}
 lane_netlist=${2:-build/signoff/tracker_lane/layout/final.v}
 work=${SCAN_BUILD:-build/checks/scan_shift}
 seed=${SCAN_SEED:-1}
+delays=${SIM_DELAYS:-}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
 fail() {
@@ -29,21 +31,37 @@ for file in "$top_netlist" "$lane_netlist" tests/scan_shift_tb.sv "${models[@]}"
   [ -f "$file" ] || fail "$file does not exist"
 done
 mkdir -p "$work"
+rm -f "$work/lengths.txt"
 
-# chain lengths
+# Chain lengths and lockup latches from the netlists. A chain that cannot be traced fails the
+# check, but the shift still runs, so that the simulation's own verdict on it is seen too.
+traced=1
 python3 scripts/chain_lengths.py "$top_netlist" "$lane_netlist" --lengths "$work/lengths.txt" \
-  > "$work/chains.log" 2>&1 || { cat "$work/chains.log"; fail "the chains cannot be traced"; }
+  > "$work/chains.log" 2>&1 || traced=0
+cat "$work/chains.log"
+longest=0
+if [ $traced -eq 1 ]; then
+  while read -r chain length; do
+    [ "$length" -gt "$longest" ] && longest=$length
+  done < "$work/lengths.txt"
+fi
+shift_cycles=$(( longest > 0 ? 3 * longest : 4500 ))
 
 # file list
 {
   echo "--top-module scan_shift_tb"
   echo "--timescale 1ns/1ps"
-  echo "+nospecify"
-  echo "+define+FUNCTIONAL"
-  while read -r chain length; do
-    echo "+length$chain=$length"
-  done < "$work/lengths.txt"
+  if [ -z "$delays" ]; then
+    echo "+nospecify"
+    echo "+define+FUNCTIONAL"
+  fi
+  if [ $traced -eq 1 ]; then
+    while read -r chain length; do
+      echo "+length$chain=$length"
+    done < "$work/lengths.txt"
+  fi
   echo "+seed=$seed"
+  echo "+shift=$shift_cycles"
   for file in "${models[@]}" "$lane_netlist" "$top_netlist" tests/scan_shift_tb.sv; do
     readlink -f "$file"
   done
@@ -51,10 +69,13 @@ python3 scripts/chain_lengths.py "$top_netlist" "$lane_netlist" --lengths "$work
 
 # simulation
 start=$(date +%s)
-$SIMULATOR -f "$work/files.f" > "$work/sim.log" 2>&1
+# shellcheck disable=SC2086
+$SIMULATOR -f "$work/files.f" $delays > "$work/sim.log" 2>&1
 status=$?
-echo "simulated in $(( $(date +%s) - start )) s, exit $status, log $work/sim.log"
+echo "simulated in $(( $(date +%s) - start )) s, $([ -n "$delays" ] && echo "routed delays" || echo "no delays"),"\
+  "exit $status, log $work/sim.log"
 grep -E "^SCAN" "$work/sim.log" | head -30
+[ $traced -eq 1 ] || fail "the chains cannot be traced"
 [ $status -eq 0 ] || fail "the simulator exited with $status"
 grep -qx "SCAN PASS" "$work/sim.log" || fail "the bench did not pass"
 echo "scan shift check passed"

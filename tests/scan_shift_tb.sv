@@ -4,6 +4,7 @@ module scan_shift_tb;
   localparam int CHAINS = 8;
   localparam int DEPTH = 8192;
   localparam real PERIOD = 40.0;
+  localparam int SETTLE = 8;
 
   logic clk_in = 1'b0;
   logic rst_n = 1'b1;
@@ -35,21 +36,25 @@ module scan_shift_tb;
     .res_clk     (res_clk)
   );
 
-  always #(PERIOD / 2) clk_in = ~clk_in;
+  // the netlist settles from its unknown start before the clock runs
+  logic clock_on = 1'b0;
+  initial #(SETTLE * PERIOD) clock_on = 1'b1;
+  always #(PERIOD / 2) clk_in = clock_on && !clk_in;
 
-  int length [CHAINS];
+  int traced [CHAINS];
+  int measured [CHAINS];
   bit stream [CHAINS][DEPTH];
-  int longest;
+  logic seen [CHAINS][DEPTH];
   int cycles;
+  int flush;
+  int errors;
   int compared;
-  int mismatches;
-  int unknown;
   int resets;
   int seed;
 
   // lane reset through the shift
   always @(clk_in or dut.u_lane0.rst_n or dut.u_lane1.rst_n) begin
-    if ($time > 0 && (dut.u_lane0.rst_n !== 1'b1 || dut.u_lane1.rst_n !== 1'b1)) begin
+    if (clock_on && (dut.u_lane0.rst_n !== 1'b1 || dut.u_lane1.rst_n !== 1'b1)) begin
       resets++;
       if (resets <= 5)
         $display("SCAN ERROR lane reset at %0t ns: u_lane0 %b, u_lane1 %b", $time, dut.u_lane0.rst_n,
@@ -57,56 +62,80 @@ module scan_shift_tb;
     end
   end
 
-  initial begin
-    longest = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1) begin
-        $display("SCAN ERROR no length for chain %0d", chain);
-        $fatal(1);
-      end
-      if (length[chain] > longest) longest = length[chain];
+  // the shortest delay from adc_data[chain] to res_data[chain] that reproduces every bit shifted in
+  function automatic int delay_of(input int chain);
+    for (int length = 1; length <= cycles / 2; length++) begin
+      bit same = 1'b1;
+      for (int cycle = length - 1; cycle < cycles && same; cycle++)
+        same = seen[chain][cycle] === logic'(stream[chain][cycle - length + 1]);
+      if (same) return length;
     end
+    return 0;
+  endfunction
+
+  initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (3 * longest > DEPTH) begin
-      $display("SCAN ERROR chains of %0d flops exceed the bench depth", longest);
+    if (!$value$plusargs("shift=%d", cycles)) cycles = 4500;
+    if (cycles > DEPTH || cycles < 64) begin
+      $display("SCAN ERROR %0d shift cycles, the bench takes 64 to %0d", cycles, DEPTH);
       $fatal(1);
     end
+    for (int chain = 0; chain < CHAINS; chain++)
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), traced[chain])) traced[chain] = 0;
 
-    // a flush pattern fills every chain, then a random pattern follows it through
-    cycles = 3 * longest;
+    // a flush pattern 0011 fills the first third, pseudo-random bits follow it through
+    flush = cycles / 3;
     void'($urandom(seed));
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      for (int bit_index = 0; bit_index < cycles; bit_index++) begin
-        if (bit_index < longest) stream[chain][bit_index] = (bit_index / 2) % 2;
-        else stream[chain][bit_index] = $urandom() % 2;
-      end
-    end
+    for (int chain = 0; chain < CHAINS; chain++)
+      for (int cycle = 0; cycle < cycles; cycle++)
+        stream[chain][cycle] = cycle < flush ? (cycle / 2) % 2 : $urandom() % 2;
 
+    // inputs change and outputs are strobed at the falling edge, half a period from the shift edge
+    wait (clock_on);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) adc_data[chain] = stream[chain][cycle];
       @(posedge clk_in);
       @(negedge clk_in);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        int first;
-        first = cycle - length[chain] + 1;
-        if (first < 0) continue;
-        compared++;
-        if (res_data[chain] !== 1'b0 && res_data[chain] !== 1'b1) begin
-          unknown++;
-          if (unknown <= 10)
-            $display("SCAN ERROR chain %0d bit %0d is %b", chain, first, res_data[chain]);
-        end else if (res_data[chain] !== stream[chain][first]) begin
-          mismatches++;
-          if (mismatches <= 10)
-            $display("SCAN ERROR chain %0d bit %0d (%s) is %b, %b shifted in", chain, first,
-                     first < longest ? "flush" : "random", res_data[chain], stream[chain][first]);
+      for (int chain = 0; chain < CHAINS; chain++) seen[chain][cycle] = res_data[chain];
+    end
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int mismatches = 0;
+      int flush_bits = 0;
+      measured[chain] = delay_of(chain);
+      if (measured[chain] > 0) begin
+        compared += cycles - measured[chain] + 1;
+        flush_bits = flush;
+      end else if (traced[chain] > 0) begin
+        for (int cycle = traced[chain] - 1; cycle < cycles; cycle++) begin
+          int first = cycle - traced[chain] + 1;
+          if (seen[chain][cycle] !== logic'(stream[chain][first])) begin
+            mismatches++;
+            if (mismatches <= 5)
+              $display("SCAN ERROR chain %0d bit %0d (%s) is %b, %b shifted in", chain, first,
+                       first < flush ? "flush" : "random", seen[chain][cycle], stream[chain][first]);
+          end
         end
+      end
+      $display("SCAN chain %0d: adc_data[%0d] to res_data[%0d], traced %0d flops, shifted %0d, %0d flush bits",
+               chain, chain, chain, traced[chain], measured[chain], flush_bits);
+      if (measured[chain] == 0) begin
+        errors++;
+        $display("SCAN ERROR chain %0d does not return what was shifted in at any length up to %0d%s", chain,
+                 cycles / 2, traced[chain] > 0 ? $sformatf(", %0d mismatches at its traced length", mismatches) : "");
+      end else if (traced[chain] == 0) begin
+        errors++;
+        $display("SCAN ERROR chain %0d has no traced length to compare with", chain);
+      end else if (measured[chain] != traced[chain]) begin
+        errors++;
+        $display("SCAN ERROR chain %0d shifts through %0d flops, the netlist has %0d", chain, measured[chain],
+                 traced[chain]);
       end
     end
 
-    $display("SCAN shifted %0d cycles, compared %0d bits: %0d mismatches, %0d unknown, %0d lane reset samples",
-             cycles, compared, mismatches, unknown, resets);
-    if (mismatches || unknown || resets || compared == 0) begin
+    $display("SCAN shifted %0d cycles, compared %0d bits, %0d lane reset samples, %0d errors", cycles, compared,
+             resets, errors);
+    if (errors || resets || compared == 0) begin
       $display("SCAN FAIL");
       $error("scan shift failed");
     end else begin
