@@ -57,7 +57,7 @@ module scan_shift_tb;
     if (clock_on && (dut.u_lane0.rst_n !== 1'b1 || dut.u_lane1.rst_n !== 1'b1)) begin
       resets++;
       if (resets <= 5)
-        $display("SCAN ERROR lane reset at %0t ns: u_lane0 %b, u_lane1 %b", $time, dut.u_lane0.rst_n,
+        $display("SCAN ERROR lane reset at %0t: u_lane0 %b, u_lane1 %b", $realtime, dut.u_lane0.rst_n,
                  dut.u_lane1.rst_n);
     end
   end
@@ -74,6 +74,7 @@ module scan_shift_tb;
   endfunction
 
   initial begin
+    $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("shift=%d", cycles)) cycles = 4500;
     if (cycles > DEPTH || cycles < 64) begin
