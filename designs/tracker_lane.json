@@ -61,8 +61,7 @@
       "+test=registers",
       "+test=schedule",
       "+test=passes",
-      "+test=edges",
-      "+test=window"
+      "+test=edges"
     ],
     "timescale": "1ns/1ps",
     "defines": [

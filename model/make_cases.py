@@ -898,8 +898,48 @@ def state_word(i, q, qn):
     return ((i & 0xFFFFFF) << 40) | ((q & 0xFFFFFF) << 16) | (qn & 0xFFFF)
 
 
+def window_edges(case):
+    # known words everywhere: a clear with P0 and QN away from their reset values
+    case.write(tm.REG_P0, 0x0123)
+    case.write(tm.REG_QN, 0x0045)
+    case.clear()
+
+    # a read written 211 to 219 cycles after the clear command reaches the lane in the
+    # last cycles of the clear or just after it
+    for n, wait in enumerate(range(211, 220)):
+        case.clear_status()
+        case.write(tm.REG_CMD, 1)
+        case.wait(wait)
+        case.read_window_now(n & 1, tm.MACRO_COV0 + (n & 1), (n << 5) | (n & 3))
+        case.poll(tm.REG_STATUS, tm.ST_CLEAR_DONE, tm.ST_CLEAR_DONE | tm.ST_CLEARING)
+        case.check_status()
+
+    # a read that waits for the end of a clear, and a second read at the full SPI rate
+    # right after it, in one chip-select burst
+    for lane in range(2):
+        case.clear_status()
+        case.write(tm.REG_CMD, 1, burst=True)
+        case.write(tm.REG_WIN_ADDR, (lane << 12) | (tm.MACRO_COV0 << 9) | 0x020, burst=True)
+        case.read_window_now(lane, tm.MACRO_COV0, 0x021)
+        case.check_status()
+
+    # reads in the first transactions after a BIST and after a reset
+    case.op(OP_BIST, 1)
+    case.chip.host_write(tm.REG_CMD, 2)
+    case.op(OP_BIST, 2)
+    case.chip.finish_bist()
+    case.read_window_now(0, tm.MACRO_STATE1, 0x155)
+    case.window_write(0, tm.MACRO_COV1, 0x0AA, 0x0FEDCBA987654321, (1 << 64) - 1)
+    case.op(OP_RESET, 3)
+    case.chip.reset()
+    case.read_window_now(0, tm.MACRO_COV1, 0x0AA)
+    case.read_window_now(1, tm.MACRO_ROT, 0x1FF)
+    case.check_status_stopped()
+
+
 def case_edges():
     case = Case("edges", 13)
+    window_edges(case)
 
     # bist leaves every word 0, a clear with P0 = 0 and QN = 0 keeps it so, and only
     # port 0 of half 0 gets a rotation table
@@ -949,49 +989,6 @@ def case_edges():
 
     for channel in words:
         case.read_window_now(0, tm.MACRO_COV1, (channel << 5) | 2)
-    case.check_status_stopped()
-    case.output_count()
-    return case
-
-
-def case_window():
-    case = Case("window", 14)
-
-    # known words everywhere: a clear with P0 and QN away from their reset values
-    case.write(tm.REG_P0, 0x0123)
-    case.write(tm.REG_QN, 0x0045)
-    case.clear()
-
-    # a read written 211 to 219 cycles after the clear command reaches the lane in the
-    # last cycles of the clear or just after it
-    for n, wait in enumerate(range(211, 220)):
-        case.clear_status()
-        case.write(tm.REG_CMD, 1)
-        case.wait(wait)
-        case.read_window_now(n & 1, tm.MACRO_COV0 + (n & 1), (n << 5) | (n & 3))
-        case.poll(tm.REG_STATUS, tm.ST_CLEAR_DONE, tm.ST_CLEAR_DONE | tm.ST_CLEARING)
-        case.check_status()
-
-    # a read that waits for the end of a clear, and a second read at the full SPI rate
-    # right after it, in one chip-select burst
-    for lane in range(2):
-        case.clear_status()
-        case.write(tm.REG_CMD, 1, burst=True)
-        case.write(tm.REG_WIN_ADDR, (lane << 12) | (tm.MACRO_COV0 << 9) | 0x020, burst=True)
-        case.read_window_now(lane, tm.MACRO_COV0, 0x021)
-        case.check_status()
-
-    # reads in the first transactions after a BIST and after a reset
-    case.op(OP_BIST, 1)
-    case.chip.host_write(tm.REG_CMD, 2)
-    case.op(OP_BIST, 2)
-    case.chip.finish_bist()
-    case.read_window_now(0, tm.MACRO_STATE1, 0x155)
-    case.window_write(0, tm.MACRO_COV1, 0x0AA, 0x0FEDCBA987654321, (1 << 64) - 1)
-    case.op(OP_RESET, 3)
-    case.chip.reset()
-    case.read_window_now(0, tm.MACRO_COV1, 0x0AA)
-    case.read_window_now(1, tm.MACRO_ROT, 0x1FF)
     case.check_status_stopped()
     case.output_count()
     return case
@@ -1060,7 +1057,7 @@ def case_passes():
 
 CASES = [case_workload, case_bist, case_restart, case_decimation, case_rotation,
          case_reset, case_innovation, case_registers,
-         case_schedule, case_passes, case_edges, case_window, case_stop_race]
+         case_schedule, case_passes, case_edges, case_stop_race]
 
 
 def main():
