@@ -1,0 +1,440 @@
+==================
+Calendula-HPT test
+==================
+
+Calendula-HPT is tested through two structures. Memory BIST runs March C- on all ten SRAM macros at once, five in each ``tracker_lane`` block, and is started and read over SPI. Eight mux-D scan chains hold the chip's 11,237 scan flops and are shifted from ``adc_data[7:0]`` to ``res_data[7:0]``. Pins, registers and the run, clear and BIST rules are defined in the interface manual (Calendula-HPT interface), and the BIST controller and the chain order in the specification (Calendula-HPT specification, sections Memory BIST and Scan).
+
+The sequences below are those of the test-engineering scripts, which drive the pins as a tester does and run on the routed netlists of both levels. Figures in this manual come from ``make bist-test`` and ``make scan-test`` at commit 80d71a9, on the sign-off layouts of commit 57dbe31 (the whole sign-off runs recorded in runs/signoff.csv).
+
+Test pins
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Function
+     - BIST
+     - Scan shift
+   * - ``clk_in``
+     - 115 MHz
+     - 115 MHz
+     - 25 MHz
+   * - ``rst_n``
+     - low pulse, then 1
+     - low pulse, then 1
+     - 1
+   * - ``test_mode``
+     - 0
+     - 0
+     - 1
+   * - ``scan_en``
+     - 0
+     - 0
+     - 1
+   * - ``adc_data[7:0]``
+     - ADC serial data
+     - 0
+     - scan inputs of chains 0 to 7
+   * - ``res_data[7:0]``
+     - result word, bits 7 to 0
+     - not strobed
+     - scan outputs of chains 0 to 7
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - host access
+     - BIST start and status reads
+     - 0, 1 and 0
+   * - ``spi_miso``
+     - read data
+     - read data
+     - not strobed
+   * - ``bist_fail``
+     - 0
+     - OR of the ten fail flags once BIST is done
+     - not strobed
+   * - ``irq``
+     - enabled status bits
+     - BIST done, with IRQ_EN[6] set
+     - not strobed
+   * - ``sample_tick``
+     - frame request
+     - 0
+     - 0
+
+In test mode the reset synchronizer passes ``rst_n`` straight through, and ``rst_n`` must stay 1 while the chains shift, because a low level resets every flop of the chains. ``res_data[15:8]``, ``res_valid``, ``res_sof``, ``bist_fail``, ``irq`` and ``spi_miso`` come from flops in the chains during a shift and toggle with the shifted data.
+
+Memory BIST
+===========
+
+Tester timing
+-------------
+
+The tester cycle is one ``clk_in`` period of 8.6956 ns. Inputs change at 50% of the cycle, on the falling edge of ``clk_in``, and outputs are strobed at 90%. SPI runs in mode 0 with 12 tester cycles a bit, 6 with ``spi_sck`` low and 6 high (9.58 MHz). A transaction keeps ``spi_cs_n`` low for 6 cycles before the first rising edge of ``spi_sck`` and 6 after the last falling edge, and then high for 6 cycles, so each takes 306 cycles. ``spi_mosi`` changes at the start of each low half, and ``spi_miso`` is strobed in the last cycle of the low half of each of the 16 data bits.
+
+The first 16 cycles hold ``clk_in`` low with ``rst_n`` low, so that the simulated netlist settles from its unknown power-up state before the first clock edge. A tester may run the clock from the start.
+
+Sequence
+--------
+
+The sequence is the same for a good chip and a failing one, and only the expected values of BIST_FAIL and ``bist_fail`` differ. The expected BIST_FAIL of a good chip is 0x0000 and ``bist_fail`` stays 0.
+
+.. include:: test_bist_sequence.rst
+
+The polling step repeats the STATUS read until BIST done (bit 6) reads 1. BIST takes 5,138 cycles, which are the 5,120 March commands and 18 cycles to enter and leave the lanes' BIST mode and drain the compare, so done is seen at the 17th read. BIST_CYCLES must not exceed 6,000, and 30 reads (9,180 cycles) bound the polling. Each poll that still finds BIST running also checks that ``bist_fail`` was 0 at the start of that read.
+
+BIST leaves every macro holding the March background and clears tables valid (STATUS bit 13). The chip can track again only after the host has cleared both lanes, reloaded qn and the rotation tables and set tables valid.
+
+Status registers
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Meaning
+   * - STATUS (0x03)
+     - 6, BIST done
+     - sticky, set when BIST finishes and cleared by writing 1
+   * -
+     - 10, BIST running
+     - live, from the accepted start to done
+   * -
+     - 3, BIST refused
+     - sticky, a start while the chip was not stopped
+   * -
+     - 13, tables valid
+     - live, cleared by the BIST start
+   * - BIST_FAIL (0x20)
+     - 9 to 0
+     - fail flag of each macro, valid once BIST done is set
+   * - BIST_CYCLES (0x21)
+     - 15 to 0
+     - cycles from the start write to done
+
+.. list-table::
+   :header-rows: 1
+
+   * - BIST_FAIL bit
+     - Lane
+     - Macro
+     - Kind
+   * - 0, 1
+     - ``u_lane0``
+     - ``u_state0``, ``u_state1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+   * - 2, 3
+     - ``u_lane0``
+     - ``u_cov0``, ``u_cov1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+   * - 4
+     - ``u_lane0``
+     - ``u_rot``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+   * - 5, 6
+     - ``u_lane1``
+     - ``u_state0``, ``u_state1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+   * - 7, 8
+     - ``u_lane1``
+     - ``u_cov0``, ``u_cov1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+   * - 9
+     - ``u_lane1``
+     - ``u_rot``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+
+Failing macro
+-------------
+
+A read whose data differs from the expected background in any bit sets the fail flag of its macro, and the flag holds until the next BIST start. When BIST is done, BIST_FAIL shows the flag of each macro and ``bist_fail`` rises one cycle after done and stays high until the next start. BIST_CYCLES and the polling are the same as for a good chip, since BIST never stops early.
+
+The failing path is checked with one forced fault a run. In each run one bit of one macro's read data is held at a constant value, forced on the lane net that joins the macro's A_DOUT pin to its first flop. Each run must read exactly that macro's bit in BIST_FAIL and strobe ``bist_fail`` high at both strobes after done, with every other step as for a good chip. Every run checks all 16 bits of STATUS before the start, after done and after the clear, STATUS bits 6 and 10 while BIST runs, all ten bits of BIST_FAIL and the range of BIST_CYCLES, and strobes ``spi_miso``, ``bist_fail`` and ``irq``.
+
+.. include:: test_bist_faults.rst
+
+Results
+-------
+
+A fault run passes when the chip reports its fault exactly as the fault table expects. ``make bist-test`` took 414 s for the twelve runs below, with 4 threads on a shared machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - BIST_FAIL
+     - ``bist_fail``
+     - BIST_CYCLES
+     - Status reads
+     - Result
+     - Time
+   * - pass
+     - slow
+     - 0x0000
+     - 0
+     - 5,138
+     - 17
+     - pass
+     - 26 s
+   * - fault0
+     - slow
+     - 0x0001
+     - 1
+     - 5,138
+     - 17
+     - pass
+     - 29 s
+   * - fault1
+     - slow
+     - 0x0002
+     - 1
+     - 5,138
+     - 17
+     - pass
+     - 30 s
+   * - fault2
+     - slow
+     - 0x0004
+     - 1
+     - 5,138
+     - 17
+     - pass
+     - 27 s
+   * - fault3
+     - slow
+     - 0x0008
+     - 1
+     - 5,138
+     - 17
+     - pass
+     - 40 s
+   * - fault4
+     - slow
+     - 0x0010
+     - 1
+     - 5,138
+     - 17
+     - pass
+     - 39 s
+   * - fault5
+     - slow
+     - 0x0020
+     - 1
+     - 5,138
+     - 17
+     - pass
+     - 28 s
+   * - fault6
+     - slow
+     - 0x0040
+     - 1
+     - 5,138
+     - 17
+     - pass
+     - 39 s
+   * - fault7
+     - slow
+     - 0x0080
+     - 1
+     - 5,138
+     - 17
+     - pass
+     - 43 s
+   * - fault8
+     - slow
+     - 0x0100
+     - 1
+     - 5,138
+     - 17
+     - pass
+     - 36 s
+   * - fault9
+     - slow
+     - 0x0200
+     - 1
+     - 5,138
+     - 17
+     - pass
+     - 37 s
+   * - pass
+     - fast
+     - 0x0000
+     - 0
+     - 5,138
+     - 17
+     - pass
+     - 29 s
+
+The delays are those of the routed layout. The router writes an SDF file of both levels from the sign-off parasitics of each corner (scripts/bist_sdf.tcl), and the simulator annotates all 72,203 cells of it onto the kit's cell, pad and SRAM models, timing checks included. Only the 40 wires from the signal ports to the bond pads carry no delay, since the kit has no model of the bond pads. A timing violation makes its flop unknown, so that it fails the run. The slow corner takes the late delays and the fast corner the early ones. No timing check fired in any run.
+
+Scan
+====
+
+Chains
+------
+
+Chain k enters on ``adc_data[k]``, runs through segment k mod 4 of lane k / 4, passes a lockup latch (sg13g2_dllrq_1, open while ``clk`` is low), runs through top segment k and leaves on ``res_data[k]``. The flops are sg13g2_sdf* cells on ``clk``, 3,035 in the top and 4,101 in each lane, 11,237 in all. Lengths below are traced in the netlists and count flops, since the lockup latch adds no shift cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Entry
+     - Lane segment
+     - Lane flops
+     - Lockup latches
+     - Top flops
+     - Exit
+     - Length
+   * - 0
+     - ``adc_data[0]``
+     - ``u_lane0`` segment 0
+     - 1,025
+     - 1
+     - 379
+     - ``res_data[0]``
+     - 1,404
+   * - 1
+     - ``adc_data[1]``
+     - ``u_lane0`` segment 1
+     - 1,025
+     - 1
+     - 379
+     - ``res_data[1]``
+     - 1,404
+   * - 2
+     - ``adc_data[2]``
+     - ``u_lane0`` segment 2
+     - 1,026
+     - 1
+     - 380
+     - ``res_data[2]``
+     - 1,406
+   * - 3
+     - ``adc_data[3]``
+     - ``u_lane0`` segment 3
+     - 1,025
+     - 1
+     - 379
+     - ``res_data[3]``
+     - 1,404
+   * - 4
+     - ``adc_data[4]``
+     - ``u_lane1`` segment 0
+     - 1,025
+     - 1
+     - 379
+     - ``res_data[4]``
+     - 1,404
+   * - 5
+     - ``adc_data[5]``
+     - ``u_lane1`` segment 1
+     - 1,025
+     - 1
+     - 380
+     - ``res_data[5]``
+     - 1,405
+   * - 6
+     - ``adc_data[6]``
+     - ``u_lane1`` segment 2
+     - 1,026
+     - 1
+     - 379
+     - ``res_data[6]``
+     - 1,405
+   * - 7
+     - ``adc_data[7]``
+     - ``u_lane1`` segment 3
+     - 1,025
+     - 1
+     - 380
+     - ``res_data[7]``
+     - 1,405
+
+Applying a pattern
+------------------
+
+Set ``test_mode`` = 1, ``scan_en`` = 1 and ``rst_n`` = 1, hold every other input as in the test pin table, and run ``clk_in`` at 25 MHz. Drive the next bit of each chain on ``adc_data[k]`` half a period before a rising edge of ``clk_in`` and strobe ``res_data[k]`` half a period after it. The bit driven before rising edge n is strobed on ``res_data[k]`` after rising edge n + L - 1, where L is the chain's length. A full load or unload takes 1,406 cycles (56.2 us), set by the longest chain, and a new pattern is shifted in while the last one is shifted out.
+
+The script applies a flush pattern (0011 repeated) for the first third of the shift and pseudo-random bits for the rest, 3 x 1,406 = 4,218 cycles on every chain at once, after 8 cycle times with the clock stopped for the netlist to settle. For each chain it finds the shortest delay at which every bit strobed on ``res_data[k]`` equals the bit driven that many cycles earlier, and that delay must equal the chain's length traced in the netlists. The trace checks that each chain runs from its own entry pin through its lane segment, a lockup latch and its top segment to its own exit pin, that every scan flop is on exactly one chain, and that the lengths differ by at most 2%. A lane reset seen during the shift fails the run as well. A cut chain (a scan input tied low) and two swapped lane segments each fail both the trace and the shift (``make test-test-scripts``).
+
+Results
+-------
+
+``make scan-test`` took 427 s for both runs, with 4 threads on a shared machine. Every chain shifted through exactly its traced length at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Delays
+     - Shift cycles
+     - Bits compared
+     - Mismatches
+     - Timing violations
+     - Simulation time
+   * - slow
+     - late
+     - 4,218
+     - 22,515
+     - 0
+     - 0
+     - 202 s
+   * - fast
+     - early
+     - 4,218
+     - 22,515
+     - 0
+     - 0
+     - 211 s
+
+Not covered
+===========
+
+Capture cycles and ATPG patterns are not covered. The scripts shift with ``scan_en`` held at 1 and never capture, and no ATPG pattern set has been generated, because the flow has no ATPG step. The stuck-at coverage of the scan logic is therefore not known. The shift proves only that every chain loads and unloads.
+
+At-speed faults are not covered. Scan shifts at 25 MHz and ``scan_en`` is timed only in the shift mode at 40 ns, so transition and path-delay patterns would need launch and capture pulses at 115 MHz and an at-speed ``scan_en``, neither of which has been constrained or simulated.
+
+BIST covers the macros through their BIST ports with a solid background, so the functional address, data and mask pins of the macros and their port multiplexers are not tested by it, and neither are coupling faults between bits of one word. The macros are outside the scan chains. Their functional ports can be tested through the host window (WIN_ADDR to WIN_RDATA) with patterns that the host writes and reads back.
+
+The forced faults sit on the macros' read data nets, outside the macros. They test the compare, the fail flags, BIST_FAIL and ``bist_fail``, not the March algorithm's coverage of faults inside the array.
+
+Scripts
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make bist-test``
+     - the BIST sequence on the routed netlists with routed delays, the good run and the ten fault runs at the slow corner and the good run at the fast corner
+   * - ``make scan-test``
+     - the scan shift of all eight chains on the routed netlists, with routed delays at the slow and fast corners
+   * - ``make test-test-scripts``
+     - each script on spoiled inputs, which it must fail
+   * - ``make check-scan-shift``
+     - the scan shift without delays, one of the project's own checks
+
+``make test-test-scripts`` runs each script on a copy of its input spoiled in one place, and each must fail on that place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spoiled input
+     - Failure seen
+   * - sequence table in the manual with a changed expected ID
+     - the table differs from what scripts/bist_sequence.py writes
+   * - lane netlist with the first flop after ``u_state0`` A_DOUT[0] tied low
+     - BIST_FAIL reads 0x0021 (``u_state0`` of both lanes) in the good run
+   * - top netlist with the ``bist_fail`` pad input tied low
+     - ``bist_fail`` strobed 0 in fault run fault4
+   * - SDF with every setup limit of a flop's D pin at 9 ns
+     - timing violations turn the SPI reads unknown
+   * - top netlist with one scan input of a top flop tied low
+     - chain 4 returns what was shifted in at no length, and the trace fails
+   * - top netlist with the outputs of lane segments 2 and 3 of ``u_lane0`` swapped
+     - chains 2 and 3 return what was shifted in at no length, and the trace fails
+
+The netlists are given by ``TEST_TOP_NETLIST`` and ``TEST_LANE_NETLIST`` (by default the sign-off netlists under build/signoff), and the parasitics are read from the ``parasitics`` folder beside each netlist's ``layout`` folder. The sequence table, its vectors and the fault list are written by scripts/bist_sequence.py, and ``make bist-test`` fails if the included tables differ from what it writes.
