@@ -47,18 +47,39 @@ detailed_placement
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 
-# result window
-# The result pins must change within 1.5 ns of res_clk at the pads, and a rising data pad is about
-# 0.75 ns slower than the falling res_clk pad it is judged against. The test-mode muxes ahead of
-# res_data[7:0] get the stronger drive, and res_clk a delay cell, which centres the window.
-foreach bit {0 1 2 3 4 5 6 7} {
-    set pad_net [get_nets -of_objects [get_pins u_pad_res_data$bit/c2p]]
-    set driver [get_cells -of_objects [get_pins -of_objects $pad_net -filter "direction == output"]]
-    replace_cell $driver sg13g2_mux2_2
-    set_dont_touch $driver
+# res_clk path
+# Timing repair splits the res_clk flop's loads with small buffers, which puts res_clk at its pad
+# over a nanosecond behind the result pins. The buffers between the flop and the pad's drive buffer
+# are taken out, and that net is then kept from repair.
+set res_clk_pin [get_pins -of_objects [get_cells u_pad_res_clk_drive*] -filter "direction == input"]
+set res_clk_buffers {}
+while 1 {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $res_clk_pin] -filter "direction == output"]]
+    if {![string match sg13g2_buf_* [get_property $driver ref_name]]} break
+    lappend res_clk_buffers $driver
+    set res_clk_pin [get_pins -of_objects $driver -filter "direction == input"]
 }
-set_dont_touch [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list u_pad_res_clk/c2p] \
-    -buffer_name res_clk_delay -net_name res_clk_delay]
+if {[llength $res_clk_buffers] > 0} { remove_buffers $res_clk_buffers }
+
+# Buffers on the generated clock's source path cannot be removed, so those left are sized up, and
+# the flop gets the stronger drive too.
+set res_clk_pin [get_pins -of_objects [get_cells u_pad_res_clk_drive*] -filter "direction == input"]
+while 1 {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $res_clk_pin] -filter "direction == output"]]
+    if {![string match sg13g2_buf_* [get_property $driver ref_name]]} break
+    replace_cell $driver sg13g2_buf_8
+    set_dont_touch $driver
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
+    puts "res_clk path: [get_full_name $driver] kept as sg13g2_buf_8"
+    set res_clk_pin [get_pins -of_objects $driver -filter "direction == input"]
+}
+if {[get_property $driver ref_name] eq "sg13g2_sdfrbpq_1"} {
+    replace_cell $driver sg13g2_sdfrbpq_2
+}
+set_dont_touch $driver
+puts "res_clk path: driven by [get_full_name $driver] ([get_property $driver ref_name])"
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells u_pad_res_clk_drive*] -filter "direction == input"]]
+
 detailed_placement
 check_placement -verbose
 global_connect

@@ -37,6 +37,10 @@ global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -cap_margin 15 -slew_margin 15
 set_case_analysis 0 [get_ports test_mode]
+
+# Long wires in the narrow east column come out slower once extracted than on the global routes
+# (0.26 ns on a result multiplexer path), so setup is repaired here too, before hold.
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 
 # Only new and resized cells move in legalization.

@@ -4,11 +4,57 @@ read_flow_constraints
 source $platform/setRC.tcl
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 
+# result pins
+# The flow leaves the result pins' window against res_clk to sign-off, so repair would size their paths
+# for area alone and the pins would drift apart. Each pin of the group, res_clk included, is driven
+# through one sg13g2_buf_8 beside its pad, the test-mode muxes ahead of res_data[7:0] get the stronger
+# drive, as does an inverter ahead of a pin, and these cells and nets are kept from repair. A net that
+# also feeds a scan input stays free for hold repair.
+set result_muxes {}
+foreach pad [get_cells u_pad_res_*] {
+    set pad_pin [get_pins -of_objects $pad -filter "direction == input"]
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pad_pin] -filter "direction == output"]]
+    if {[string match sg13g2_mux2_* [get_property $driver ref_name]]} {
+        replace_cell $driver sg13g2_mux2_2
+        lappend result_muxes $driver
+    }
+    if {[string match sg13g2_inv_* [get_property $driver ref_name]]} {
+        replace_cell $driver sg13g2_inv_4
+    }
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pad_pin] \
+        -buffer_name [get_name $pad]_drive -net_name [get_name $pad]_drive]
+    set_dont_touch $buffer
+    set_dont_touch [get_nets -of_objects $pad_pin]
+    set driver_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+    if {[llength [get_pins -of_objects $driver_net -filter "name == SCD"]] == 0} {
+        set_dont_touch $driver_net
+    }
+}
+
 # global placement
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
+# The last cell of each result pin and its drive buffer are moved to the core's edge level with the
+# pad, so that the window between the pins depends on their clock arrival alone.
+set block [ord::get_db_block]
+set core_right [[$block getCoreArea] xMax]
+foreach pad [get_cells u_pad_res_* -filter "ref_name =~ sg13g2_IOPad*"] {
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
+        [get_pins -of_objects $pad -filter "direction == input"]] -filter "direction == output"]]
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
+        [get_pins -of_objects $buffer -filter "direction == input"]] -filter "direction == output"]]
+    set pad_box [[$block findInst [get_full_name $pad]] getBBox]
+    set y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+    [$block findInst [get_full_name $buffer]] setLocation [expr {$core_right - [ord::microns_to_dbu 15.0]}] $y
+    [$block findInst [get_full_name $driver]] setLocation [expr {$core_right - [ord::microns_to_dbu 30.0]}] $y
+}
+
 # scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
+# the stitch rewires the muxes, so these are held only now
+foreach mux $result_muxes {
+    set_dont_touch $mux
+}
 
 # repair
 estimate_parasitics -placement

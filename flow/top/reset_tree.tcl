@@ -93,8 +93,12 @@ proc reset_mean {values} {
 }
 
 # loads as {pin x y}, at the centre of their cell, in microns
+# The tree serves the registers' reset pins. The lanes' rst_n pins, whose port budget leaves the top
+# only 40% of the period, and the gates that hold the clock gates open during reset stay on the root
+# net, where repair buffers them for timing.
 set points {}
 foreach pin [get_pins -of_objects [get_nets -of_objects $reset_pin] -filter "direction == input"] {
+    if {[get_property $pin name] ne "RESET_B"} continue
     set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
     lappend points [list $pin [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -145,6 +149,15 @@ foreach branch $branches {
     }
 }
 puts "reset tree: $repeaters repeaters"
+
+# The lanes and gates left on the root net get a buffer of their own, so that the repair buffers on
+# their long wires do not sit ahead of the tree.
+set branch_pins [get_pins -of_objects [get_nets -of_objects $reset_pin] -filter "direction == input"]
+set branch_pins [lmap pin $branch_pins { expr {[string match reset_* [get_full_name [get_cells -of_objects $pin]]] ? [continue] : $pin} }]
+if {[llength $branch_pins] > 0} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $branch_pins -buffer_name reset_branch -net_name reset_branch
+}
+puts "reset tree: [llength $branch_pins] loads beside the tree"
 
 foreach buffer $tree_buffers {
     set_dont_touch $buffer

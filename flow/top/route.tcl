@@ -57,7 +57,10 @@ global_route -congestion_report_file $build/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_with_test_mode
-repair_timing -setup -setup_margin 0.05
+
+# The margin covers the extracted wires, which came out 0.26 ns slower than these estimates on the
+# long result multiplexer paths of the narrow east column.
+repair_timing -setup -setup_margin 0.3
 
 # buffer chains
 # Repair can string dozens of small buffers along one long net (the reset into the result port
@@ -78,7 +81,7 @@ puts "chained buffers: [llength $chained]"
 if {[llength $chained] > 0} {
     remove_buffers {*}$chained
     repair_design_with_test_mode
-    repair_timing -setup -setup_margin 0.05
+    repair_timing -setup -setup_margin 0.3
 }
 repair_timing -hold -hold_margin 0.1
 detailed_placement
