@@ -97,7 +97,7 @@ The plan of Calendula-HPT was reviewed before design work by reading the require
 Changes after the first synthesis
 =================================
 
-Four changes to the plan followed the first synthesis, and each was reviewed in the same way by reading the specification, the interface manual and the requirements. No failing case was found.
+Eight changes to the plan followed the first synthesis, and each was reviewed in the same way by reading the specification, the interface manual and the requirements. No failing case was found.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +123,19 @@ Four changes to the plan followed the first synthesis, and each was reviewed in 
      - Each scan chain runs through its lane segment before its top segment
      - With the top segment first, the lanes' ``scan_in`` pins were driven by lockup latches where the RTL drives them from ``adc_data``, so the lanes' inputs differed from the RTL in function mode. With the lane first, the only rewiring is behind the lanes' ``scan_out``, which the RTL reads only at the result pins' test-mode muxes. Those muxes pass ``result_word`` while ``test_mode`` is 0. The lockup latch opens while ``clk`` is low, so the top's first flop takes the lane's bit one cycle after it was launched, whatever the lanes' clock latency is, as long as it stays under half a period.
      - Equivalence and RTL checks of the top's sign-off with ``test_mode`` and ``scan_en`` held at 0; chain length check; scan shift simulation of both final netlists.
+   * - C5
+     - Lane die width rounded down to the site grid, 1,628.64 um in place of 1,629.12 um
+     - The banks stay flush with the die edges and 59.68 um apart, inside their 30 um halos, so no row or channel changes. The die area becomes 1,773,003 um2, under the goal of 1,773,525 um2 that the outline rounded up had exceeded by 0.2 um2. The rotation macro, the pins and the channel keep their places relative to the west edge.
+     - The lane's whole sign-off (goals, DRC, LVS, slack); the floorplan and utilization checks.
+   * - C6
+     - Top core from the utilization rule, 1,823.52 um wide in place of 1,969.12 um
+     - The columns shrink from 200 and 140 um to 144.96 and 49.92 um. The die stays at 3,070 um because the core's height sets it. The east column's rows hold the result port, whose flops and hold cells the clock tree reaches through the FIFO clock gates, and the channel and margin above the lanes take the rest at half density. The lanes' west pins keep 135 um of rows in front of them for the input diodes and repeaters.
+     - The top's placement, clock tree and route records in runs/; the top's whole sign-off (slack, electrical, routing, DRC).
+   * - C7
+     - Designed reset tree in place of design repair's chain of buffers
+     - Recovery and removal are timed at every reset pin at the slow and fast corners. A tree that took in the lanes' ``rst_n`` pins missed their port budget by 2.5 ns at the slow corner, so those two pins stay on the synchronizer's net. Keeping the tree's nets from repair blocked hold repair at result port registers whose gated clocks arrive late, so only the buffers are kept. In test mode the tree carries ``rst_n`` from the pad, held at 1 in shift mode.
+     - Reset recovery and removal slack printed by the place, clock-tree and finish stages; the top's sign-off slack in every mode; the four-state reset check; the scan shift simulation.
+   * - C8
+     - The lane's LEF opens TopMetal1, where it has only its supply straps
+     - The top's grid drops its TopMetal2 vias onto the straps, which are pins. The views stage stops with an error if any signal net of the lane has a TopMetal1 shape, so that no open area can hide a wire. The top and its sign-off read this LEF as written, with no edited copy.
+     - The top's sign-off ``macros`` check on the LEF, grid and LVS; the views stage's own TopMetal1 test, seen to fail on a lane DEF with one wire moved to TopMetal1.

@@ -372,6 +372,8 @@ All logic runs on ``clk``. The divided clocks leave the chip only, and the regis
      - test_mode = 1, scan_en = 1, rst_n = 1
      - ``clk`` 25 MHz
 
+The synchronized reset of the top reaches about 3,060 loads, the reset pins of the top's registers and a few gates. It is distributed by a buffer tree built after placement: the loads are split by location into groups of at most eight, the library's fanout limit, never across a gap of more than 50 um, and each group gets a buffer at its centre. The buffers are grouped by four in the same way up to one root, with a repeater every 400 um on longer branches. The tree's buffers are kept out of later repair, and hold repair may still add delay ahead of a reset pin. The lanes' ``rst_n`` pins are not part of the tree. Their port budget leaves the top 40% of the period, so they stay on the synchronizer's output net, and repair buffers the two wires for timing.
+
 Scan
 ====
 
@@ -390,14 +392,14 @@ Floorplan
 Lane
 ----
 
-The lane is sized from its synthesized cell area. At MULT_COUNT 4 the netlist holds 408,365 um2 of standard cells, and swapping its 4,101 flops for scan flops adds 59,527 um2. With 5% for hold cells, the logic needs 491,000 um2, which at 53% utilization takes 926,956 um2 of free area. The four banks sit flush with the die edges in two rows, state banks along the north edge (R0, pins facing down) and covariance banks along the south edge (MX, pins facing up), with the banks of one parity stacked. The die width is two bank widths and the two 30 um halos between them, on the 0.48 um site grid: 1,629.12 um. Each bank row takes a band of 191.34 um plus a 30 um halo toward the channel. ``u_rot`` stands at the channel's west end, clear of the west pins, and blocks its area with its halo. The channel is therefore (926,956 + rotation area with halo) / 1,629.12 = 646 um, and the die is 1,629.12 x 1,088.64 um (288 rows of 3.78 um), 1,773,525 um2. Inputs enter on the west edge and outputs leave on the east edge. Signals route on Metal1 to Metal5, and the lane's supply pins are its TopMetal1 straps.
+The lane is sized from its synthesized cell area. At MULT_COUNT 4 the netlist holds 408,365 um2 of standard cells, and swapping its 4,101 flops for scan flops adds 59,527 um2. With 5% for hold cells, the logic needs 491,000 um2, which at 53% utilization takes 926,956 um2 of free area. The four banks sit flush with the die edges in two rows, state banks along the north edge (R0, pins facing down) and covariance banks along the south edge (MX, pins facing up), with the banks of one parity stacked. The die width is two bank widths and the two 30 um halos between them, rounded down to the 0.48 um site grid: 1,628.64 um, which leaves 59.68 um between the banks of a row, closed by their halos. Each bank row takes a band of 191.34 um plus a 30 um halo toward the channel. ``u_rot`` stands at the channel's west end, clear of the west pins, and blocks its area with its halo. The channel is therefore (926,956 + rotation area with halo) / 1,628.64 = 646 um, and the die is 1,628.64 x 1,088.64 um (288 rows of 3.78 um), 1,773,003 um2. The floorplan holds 467,892 um2 of cells with the scan flops swapped in, which with 5% for hold cells is 52.7% of its free area of 932,238 um2. Clock tree, hold and repair cells take the routed lane to about 56%. Inputs enter on the west edge and outputs leave on the east edge. Signals route on Metal1 to Metal5, and the lane's supply pins are its TopMetal1 straps.
 
 Chip
 ----
 
-The die is square and follows from the core. The core holds a 200 um west column, the lane width of 1,629.12 um and a 140 um east column, 1,969.12 um in all, and in height the two lanes of 1,088.64 um, the 40 um channel between them and a 40 um margin above ``u_lane0``, 2,257.28 um in all (4.445 mm2). Each side outside the core needs 405 um: 70 um of seal ring, 70 um of bond pad, 180 um of pad cell and 85 um for the core ring and the pad wires. The taller core side sets the die at 2,257.28 + 2 x 405 = 3,067.28 um, rounded up to 3,070 um (9.425 mm2). The pad ring alone would need 2,640 um, set by the 25 east pads at 80 um between two 180 um corners, so the die is limited by the core. The flow reads the lane's size from its LEF.
+The core outline follows from 53% utilization of the area that the lanes and their 10 um halos leave free. The two lanes take 3,655,496 um2 with their halos. The synthesized top logic with its flops swapped for scan flops is 232,207 um2, of which the result port is 52,527 um2 and the rest 179,680 um2. With 5% for hold cells it needs 460,033 um2 of free area at 53%. The core height is fixed by the two stacked lanes, the 40 um channel between them and a 40 um margin above ``u_lane0`` at 2,257.28 um, so the core width is (3,655,496 + 460,033) / 2,257.28 = 1,823.22 um, which leaves 194.58 um for the columns beside the lanes. The rows of the columns outside the lanes' halos share that width in proportion to their logic: the west column, with the clock root, the ADC receivers, the sample buffer, the SPI registers, BIST and the reset synchronizer, is 144.96 um wide, and the east column, with the result port, 49.92 um. The core is 1,823.52 x 2,257.28 um, 4,116,195 um2. The floorplan stage computes these figures from the netlist and the lane's LEF.
 
-The core outline follows from 53% utilization of the area that the lanes and their 10 um halos leave free. The two lanes take 3,656,561 um2 with their halos. The placed top logic, scan flops included, is 245,485 um2, and with 5% for hold cells it needs 486,338 um2 of free area at 53%. The core height is fixed by the two stacked lanes, the channel and the margin at 2,257.28 um, so that free area gives a core of (3,656,561 + 486,338) / 2,257.28 = 1,835.35 um by 2,257.28 um, 4,142,899 um2, with 206 um of columns beside the lanes. The die is set by the core's taller side in either case, so the columns are widened to 200 um in the west and 140 um in the east at no cost in die area. The west column then has room for the clock root, the ADC and SPI logic and the lanes' input diodes, and the east column for the result port. The core is 1,969.12 x 2,257.28 um, 4,444,855 um2, and the square die that the pad ring and this core need is 3,070 x 3,070 um, 9,424,900 um2. The routed top logic fills 34.5% of the core's free area of 788,294 um2.
+The die is square and follows from the core. Each side outside the core needs 405 um: 70 um of seal ring, 70 um of bond pad, 180 um of pad cell and 85 um for the core ring and the pad wires. The taller core side sets the die at 2,257.28 + 2 x 405 = 3,067.28 um, rounded up to 3,070 um (9,424,900 um2). The pad ring alone would need 2,640 um, set by the 25 east pads at 80 um between two 180 um corners, so the die is limited by the core.
 
 The lane's GDS carries no metal fill. The chip's fill covers the whole die inside the seal ring, the lanes included on Metal2 to Metal5, and keeps Metal2 to Metal4 off the SRAMs, so that every 800 um window meets the kit's 25% coverage rule.
 
