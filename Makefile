@@ -121,8 +121,8 @@ signoff-lane: $(LANE_BUILD)/final.gds
 	signoff run signoff/tracker_lane.toml --out $(LANE_SIGNOFF) $(SIGNOFF_FLAGS) > $(LANE_BUILD)/signoff.out 2>&1
 
 # Every level from its sources to GDS and through the whole sign-off, lane first, since the top's
-# run reads the lane's report, then the project's own checks on the final netlists, the bench's
-# BIST run and the scan shift simulation included. Each step stops the target when it fails.
+# run reads the lane's report, then the project's own checks on the final netlists and the
+# test-engineering BIST and scan shift runs on them. Each step stops the target when it fails.
 .PHONY: signoff
 signoff:
 	$(MAKE) finish-lane
@@ -131,7 +131,8 @@ signoff:
 	$(MAKE) finish-top
 	$(MAKE) signoff-top
 	$(MAKE) checks
-	tests/run_bench.sh bist
+	$(MAKE) bist-test
+	$(MAKE) scan-test
 
 check-lane: $(LANE_BUILD)/place.odb
 	python3 flow/check_floorplan.py $(LANE_BUILD)/place.def --settings flow/lane/common.tcl
