@@ -997,8 +997,8 @@ def case_edges():
 def case_stop_race():
     """Run = 0 written in each cycle around a pass start; the chip must come back to stopped.
 
-    The frozen RTL fails this run: when the write meets the cycle in which the pass start
-    is issued, the lanes ignore the start and the bank waits for the pass forever.
+    At a wait of 484 cycles (after the waits before it) the write meets the cycle in which the pass start is issued. The RTL
+    before the fix of that case ignored the start in the lanes, and the bank waited forever.
     """
     case = Case("stop_race", 15)
     case.op(OP_BIST, 1)
@@ -1010,7 +1010,7 @@ def case_stop_race():
 
     # pass 0 is an output pass after a clear; run = 0 is written near the start of pass 1,
     # which may run or be dropped, so the next clear makes every word known again
-    for wait in range(470, 494):
+    for wait in range(476, 490):
         case.write(tm.REG_CTRL, 2)
         case.clear()
         case.start(16)

@@ -76,7 +76,10 @@ module lane_control #(
   logic       pass_accept;
   logic       credit_ok;
 
-  assign pass_accept = smp_start && cfg_run && !stat_busy && !clearing;
+  // The sample buffer issues a start only while run is 1, and run reaches this lane one cycle after
+  // the start does. A start is taken whatever run is now, so that a stop written in that cycle lets
+  // the pass finish instead of leaving its bank waiting.
+  assign pass_accept = smp_start && !stat_busy && !clearing;
   assign credit_ok = !output_pass || (credits != 4'd0);
   assign issue = issuing && (phase == 3'(T - 1)) && params_ready[channel[0]] && credit_ok;
   assign issue_output = output_pass;

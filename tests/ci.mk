@@ -2,9 +2,9 @@
 CI_OUT := build/ci
 LANE_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/tracker_lane.json'))['files']))")
 
-.PHONY: ci ci-model ci-bench ci-reset ci-flow ci-equiv ci-early
+.PHONY: ci ci-model ci-bench ci-stop-race ci-reset ci-flow ci-equiv ci-early
 
-ci: ci-model ci-bench ci-reset ci-flow ci-equiv ci-early
+ci: ci-model ci-bench ci-stop-race ci-reset ci-flow ci-equiv ci-early
 	@echo "CI passed"
 
 # model self-test, and the committed cases equal the generator's output
@@ -12,6 +12,11 @@ ci-model:
 	python3 model/test_model.py
 	python3 model/make_cases.py
 	git diff --exit-code --stat -- tests/cases
+
+# A stop written in the cycle of a pass start once left the bank waiting forever. The run takes
+# about 30 s, more than the sign-off bench's budget for all runs together, so it runs here.
+ci-stop-race:
+	tests/run_bench.sh stop_race
 
 # control outputs known after reset, and no lane reset during a shift
 ci-reset:

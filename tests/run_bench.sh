@@ -9,7 +9,7 @@ if [ -n "${CALENDULA_MULT_COUNT:-}" ]; then
 fi
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload bist restart decimation rotation reset innovation registers schedule passes edges)
+  runs=(workload bist restart decimation rotation reset innovation registers schedule passes edges stop_race)
 fi
 
 # build
