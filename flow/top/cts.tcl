@@ -67,6 +67,7 @@ set res_clk_pin [get_pins -of_objects [get_cells u_pad_res_clk_drive*] -filter "
 while 1 {
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $res_clk_pin] -filter "direction == output"]]
     if {![string match sg13g2_buf_* [get_property $driver ref_name]]} break
+    [[ord::get_db_block] findInst [get_full_name $driver]] setPlacementStatus PLACED
     replace_cell $driver sg13g2_buf_8
     set_dont_touch $driver
     set_dont_touch [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
@@ -74,6 +75,7 @@ while 1 {
     set res_clk_pin [get_pins -of_objects $driver -filter "direction == input"]
 }
 if {[get_property $driver ref_name] eq "sg13g2_sdfrbpq_1"} {
+    [[ord::get_db_block] findInst [get_full_name $driver]] setPlacementStatus PLACED
     replace_cell $driver sg13g2_sdfrbpq_2
 }
 set_dont_touch $driver

@@ -41,7 +41,7 @@ set_case_analysis 0 [get_ports test_mode]
 # Long wires in the narrow east column come out slower once extracted than on the global routes
 # (0.26 ns on a result multiplexer path), so setup is repaired here too, before hold.
 repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 
 # Only new and resized cells move in legalization.
 set locked {}

@@ -63,7 +63,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The core is 53% utilized in the area that the lanes and their halos leave free, with 5% of the logic
 # added for hold cells. Its height is set by the stacked lanes, the channel between them and the margin
 # above u_lane0, so the area sets its width. The rows of the columns beside the lanes, outside the lanes'
-# halos, share that width in proportion to the logic that each column holds.
+# halos, share that width in proportion to the routed logic that each column holds.
 set utilization 0.53
 set hold_share 0.05
 set lane_halo 10.0
@@ -74,7 +74,14 @@ set lanes_area [expr {2 * ($lane_width + 2 * $lane_halo) * ($lane_height + 2 * $
 set logic_area [expr {($west_area + $east_area) * (1 + $hold_share) / $utilization}]
 set columns [expr {($lanes_area + $logic_area) / $core_height - $lane_width}]
 set rows_width [expr {$columns - 2 * $lane_halo}]
-set west_column [expr {round(($lane_halo + $rows_width * $west_area / ($west_area + $east_area)) / 0.48) * 0.48}]
+# The result port grows far more than the rest in hold, repair and pad-drive cells: its cell area rose
+# by 57% from synthesis to the routed layout, the west column's by 15% (routed top of the first run
+# on this core). The rows are shared by the routed areas that these growths give.
+set west_growth 1.15
+set east_growth 1.57
+set west_weight [expr {$west_area * $west_growth}]
+set east_weight [expr {$east_area * $east_growth}]
+set west_column [expr {round(($lane_halo + $rows_width * $west_weight / ($west_weight + $east_weight)) / 0.48) * 0.48}]
 set east_column [expr {ceil(($columns - $west_column) / 0.48) * 0.48}]
 set core_width [expr {$west_column + $lane_width + $east_column}]
 puts [format "logic %.0f um2 west, %.0f um2 east once scanned, core %.0f um2 needed, columns %.2f and %.2f um" \

@@ -8,8 +8,7 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 # The flow leaves the result pins' window against res_clk to sign-off, so repair would size their paths
 # for area alone and the pins would drift apart. Each pin of the group, res_clk included, is driven
 # through one sg13g2_buf_8 beside its pad, the test-mode muxes ahead of res_data[7:0] get the stronger
-# drive, as does an inverter ahead of a pin, and these cells and nets are kept from repair. A net that
-# also feeds a scan input stays free for hold repair.
+# drive, as does an inverter ahead of a pin, and these cells and nets are kept from repair.
 set result_muxes {}
 foreach pad [get_cells u_pad_res_*] {
     set pad_pin [get_pins -of_objects $pad -filter "direction == input"]
@@ -54,6 +53,40 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # the stitch rewires the muxes, so these are held only now
 foreach mux $result_muxes {
     set_dont_touch $mux
+}
+
+# A result flop's output also feeds its enable multiplexer and the next flop of its chain, which can
+# lie far away. Those loads get a buffer of their own beside the flop, so that the flop drives only
+# the short wire to its pad's buffer, and that net is then kept from repair.
+foreach buffer [get_cells u_pad_res_*_drive*] {
+    set buffer_pin [get_pins -of_objects $buffer -filter "direction == input"]
+    set driver_net [get_nets -of_objects $buffer_pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $driver_net -filter "direction == output"]]
+    set other_loads [get_pins -of_objects $driver_net -filter "direction == input"]
+    set other_loads [lmap pin $other_loads {
+        if {$pin eq $buffer_pin || [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] isDoNotTouch]} {
+            continue
+        }
+        set pin
+    }]
+    if {[llength $other_loads] > 0} {
+        unset_dont_touch $driver_net
+        lassign [[[ord::get_db_block] findInst [get_full_name $driver]] getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $other_loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name [get_name $buffer]_loads -net_name [get_name $buffer]_loads
+    }
+    set_dont_touch $driver_net
+}
+
+# The east column is nearly full, and later legalization moved these cells hundreds of microns from
+# their pads, so once legal they are fixed in place.
+detailed_placement
+foreach buffer [get_cells u_pad_res_*_drive*] {
+    foreach cell [list $buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
+        [get_pins -of_objects $buffer -filter "direction == input"]] -filter "direction == output"]]] {
+        [[ord::get_db_block] findInst [get_full_name $cell]] setPlacementStatus FIRM
+    }
 }
 
 # repair
