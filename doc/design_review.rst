@@ -134,7 +134,7 @@ Eight changes to the plan followed the first synthesis, and each was reviewed in
      - The lane's whole sign-off (goals, DRC, LVS, slack); the floorplan and utilization checks.
    * - C6
      - Top core from the utilization rule, 1,823.52 um wide in place of 1,969.12 um
-     - The columns shrink from 200 and 140 um to 144.96 and 49.92 um. The die stays at 3,070 um because the core's height sets it. The east column's rows hold the result port, whose flops and hold cells the clock tree reaches through the FIFO clock gates, and the channel and margin above the lanes take the rest at half density. The lanes' west pins keep 135 um of rows in front of them for the input diodes and repeaters.
+     - The columns shrink from 200 and 140 um to 134.88 and 60.00 um. The die stays at 3,070 um because the core's height sets it. Shared by synthesized area, the east column's rows were 92% full once routed, and legalization moved the result pins' drivers hundreds of microns from their pads, so the rows are shared by routed area and the result pins' last cells are fixed beside their pads. The lanes' west pins keep 125 um of rows in front of them for the input diodes and repeaters.
      - The top's placement, clock tree and route records in runs/; the top's whole sign-off (slack, electrical, routing, DRC).
    * - C7
      - Designed reset tree in place of design repair's chain of buffers

@@ -397,7 +397,7 @@ The lane is sized from its synthesized cell area. At MULT_COUNT 4 the netlist ho
 Chip
 ----
 
-The core outline follows from 53% utilization of the area that the lanes and their 10 um halos leave free. The two lanes take 3,655,496 um2 with their halos. The synthesized top logic with its flops swapped for scan flops is 232,207 um2, of which the result port is 52,527 um2 and the rest 179,680 um2. With 5% for hold cells it needs 460,033 um2 of free area at 53%. The core height is fixed by the two stacked lanes, the 40 um channel between them and a 40 um margin above ``u_lane0`` at 2,257.28 um, so the core width is (3,655,496 + 460,033) / 2,257.28 = 1,823.22 um, which leaves 194.58 um for the columns beside the lanes. The rows of the columns outside the lanes' halos share that width in proportion to their logic: the west column, with the clock root, the ADC receivers, the sample buffer, the SPI registers, BIST and the reset synchronizer, is 144.96 um wide, and the east column, with the result port, 49.92 um. The core is 1,823.52 x 2,257.28 um, 4,116,195 um2. The floorplan stage computes these figures from the netlist and the lane's LEF.
+The core outline follows from 53% utilization of the area that the lanes and their 10 um halos leave free. The two lanes take 3,655,496 um2 with their halos. The synthesized top logic with its flops swapped for scan flops is 232,407 um2, of which the result port is 52,536 um2 and the rest 179,871 um2. With 5% for hold cells it needs 460,429 um2 of free area at 53%. The core height is fixed by the two stacked lanes, the 40 um channel between them and a 40 um margin above ``u_lane0`` at 2,257.28 um, so the core width is (3,655,496 + 460,429) / 2,257.28 = 1,823.40 um, which leaves 194.76 um for the columns beside the lanes. The rows of the columns outside the lanes' halos share that width in proportion to the cell area that each column holds once routed. The result port grows far more than the other logic in hold cells, repair and the pad drivers of the result pins: on the first routed layout of this core its cell area was 1.57 times its synthesized area, against 1.15 for the west column's logic. The west column, with the clock root, the ADC receivers, the sample buffer, the SPI registers, BIST and the reset synchronizer, is therefore 134.88 um wide, and the east column, with the result port, 60.00 um. The core is 1,823.52 x 2,257.28 um, 4,116,195 um2. The floorplan stage computes these figures from the netlist and the lane's LEF.
 
 The die is square and follows from the core. Each side outside the core needs 405 um: 70 um of seal ring, 70 um of bond pad, 180 um of pad cell and 85 um for the core ring and the pad wires. The taller core side sets the die at 2,257.28 + 2 x 405 = 3,067.28 um, rounded up to 3,070 um (9,424,900 um2). The pad ring alone would need 2,640 um, set by the 25 east pads at 80 um between two 180 um corners, so the die is limited by the core.
 

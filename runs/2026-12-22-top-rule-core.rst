@@ -32,6 +32,9 @@ Tree on the register pins
 Result cells beside their pads
    After global placement, each result pin's last cell and its buffer are moved to the core's east edge level with the pad. The window is 0.186 ns (``res_valid``, early side) and 0.407 ns (``res_data[14]``, late side) inside its bounds.
 
+Rebuild after the lane fix
+   The fix of review row P6 changed the lane's netlist and views, and the clean rebuild of the top then missed the result window by 0.250 ns (``res_data[15]``, late side). Legalization after the clock tree and after repair had moved the pads' drive buffers up to 450 um from their flops in the east column, whose rows were 92% full once routed, and each result flop also drove its enable multiplexer and the next flop of its chain. The drive buffers and their drivers are now fixed once legal, the other loads of each result flop hang on a ``sg13g2_buf_2`` beside it, and the resized cells of the ``res_clk`` path are released for legalization. A result multiplexer path then missed setup by 0.516 ns, so the columns' rows are now shared by routed area: the result port's cells grow by 1.57 times from synthesis to the routed layout and the other logic's by 1.15, which gives 134.88 and 60.00 um. The eco stage's hold margin went from 0.05 to 0.1 ns after a scan path missed by 0.028 ns.
+
 Figures
 =======
 
@@ -75,6 +78,24 @@ All figures are from the sign-off command, setup at the slow corner and hold at 
      - 0.154
      - 0.112 (fast)
      - 0.186, 0.407
-     - see the whole run
+     - met
+   * - same flow on the lane with the fix of P6
+     - 1,823.52 x 2,257.28
+     - not read (run stopped)
+     - not read
+     - -0.250 (late side)
+     - not read
+   * - drivers fixed beside the pads, loads buffered
+     - 1,823.52 x 2,257.28
+     - -0.516
+     - 0.077
+     - -0.184 (late side)
+     - met
+   * - columns by routed area (134.88 and 60.00 um)
+     - 1,823.52 x 2,257.28
+     - 0.095
+     - 0.040
+     - met
+     - met
 
-The flow's own stage reports of the last layout give reset recovery slack of 5.017 ns (slow) and 6.951 ns (fast) and removal slack of 1.712 ns (slow) and 0.695 ns (fast), with the parasitics extracted in the finish stage.
+The flow's own stage reports of the last layout give reset recovery slack of 5.293 ns (slow) and 7.066 ns (fast) and removal slack of 1.749 ns (slow) and 0.704 ns (fast), with the parasitics extracted in the finish stage. The figures of the first five rows come from layouts on the lane before the fix of P6, the last three from the clean rebuild of commit b647af9 and its fixes. Setup figures of rows without a window entry are the worst over every check of the slack group.
