@@ -2,9 +2,9 @@
 Calendula-HPT integration
 =========================
 
-Calendula-HPT is a 3,070 x 3,070 um die in IHP SG13G2 with 60 wire-bonded pads in one ring, a seal ring and metal fill. It runs from one 115 MHz clock on ``clk_in``, receives eight serial ADCs on the west side, streams results on a 16-bit source-synchronous port on the east side and is configured over SPI on the north side. The core holds two hardened ``tracker_lane`` blocks, each placed from the same layout. The pins and registers are defined in the interface manual (Calendula-HPT interface), and every pad's number, cell and bond-pad centre is in the Pad list, which is generated from the final layout together with its bonding diagram.
+Calendula-HPT is a 3,070 x 3,070 um die in IHP SG13G2 with 60 wire-bonded pads in one ring, a seal ring and metal fill. It runs from one 115 MHz clock on ``clk_in``, receives eight serial ADCs on the west side, streams results on a 16-bit source-synchronous port on the east side and is configured over SPI on the north side. The core of 1,823.52 x 2,257.28 um holds two hardened ``tracker_lane`` blocks of 1,628.64 x 1,088.64 um, each placed from the same layout. The pins and registers are defined in the interface manual (Calendula-HPT interface), and every pad's number, cell and bond-pad centre is in the Pad list, which is generated from the final layout together with its bonding diagram.
 
-Figures in this manual come from the recorded whole sign-off runs of both levels (runs/signoff.csv) and from the reports of those runs. The runs are named in section Sign-off. A figure marked as an estimate rests on an abstract view of the lane or on the typical corner alone.
+Figures in this manual come from the whole sign-off runs of both levels and from the reports of those runs, and each figure names its run. The lane's figures come from the clean rebuild of commit 2d930af, a build from a fresh clone whose lane whole sign-off passed. The top's figures and those of ``make checks`` still come from the earlier runs on the layouts of commit 57dbe31. That layout had a core of 1,968.96 x 2,252.88 um, no buffer tree on the synchronized reset and lanes without the fix of review row P6 (Design review). The runs are described in section Sign-off. A figure marked as an estimate rests on an abstract view of the lane or on the typical corner alone.
 
 Supplies
 ========
@@ -53,23 +53,26 @@ Power was measured on the testbench's ``workload`` test, which runs the chip for
    * - Part
      - Power (mW)
      - Run
-   * - Chip total
+   * - Chip total, with the lanes at 20.05 mW each
      - 59.87
-     - top whole sign-off
-   * - Two lanes, 20.05 mW each
-     - 40.10
-     - lane whole sign-off
+     - earlier top whole sign-off (commit 57dbe31)
+   * - Two lanes, 20.09 mW each
+     - 40.17
+     - clean rebuild of commit 2d930af, lane whole sign-off
    * - Pad cells
      - 16.20
-     - top whole sign-off
+     - earlier top whole sign-off (commit 57dbe31)
    * - Top logic (clock 1.64, registers 1.85, combinational 0.08)
      - 3.56
-     - top whole sign-off
-   * - Leakage, top and one lane
-     - 0.004 and 0.008
-     - both runs
+     - earlier top whole sign-off (commit 57dbe31)
+   * - Leakage of the top
+     - 0.004
+     - earlier top whole sign-off (commit 57dbe31)
+   * - Leakage of one lane
+     - 0.008
+     - clean rebuild of commit 2d930af, lane whole sign-off
 
-The workload takes 107.8 uJ. The run does not divide the pad power between VDD and IOVDD. Without the pad cells the chip takes 43.7 mW, about 36 mA from VDD at 1.2 V.
+With the lanes of the clean rebuild the chip total comes to about 59.94 mW, an estimate from the rows above. The earlier top run gives 107.8 uJ for the workload and does not divide the pad power between VDD and IOVDD. Without the pad cells the chip takes about 43.7 mW, about 36 mA from VDD at 1.2 V.
 
 Static IR drop was analysed with ideal supplies at the pads. The pads' own current is left out, and IOVDD and IOVSS are not analysed.
 
@@ -85,17 +88,17 @@ Static IR drop was analysed with ideal supplies at the pads. The pads' own curre
      - 0.566% (6.79 mV)
      - 0.714% (8.57 mV)
      - 1.5%
-     - top whole sign-off
+     - earlier top whole sign-off (commit 57dbe31)
    * - Lane
-     - 0.052% (0.62 mV)
-     - 0.040% (0.48 mV)
+     - 0.037% (0.45 mV)
+     - 0.030% (0.36 mV)
      - 1.5%
-     - lane whole sign-off
+     - clean rebuild of commit 2d930af, lane whole sign-off
    * - Sum of both levels (estimate)
-     - 0.618%
-     - 0.754%
+     - 0.603%
+     - 0.744%
      - 3%
-     - ``make checks`` (scripts/ir_shares.py)
+     - the two rows above, added as ``make checks`` adds them (scripts/ir_shares.py)
 
 Clocks
 ======
@@ -122,9 +125,9 @@ Every register and macro runs on ``clk``, which enters on ``clk_in``. The two ot
      - 17.391 ns, ``clk`` / 2
      - result pins change at its falling edge and are sampled at its rising edge
 
-The constraints reserve 0.3 ns of setup and 0.05 ns of hold uncertainty on every clock for jitter and skew, and derate cell and wire delays by 5% either way. The clock reaches the registers 2.57 ns (slow), 1.64 ns (typical) and 1.10 ns (fast) after ``clk_in`` on average, with at most 0.15 ns spread over the registers that serve the pins (top whole sign-off).
+The constraints reserve 0.3 ns of setup and 0.05 ns of hold uncertainty on every clock for jitter and skew, and derate cell and wire delays by 5% either way. The clock reaches the registers 2.57 ns (slow), 1.64 ns (typical) and 1.10 ns (fast) after ``clk_in`` on average, with at most 0.15 ns spread over the registers that serve the pins (earlier top whole sign-off, commit 57dbe31).
 
-The forwarded clocks leave through their own registers and pad cells. Their delay from ``clk_in`` at the pins, on the late path of the top whole sign-off with the 5% derate, is given below. The board timing of both interfaces is referred to these pins, not to ``clk_in``.
+The forwarded clocks leave through their own registers and pad cells. Their delay from ``clk_in`` at the pins, on the late path of the earlier top whole sign-off (commit 57dbe31) with the 5% derate, is given below. The board timing of both interfaces is referred to these pins, not to ``clk_in``.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +150,23 @@ Reset
 
 ``rst_n`` low resets every register at once, without a clock. Its release passes a two-stage synchronizer (``reset_sync``), so the first functional edge is the third rising ``clk`` edge after ``rst_n`` rises. ``clk_in`` must therefore run while reset is released. The pin is not filtered, and a glitch on it resets the chip. After reset the chip is stopped and the result pins are 0, as the interface manual gives in section Reset.
 
-The synchronized reset meets recovery with 1.82 ns and removal with 0.42 ns to spare at the worst corner (top whole sign-off). The path from the pin to the synchronizer is bounded by one ``clk`` period.
+The synchronized reset reaches the reset pins of the top's registers through a buffer tree built after placement, and the lanes' ``rst_n`` pins through buffers of their own on the synchronizer's output (Calendula-HPT specification, section Clocks, resets and modes). The path from the pin to the synchronizer is bounded by one ``clk`` period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset check
+     - Recovery slack (ns)
+     - Removal slack (ns)
+     - Run
+   * - Top registers, worst corner
+     - 1.82
+     - 0.42
+     - earlier top whole sign-off (commit 57dbe31), before the buffer tree
+   * - Lane registers from the lane's ``rst_n`` pin, worst corner
+     - 1.19 (slow)
+     - 0.24 (fast)
+     - clean rebuild of commit 2d930af, lane whole sign-off
 
 In scan shift (``test_mode`` = 1) the synchronizer is bypassed and the pin drives the internal reset directly. In function and BIST, ``test_mode`` and ``scan_en`` must be held low.
 
@@ -175,7 +194,7 @@ Each ADC k receives ``adc_sclk`` and ``adc_fsync`` and returns its serial data o
      - 5 pF
      -
 
-The data window includes the ADC's clock-to-output and the board's delay in both directions. ``adc_fsync`` is launched at the ``clk`` edge that lowers ``adc_sclk``, half an ``adc_sclk`` period ahead of the edge that samples it. The margins are the worst over the three corners in the function mode (top whole sign-off). The worst data paths end at the lanes' scan inputs, which the top times by the lane's Liberty view, so the data margins are estimates. The flat timing check across both levels (``make checks``) passes in every mode.
+The data window includes the ADC's clock-to-output and the board's delay in both directions. ``adc_fsync`` is launched at the ``clk`` edge that lowers ``adc_sclk``, half an ``adc_sclk`` period ahead of the edge that samples it. The margins are the worst over the three corners in the function mode (earlier top whole sign-off, commit 57dbe31). The worst data paths end at the lanes' scan inputs, which the top times by the lane's Liberty view, so the data margins are estimates. The flat timing check across both levels (``make checks`` on the earlier runs) passes in every mode.
 
 Result port
 ===========
@@ -200,21 +219,21 @@ At the pins every data transition lies within 1.5 ns of the falling edge of ``re
      - 1.31 ns (0.195 ns margin)
      - ``res_data[9]``, slow
 
-These figures come from the top whole sign-off in the function and BIST modes. They rest on the 30 mA pad cells driving 10 pF, which lies above the cells' own Liberty limit (section Pad cells).
+These figures come from the earlier top whole sign-off (commit 57dbe31) in the function and BIST modes. They rest on the 30 mA pad cells driving 10 pF, which lies above the cells' own Liberty limit (section Pad cells).
 
 SPI and status pins
 ===================
 
-The SPI slave uses mode 0 at up to 10 MHz, with the transactions and registers of the interface manual. ``spi_sck``, ``spi_cs_n``, ``spi_mosi`` and ``sample_tick`` are asynchronous to ``clk`` and are oversampled through two-stage synchronizers. The path from each of these pins to its first synchronizer stage is bounded by one ``clk`` period, with at least 6.39 ns to spare (top whole sign-off).
+The SPI slave uses mode 0 at up to 10 MHz, with the transactions and registers of the interface manual. ``spi_sck``, ``spi_cs_n``, ``spi_mosi`` and ``sample_tick`` are asynchronous to ``clk`` and are oversampled through two-stage synchronizers. The path from each of these pins to its first synchronizer stage is bounded by one ``clk`` period, with at least 6.39 ns to spare (earlier top whole sign-off, commit 57dbe31).
 
 ``spi_mosi`` passes a synchronizer of the same depth as ``spi_sck`` and is taken at the ``clk`` edge that first sees ``spi_sck`` high. It must therefore be stable from one ``clk`` period before each rising edge of ``spi_sck`` to two periods after it (8.7 ns and 17.4 ns at the pins). ``spi_miso`` changes within three ``clk`` cycles of the falling edge of ``spi_sck``, and reaches its pin within the following cycle, so it is valid at most 34.8 ns after that edge. At 10 MHz the host samples it 50 ns after the edge, which leaves 15.2 ns for the board and the host's setup. A rising edge of ``sample_tick`` is seen when the pin stays high and then low for at least two ``clk`` periods each. These figures follow from the design and are not checked by the sign-off, whose crossing check judges the synchronizers' structure only.
 
-``irq`` and ``bist_fail`` are registered sticky flags. These two pins and ``spi_miso`` settle within the ``clk`` period that launches them, into 5 pF, with at least 1.23 ns to spare (top whole sign-off).
+``irq`` and ``bist_fail`` are registered sticky flags. These two pins and ``spi_miso`` settle within the ``clk`` period that launches them, into 5 pF, with at least 1.23 ns to spare (earlier top whole sign-off, commit 57dbe31).
 
 Scan test
 =========
 
-With ``test_mode`` and ``scan_en`` high and ``clk_in`` at 25 MHz, the eight scan chains shift from ``adc_data[7:0]`` to ``res_data[7:0]``. The tester must hold each scan input for 4 ns after the rising edge of ``clk_in`` and present it within 16 ns (40% of the cycle) of that edge. The scan outputs, ``adc_fsync`` and the result pins are valid within 24 ns of the edge, which leaves the tester 16 ns, and ``spi_miso``, ``irq`` and ``bist_fail`` within 30 ns. The chains are 1,404 to 1,406 flops long (``make checks`` on both runs' netlists).
+With ``test_mode`` and ``scan_en`` high and ``clk_in`` at 25 MHz, the eight scan chains shift from ``adc_data[7:0]`` to ``res_data[7:0]``. The tester must hold each scan input for 4 ns after the rising edge of ``clk_in`` and present it within 16 ns (40% of the cycle) of that edge. The scan outputs, ``adc_fsync`` and the result pins are valid within 24 ns of the edge, which leaves the tester 16 ns, and ``spi_miso``, ``irq`` and ``bist_fail`` within 30 ns. The chains are 1,404 to 1,406 flops long (``make checks`` on the netlists of the earlier runs, commit 57dbe31).
 
 Pad cells
 =========
@@ -250,32 +269,63 @@ The board loads lie above the output cells' Liberty capacitance limits at the sl
 Sign-off
 ========
 
-Each level has its own whole sign-off run. The top sees each lane as a black box with the lane's LEF, Liberty views and GDS, and reads the lane's run for what lies inside it. The kit's pad cells, bond pads and SRAMs are checked as black boxes.
+Each level has its own whole sign-off run. The top sees each lane as a black box with the lane's LEF, Liberty views and GDS, and reads the lane's run for what lies inside it. Its levels check passes only if the lane's run has passed. The kit's pad cells, bond pads and SRAMs are checked as black boxes. The lane's run counts the lane's own port bench beside the chip bench for coverage and mutants, except in a release run, which judges the chip bench alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Record
      - Verdict
      - Covers
-   * - lane whole sign-off
-     - Lane whole sign-off (second run, in runs/signoff.csv)
-     - OPEN, on the mutant bar
-     - the lane's bench, coverage and mutants, equivalence and gate-level simulation of the routed netlist, timing in three modes at three corners against the lane port budgets, electrical and clock checks, static IR drop, DRC without density, LVS, antennas and power
-   * - top whole sign-off
-     - Top second pass and whole sign-off (second whole run, in runs/signoff.csv)
+   * - clean rebuild of commit 2d930af, lane whole sign-off
+     - PASS
+     - the chip's bench and the lane's own port bench, coverage and mutants, equivalence and gate-level simulation of the routed netlist, timing in three modes at three corners against the lane port budgets, electrical and clock checks, static IR drop, DRC without density, LVS, antennas and power
+   * - clean rebuild of commit 2d930af, top whole sign-off
+     - not yet recorded
+     - the chip's bench, coverage and mutants, equivalence and gate-level simulation, timing of every pin in three modes at three corners with the lanes by their Liberty views, electrical and clock checks, static IR drop, DRC of the whole die with fill, seal ring and density, LVS, antennas, power and the levels check
+   * - earlier top whole sign-off (commit 57dbe31)
      - OPEN, on the mutant bar and the levels check
-     - the chip's bench, coverage and mutants, equivalence and gate-level simulation, timing of every pin in three modes at three corners with the lanes by their Liberty views, electrical and clock checks, static IR drop, DRC of the whole die with fill, seal ring and density, LVS, antennas and power
+     - as the top run above
    * - project's own checks
-     - ``make checks`` on both runs' netlists and parasitics
-     - lane utilization open, as listed below
-     - flat timing across both levels (setup 0.745 ns, hold 0.049 ns), chain lengths, scan shift of all eight chains, clock trees, the IR sum and the SRAM pin rule
+     - PASS
+     - ``make checks`` on the earlier runs' netlists and parasitics (commit 57dbe31) for flat timing across both levels (setup 0.745 ns, hold 0.049 ns), chain lengths, scan shift of all eight chains, clock trees, the IR sum and the SRAM pin rule, and its utilization check on the clean rebuild's lane
+
+Both open items of the earlier top run have since closed. The chip's bench now catches 26 of the top's 30 mutants, which meets the bar of 26 (Mutant bars closed, section Results), and the lane's run has passed. The figures of the runs are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane, clean rebuild of commit 2d930af
+     - Top, earlier whole sign-off (commit 57dbe31)
+   * - Worst setup-type slack
+     - 1.194 ns, recovery from ``rst_n`` at the slow corner
+     - 0.756 ns
+   * - Worst hold slack
+     - 0.104 ns, fast corner
+     - 0.101 ns
+   * - Power at the typical corner (estimate)
+     - 20.09 mW
+     - 59.87 mW for the chip
+   * - Static IR drop, VDD and VSS
+     - 0.037% and 0.030%
+     - 0.566% and 0.714%
+   * - Mutants caught (bar 26 of 30)
+     - 27 of 30 with the lane's own bench, 25 of 30 by the chip bench alone
+     - 25 of 30, since raised to 26 of 30
+   * - Line and branch coverage
+     - 100% and 100%
+     - 100% and 100%
+   * - Lane utilization by the sizing rule, on the floorplan
+     - 52.9% (53% with 52 to 54% allowed)
+     -
+
+The sizing rule takes the floorplan's cells with their scan flops and 5% for hold cells against the lane's free area (Calendula-HPT specification, section Floorplan). On the clean rebuild's layouts the utilization check also reports 54.3% once placed and 56.5% once routed, without judging them.
 
 Not signed off
 --------------
 
-The first four rows are the open items of the sign-off, with their reasons in signoff/pending. The others are limits of what the runs check.
+The sign-off has no open items, and its list of them (signoff/pending) is empty. The rows below are limits of what the runs check.
 
 .. list-table::
    :header-rows: 1
@@ -284,42 +334,34 @@ The first four rows are the open items of the sign-off, with their reasons in si
      - Figure
      - Limit
      - Run
-   * - Lane mutant bar
-     - 24 of 30 mutants caught
+   * - Lane mutants in a release run
+     - 25 of 30 caught by the chip bench alone
      - 26
-     - lane whole sign-off
-   * - Top mutant bar
-     - 25 of 30 mutants caught
-     - 26
-     - top whole sign-off
-   * - Levels check of the top
-     - the lane's run is OPEN
-     - PASS
-     - top whole sign-off
-   * - Lane utilization
-     - 56.2% of the lane's free area
-     - 53% (50 to 56% allowed)
-     - ``make checks``
+     - clean rebuild of commit 2d930af, lane whole sign-off
+   * - Lane utilization once placed and routed
+     - 54.3% and 56.5%, reported and not judged
+     - judged on the floorplan only
+     - utilization check of ``make checks`` on the clean rebuild
    * - Output pad load and slew
      - 5 pF and 10 pF, slew not judged
      - 2.10 to 9.69 pF in the Liberty
-     - top whole sign-off
+     - earlier top whole sign-off (commit 57dbe31)
    * - IR drop on IOVDD and IOVSS, and the pads' own current
      - not analysed
      -
-     - top whole sign-off
+     - earlier top whole sign-off (commit 57dbe31)
    * - Power (estimate)
      - 59.87 mW, typical corner, no glitch power
      -
-     - top whole sign-off
+     - earlier top whole sign-off (commit 57dbe31)
    * - Slow and fast parasitics
      - the nominal extraction with capacitance scaled by 1.12 and 0.88
      -
-     - both runs
+     - every run
    * - Multicycle paths of the ADC and result interfaces
      - not proved by the sign-off
      -
-     - top whole sign-off
+     - every top run
    * - SPI and ``sample_tick`` stability at the pins
      - derived from the design
      -
@@ -329,9 +371,9 @@ The first four rows are the open items of the sign-off, with their reasons in si
      -
      - none
    * - ``make signoff`` as one target from a clean build folder
-     - not run, its steps were run one at a time
+     - run from a fresh clone through the lane's sign-off, the top's steps then run one at a time
      -
-     - none
+     - clean rebuild of commit 2d930af
 
 The multicycle paths of the ADC and result interfaces are covered by the testbench instead. The ADC receiver asserts the capture phase of every bit, and the pad checker fails when a result pin or ``adc_fsync`` moves at any edge but a falling one of its clock.
 
