@@ -4,7 +4,7 @@ Calendula-HPT integration
 
 Calendula-HPT is a 3,070 x 3,070 um die in IHP SG13G2 with 60 wire-bonded pads in one ring, a seal ring and metal fill. It runs from one 115 MHz clock on ``clk_in``, receives eight serial ADCs on the west side, streams results on a 16-bit source-synchronous port on the east side and is configured over SPI on the north side. The core of 1,823.52 x 2,257.28 um holds two hardened ``tracker_lane`` blocks of 1,628.64 x 1,088.64 um, each placed from the same layout. The pins and registers are defined in the interface manual (Calendula-HPT interface), and every pad's number, cell and bond-pad centre is in the Pad list, which is generated from the final layout together with its bonding diagram.
 
-Figures in this manual come from the whole sign-off runs of both levels and from the reports of those runs, and each figure names its run. The lane's figures come from the clean rebuild of commit 2d930af, a build from a fresh clone whose lane whole sign-off passed. The top's figures and those of ``make checks`` still come from the earlier runs on the layouts of commit 57dbe31. That layout had a core of 1,968.96 x 2,252.88 um, no buffer tree on the synchronized reset and lanes without the fix of review row P6 (Design review). The runs are described in section Sign-off. A figure marked as an estimate rests on an abstract view of the lane or on the typical corner alone.
+Figures in this manual come from the whole sign-off runs of both levels and from the reports of those runs, and each figure names its run. The lane's and the top's figures come from the clean rebuild of commit 2d930af, a build from a fresh clone whose whole sign-off runs of both levels passed. The flat timing figures of ``make checks`` still come from the earlier runs on the layouts of commit 57dbe31, which had a core of 1,969.12 x 2,257.28 um, no buffer tree on the synchronized reset and lanes without the fix of review row P6 (Design review). The runs are described in section Sign-off. A figure marked as an estimate rests on an abstract view of the lane or on the typical corner alone.
 
 Supplies
 ========
@@ -53,26 +53,26 @@ Power was measured on the testbench's ``workload`` test, which runs the chip for
    * - Part
      - Power (mW)
      - Run
-   * - Chip total, with the lanes at 20.05 mW each
-     - 59.87
-     - earlier top whole sign-off (commit 57dbe31)
+   * - Chip total
+     - 60.22
+     - clean rebuild of commit 2d930af, top whole sign-off
    * - Two lanes, 20.09 mW each
      - 40.17
      - clean rebuild of commit 2d930af, lane whole sign-off
    * - Pad cells
-     - 16.20
-     - earlier top whole sign-off (commit 57dbe31)
-   * - Top logic (clock 1.64, registers 1.85, combinational 0.08)
-     - 3.56
-     - earlier top whole sign-off (commit 57dbe31)
+     - 16.22
+     - clean rebuild of commit 2d930af, top whole sign-off
+   * - Top logic (clock 1.87, registers 1.84, combinational 0.11)
+     - 3.82
+     - clean rebuild of commit 2d930af, top whole sign-off
    * - Leakage of the top
      - 0.004
-     - earlier top whole sign-off (commit 57dbe31)
+     - clean rebuild of commit 2d930af, top whole sign-off
    * - Leakage of one lane
      - 0.008
      - clean rebuild of commit 2d930af, lane whole sign-off
 
-With the lanes of the clean rebuild the chip total comes to about 59.94 mW, an estimate from the rows above. The earlier top run gives 107.8 uJ for the workload and does not divide the pad power between VDD and IOVDD. Without the pad cells the chip takes about 43.7 mW, about 36 mA from VDD at 1.2 V.
+The top's run counts each lane at the 20.09 mW of the lane's run. The workload takes 108.4 uJ. The run does not divide the pad power between VDD and IOVDD. Without the pad cells the chip takes 44.0 mW, about 37 mA from VDD at 1.2 V.
 
 Static IR drop was analysed with ideal supplies at the pads. The pads' own current is left out, and IOVDD and IOVSS are not analysed.
 
@@ -85,18 +85,18 @@ Static IR drop was analysed with ideal supplies at the pads. The pads' own curre
      - Limit
      - Run
    * - Top
-     - 0.566% (6.79 mV)
-     - 0.714% (8.57 mV)
+     - 0.781% (9.37 mV)
+     - 0.843% (10.1 mV)
      - 1.5%
-     - earlier top whole sign-off (commit 57dbe31)
+     - clean rebuild of commit 2d930af, top whole sign-off
    * - Lane
      - 0.037% (0.45 mV)
      - 0.030% (0.36 mV)
      - 1.5%
      - clean rebuild of commit 2d930af, lane whole sign-off
    * - Sum of both levels (estimate)
-     - 0.603%
-     - 0.744%
+     - 0.818%
+     - 0.873%
      - 3%
      - the two rows above, added as ``make checks`` adds them (scripts/ir_shares.py)
 
@@ -125,9 +125,9 @@ Every register and macro runs on ``clk``, which enters on ``clk_in``. The two ot
      - 17.391 ns, ``clk`` / 2
      - result pins change at its falling edge and are sampled at its rising edge
 
-The constraints reserve 0.3 ns of setup and 0.05 ns of hold uncertainty on every clock for jitter and skew, and derate cell and wire delays by 5% either way. The clock reaches the registers 2.57 ns (slow), 1.64 ns (typical) and 1.10 ns (fast) after ``clk_in`` on average, with at most 0.15 ns spread over the registers that serve the pins (earlier top whole sign-off, commit 57dbe31).
+The constraints reserve 0.3 ns of setup and 0.05 ns of hold uncertainty on every clock for jitter and skew, and derate cell and wire delays by 5% either way. The clock reaches the registers 3.12 ns (slow), 2.00 ns (typical) and 1.35 ns (fast) after ``clk_in`` on average, with at most 0.28 ns spread over the registers that serve the pins (clean rebuild of commit 2d930af, top whole sign-off).
 
-The forwarded clocks leave through their own registers and pad cells. Their delay from ``clk_in`` at the pins, on the late path of the earlier top whole sign-off (commit 57dbe31) with the 5% derate, is given below. The board timing of both interfaces is referred to these pins, not to ``clk_in``.
+The forwarded clocks leave through their own registers and pad cells. Their delay from ``clk_in`` at the pins, on the late path with the 5% derate, is given below (clean rebuild of commit 2d930af, top whole sign-off). The board timing of both interfaces is referred to these pins, not to ``clk_in``.
 
 .. list-table::
    :header-rows: 1
@@ -137,13 +137,13 @@ The forwarded clocks leave through their own registers and pad cells. Their dela
      - Typical (ns)
      - Fast (ns)
    * - ``adc_sclk`` rising, after ``clk_in`` rising
-     - 6.47
-     - 3.96
-     - 2.68
-   * - ``res_clk`` falling, after ``clk_in`` rising
      - 7.05
-     - 4.18
-     - 2.78
+     - 4.35
+     - 2.97
+   * - ``res_clk`` falling, after ``clk_in`` rising
+     - 7.34
+     - 4.35
+     - 2.89
 
 Reset
 =====
@@ -160,9 +160,9 @@ The synchronized reset reaches the reset pins of the top's registers through a b
      - Removal slack (ns)
      - Run
    * - Top registers, worst corner
-     - 1.82
-     - 0.42
-     - earlier top whole sign-off (commit 57dbe31), before the buffer tree
+     - 4.00 (slow)
+     - 0.90 (fast)
+     - clean rebuild of commit 2d930af, top whole sign-off
    * - Lane registers from the lane's ``rst_n`` pin, worst corner
      - 1.19 (slow)
      - 0.24 (fast)
@@ -183,18 +183,18 @@ Each ADC k receives ``adc_sclk`` and ``adc_fsync`` and returns its serial data o
      - Margin at sign-off
    * - ``adc_data`` valid after ``adc_sclk`` rises at its pin, earliest
      - 4.0 ns
-     - 6.12 ns
+     - 6.40 ns
    * - ``adc_data`` valid after ``adc_sclk`` rises at its pin, latest
      - 14.0 ns
-     - 4.18 ns
+     - 3.19 ns
    * - ``adc_fsync`` setup and hold at the ADC, around the ``adc_sclk`` rise
      - 5.0 ns each
-     - 28.8 ns
+     - 28.9 ns
    * - Load on ``adc_sclk`` and ``adc_fsync``
      - 5 pF
      -
 
-The data window includes the ADC's clock-to-output and the board's delay in both directions. ``adc_fsync`` is launched at the ``clk`` edge that lowers ``adc_sclk``, half an ``adc_sclk`` period ahead of the edge that samples it. The margins are the worst over the three corners in the function mode (earlier top whole sign-off, commit 57dbe31). The worst data paths end at the lanes' scan inputs, which the top times by the lane's Liberty view, so the data margins are estimates. The flat timing check across both levels (``make checks`` on the earlier runs) passes in every mode.
+The data window includes the ADC's clock-to-output and the board's delay in both directions. ``adc_fsync`` is launched at the ``clk`` edge that lowers ``adc_sclk``, half an ``adc_sclk`` period ahead of the edge that samples it. The margins are the worst over the three corners in the function mode (clean rebuild of commit 2d930af, top whole sign-off). The worst data paths end at the lanes' scan inputs, which the top times by the lane's Liberty view, so the data margins are estimates. The flat timing check across both levels (``make checks`` on the earlier runs) passes in every mode.
 
 Result port
 ===========
@@ -212,28 +212,28 @@ At the pins every data transition lies within 1.5 ns of the falling edge of ``re
      - Pin and corner
    * - Latest transition after ``res_clk`` falls
      - 1.5 ns
-     - 0.74 ns (0.756 ns margin)
-     - ``res_data[1]``, typical
+     - 1.40 ns (0.095 ns margin)
+     - ``res_valid``, slow
    * - Earliest transition before ``res_clk`` falls
      - 1.5 ns
-     - 1.31 ns (0.195 ns margin)
-     - ``res_data[9]``, slow
+     - 0.98 ns (0.519 ns margin)
+     - ``res_data[10]``, slow
 
-These figures come from the earlier top whole sign-off (commit 57dbe31) in the function and BIST modes. They rest on the 30 mA pad cells driving 10 pF, which lies above the cells' own Liberty limit (section Pad cells).
+These figures are those of the function and BIST modes (clean rebuild of commit 2d930af, top whole sign-off). They rest on the 30 mA pad cells driving 10 pF, which lies above the cells' own Liberty limit (section Pad cells).
 
 SPI and status pins
 ===================
 
-The SPI slave uses mode 0 at up to 10 MHz, with the transactions and registers of the interface manual. ``spi_sck``, ``spi_cs_n``, ``spi_mosi`` and ``sample_tick`` are asynchronous to ``clk`` and are oversampled through two-stage synchronizers. The path from each of these pins to its first synchronizer stage is bounded by one ``clk`` period, with at least 6.39 ns to spare (earlier top whole sign-off, commit 57dbe31).
+The SPI slave uses mode 0 at up to 10 MHz, with the transactions and registers of the interface manual. ``spi_sck``, ``spi_cs_n``, ``spi_mosi`` and ``sample_tick`` are asynchronous to ``clk`` and are oversampled through two-stage synchronizers. The path from each of these pins to its first synchronizer stage is bounded by one ``clk`` period, with at least 6.76 ns to spare (clean rebuild of commit 2d930af, top whole sign-off).
 
 ``spi_mosi`` passes a synchronizer of the same depth as ``spi_sck`` and is taken at the ``clk`` edge that first sees ``spi_sck`` high. It must therefore be stable from one ``clk`` period before each rising edge of ``spi_sck`` to two periods after it (8.7 ns and 17.4 ns at the pins). ``spi_miso`` changes within three ``clk`` cycles of the falling edge of ``spi_sck``, and reaches its pin within the following cycle, so it is valid at most 34.8 ns after that edge. At 10 MHz the host samples it 50 ns after the edge, which leaves 15.2 ns for the board and the host's setup. A rising edge of ``sample_tick`` is seen when the pin stays high and then low for at least two ``clk`` periods each. These figures follow from the design and are not checked by the sign-off, whose crossing check judges the synchronizers' structure only.
 
-``irq`` and ``bist_fail`` are registered sticky flags. These two pins and ``spi_miso`` settle within the ``clk`` period that launches them, into 5 pF, with at least 1.23 ns to spare (earlier top whole sign-off, commit 57dbe31).
+``irq`` and ``bist_fail`` are registered sticky flags. These two pins and ``spi_miso`` settle within the ``clk`` period that launches them, into 5 pF, with at least 0.42 ns to spare (clean rebuild of commit 2d930af, top whole sign-off).
 
 Scan test
 =========
 
-With ``test_mode`` and ``scan_en`` high and ``clk_in`` at 25 MHz, the eight scan chains shift from ``adc_data[7:0]`` to ``res_data[7:0]``. The tester must hold each scan input for 4 ns after the rising edge of ``clk_in`` and present it within 16 ns (40% of the cycle) of that edge. The scan outputs, ``adc_fsync`` and the result pins are valid within 24 ns of the edge, which leaves the tester 16 ns, and ``spi_miso``, ``irq`` and ``bist_fail`` within 30 ns. The chains are 1,404 to 1,406 flops long (``make checks`` on the netlists of the earlier runs, commit 57dbe31).
+With ``test_mode`` and ``scan_en`` high and ``clk_in`` at 25 MHz, the eight scan chains shift from ``adc_data[7:0]`` to ``res_data[7:0]``. The tester must hold each scan input for 4 ns after the rising edge of ``clk_in`` and present it within 16 ns (40% of the cycle) of that edge. The scan outputs, ``adc_fsync`` and the result pins are valid within 24 ns of the edge, which leaves the tester 16 ns, and ``spi_miso``, ``irq`` and ``bist_fail`` within 30 ns. The chains are 1,404 to 1,406 flops long (``make checks`` on the netlists of the clean rebuild of commit 2d930af).
 
 Pad cells
 =========
@@ -281,38 +281,38 @@ Each level has its own whole sign-off run. The top sees each lane as a black box
      - PASS
      - the chip's bench and the lane's own port bench, coverage and mutants, equivalence and gate-level simulation of the routed netlist, timing in three modes at three corners against the lane port budgets, electrical and clock checks, static IR drop, DRC without density, LVS, antennas and power
    * - clean rebuild of commit 2d930af, top whole sign-off
-     - not yet recorded
+     - PASS
      - the chip's bench, coverage and mutants, equivalence and gate-level simulation, timing of every pin in three modes at three corners with the lanes by their Liberty views, electrical and clock checks, static IR drop, DRC of the whole die with fill, seal ring and density, LVS, antennas, power and the levels check
-   * - earlier top whole sign-off (commit 57dbe31)
-     - OPEN, on the mutant bar and the levels check
-     - as the top run above
    * - project's own checks
      - PASS
-     - ``make checks`` on the earlier runs' netlists and parasitics (commit 57dbe31) for flat timing across both levels (setup 0.745 ns, hold 0.049 ns), chain lengths, scan shift of all eight chains, clock trees, the IR sum and the SRAM pin rule, and its utilization check on the clean rebuild's lane
+     - ``make checks`` on the earlier runs' netlists and parasitics (commit 57dbe31) for flat timing across both levels (setup 0.745 ns, hold 0.049 ns), scan shift of all eight chains, clock trees and the IR sum, and on the clean rebuild of commit 2d930af for chain lengths, the SRAM pin rule and the lane's utilization
 
-Both open items of the earlier top run have since closed. The chip's bench now catches 26 of the top's 30 mutants, which meets the bar of 26 (Mutant bars closed, section Results), and the lane's run has passed. The figures of the runs are given below.
+The earlier top whole sign-off (commit 57dbe31) was OPEN on its mutant bar and on the levels check. In the clean rebuild the chip's bench catches 26 of the top's 30 mutants and the lane's run passes, so both checks pass. The figures of the runs are given below.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Lane, clean rebuild of commit 2d930af
-     - Top, earlier whole sign-off (commit 57dbe31)
-   * - Worst setup-type slack
-     - 1.194 ns, recovery from ``rst_n`` at the slow corner
-     - 0.756 ns
-   * - Worst hold slack
-     - 0.104 ns, fast corner
-     - 0.101 ns
+     - Top, clean rebuild of commit 2d930af
+   * - Worst setup-type slack at the slow, typical and fast corners, function and BIST (ns)
+     - 1.194, 2.257 and 2.606
+     - 0.095, 0.350 and 0.527
+   * - Worst hold slack at the slow, typical and fast corners, function and BIST (ns)
+     - 0.326, 0.193 and 0.104
+     - 0.177, 0.083 and 0.040
+   * - Worst setup and hold slack in scan shift (ns)
+     - 14.153 and 0.104
+     - 6.760 and 0.040
    * - Power at the typical corner (estimate)
      - 20.09 mW
-     - 59.87 mW for the chip
+     - 60.22 mW for the chip
    * - Static IR drop, VDD and VSS
      - 0.037% and 0.030%
-     - 0.566% and 0.714%
+     - 0.781% and 0.843%
    * - Mutants caught (bar 26 of 30)
      - 27 of 30 with the lane's own bench, 25 of 30 by the chip bench alone
-     - 25 of 30, since raised to 26 of 30
+     - 26 of 30
    * - Line and branch coverage
      - 100% and 100%
      - 100% and 100%
@@ -320,7 +320,7 @@ Both open items of the earlier top run have since closed. The chip's bench now c
      - 52.9% (53% with 52 to 54% allowed)
      -
 
-The sizing rule takes the floorplan's cells with their scan flops and 5% for hold cells against the lane's free area (Calendula-HPT specification, section Floorplan). On the clean rebuild's layouts the utilization check also reports 54.3% once placed and 56.5% once routed, without judging them.
+At the slow corner the lane's worst setup-type check is the recovery of its registers from ``rst_n``, and the top's is the late side of the result window. The sizing rule takes the floorplan's cells with their scan flops and 5% for hold cells against the lane's free area (Calendula-HPT specification, section Floorplan). On the clean rebuild's layouts the utilization check also reports 54.3% once placed and 56.5% once routed, without judging them.
 
 Not signed off
 --------------
@@ -345,15 +345,15 @@ The sign-off has no open items, and its list of them (signoff/pending) is empty.
    * - Output pad load and slew
      - 5 pF and 10 pF, slew not judged
      - 2.10 to 9.69 pF in the Liberty
-     - earlier top whole sign-off (commit 57dbe31)
+     - clean rebuild of commit 2d930af, top whole sign-off
    * - IR drop on IOVDD and IOVSS, and the pads' own current
      - not analysed
      -
-     - earlier top whole sign-off (commit 57dbe31)
+     - clean rebuild of commit 2d930af, top whole sign-off
    * - Power (estimate)
-     - 59.87 mW, typical corner, no glitch power
+     - 60.22 mW, typical corner, no glitch power
      -
-     - earlier top whole sign-off (commit 57dbe31)
+     - clean rebuild of commit 2d930af, top whole sign-off
    * - Slow and fast parasitics
      - the nominal extraction with capacitance scaled by 1.12 and 0.88
      -
