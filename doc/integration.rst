@@ -4,7 +4,7 @@ Calendula-HPT integration
 
 Calendula-HPT is a 3,070 x 3,070 um die in IHP SG13G2 with 60 wire-bonded pads in one ring, a seal ring and metal fill. It runs from one 115 MHz clock on ``clk_in``, receives eight serial ADCs on the west side, streams results on a 16-bit source-synchronous port on the east side and is configured over SPI on the north side. The core of 1,823.52 x 2,257.28 um holds two hardened ``tracker_lane`` blocks of 1,628.64 x 1,088.64 um, each placed from the same layout. The pins and registers are defined in the interface manual (Calendula-HPT interface), and every pad's number, cell and bond-pad centre is in the Pad list, which is generated from the final layout together with its bonding diagram.
 
-Figures in this manual come from the whole sign-off runs of both levels and from the reports of those runs, and each figure names its run. The lane's and the top's figures come from the clean rebuild of commit 2d930af, a build from a fresh clone whose whole sign-off runs of both levels passed. The flat timing figures of ``make checks`` still come from the earlier runs on the layouts of commit 57dbe31, which had a core of 1,969.12 x 2,257.28 um, no buffer tree on the synchronized reset and lanes without the fix of review row P6 (Design review). The runs are described in section Sign-off. A figure marked as an estimate rests on an abstract view of the lane or on the typical corner alone.
+Figures in this manual come from the whole sign-off runs of both levels and from the reports of those runs, and each figure names its run. The lane's and the top's figures come from the clean rebuild of commit 2d930af, a build from a fresh clone whose whole sign-off runs of both levels passed. The figures of ``make checks`` come from the same rebuild, whose clock tree check fails (section Sign-off). Earlier runs on the layouts of commit 57dbe31, with a core of 1,969.12 x 2,257.28 um, no buffer tree on the synchronized reset and lanes without the fix of review row P6 (Design review), are no longer the source of any figure. The runs are described in section Sign-off. A figure marked as an estimate rests on an abstract view of the lane or on the typical corner alone.
 
 Supplies
 ========
@@ -194,7 +194,7 @@ Each ADC k receives ``adc_sclk`` and ``adc_fsync`` and returns its serial data o
      - 5 pF
      -
 
-The data window includes the ADC's clock-to-output and the board's delay in both directions. ``adc_fsync`` is launched at the ``clk`` edge that lowers ``adc_sclk``, half an ``adc_sclk`` period ahead of the edge that samples it. The margins are the worst over the three corners in the function mode (clean rebuild of commit 2d930af, top whole sign-off). The worst data paths end at the lanes' scan inputs, which the top times by the lane's Liberty view, so the data margins are estimates. The flat timing check across both levels (``make checks`` on the earlier runs) passes in every mode.
+The data window includes the ADC's clock-to-output and the board's delay in both directions. ``adc_fsync`` is launched at the ``clk`` edge that lowers ``adc_sclk``, half an ``adc_sclk`` period ahead of the edge that samples it. The margins are the worst over the three corners in the function mode (clean rebuild of commit 2d930af, top whole sign-off). The worst data paths end at the lanes' scan inputs, which the top times by the lane's Liberty view, so the data margins are estimates. The flat timing check across both levels (``make checks`` on the clean rebuild of commit 2d930af) passes in every mode.
 
 Result port
 ===========
@@ -283,9 +283,9 @@ Each level has its own whole sign-off run. The top sees each lane as a black box
    * - clean rebuild of commit 2d930af, top whole sign-off
      - PASS
      - the chip's bench, coverage and mutants, equivalence and gate-level simulation, timing of every pin in three modes at three corners with the lanes by their Liberty views, electrical and clock checks, static IR drop, DRC of the whole die with fill, seal ring and density, LVS, antennas, power and the levels check
-   * - project's own checks
-     - PASS
-     - ``make checks`` on the earlier runs' netlists and parasitics (commit 57dbe31) for flat timing across both levels (setup 0.745 ns, hold 0.049 ns), scan shift of all eight chains, clock trees and the IR sum, and on the clean rebuild of commit 2d930af for chain lengths, the SRAM pin rule and the lane's utilization
+   * - project's own checks, ``make checks`` on the clean rebuild of commit 2d930af
+     - FAIL, on the clock tree check
+     - the SRAM pin rule, chain lengths, scan shift of all eight chains and flat timing across both levels (setup 0.073 ns, hold 0.025 ns) pass. The clock tree check fails at the slow corner, and the IR sum and utilization checks, which follow it, were not reached
 
 The earlier top whole sign-off (commit 57dbe31) was OPEN on its mutant bar and on the levels check. In the clean rebuild the chip's bench catches 26 of the top's 30 mutants and the lane's run passes, so both checks pass. The figures of the runs are given below.
 
@@ -320,12 +320,12 @@ The earlier top whole sign-off (commit 57dbe31) was OPEN on its mutant bar and o
      - 52.9% (53% with 52 to 54% allowed)
      -
 
-At the slow corner the lane's worst setup-type check is the recovery of its registers from ``rst_n``, and the top's is the late side of the result window. The sizing rule takes the floorplan's cells with their scan flops and 5% for hold cells against the lane's free area (Calendula-HPT specification, section Floorplan). On the clean rebuild's layouts the utilization check also reports 54.3% once placed and 56.5% once routed, without judging them.
+At the slow corner the lane's worst setup-type check is the recovery of its registers from ``rst_n``, and the top's is the late side of the result window. The sizing rule takes the floorplan's cells with their scan flops and 5% for hold cells against the lane's free area (Calendula-HPT specification, section Floorplan). On the clean rebuild's layouts the utilization check (scripts/utilization.py, run on its own) also reports 54.3% once placed and 56.5% once routed, without judging them.
 
 Not signed off
 --------------
 
-The sign-off has no open items, and its list of them (signoff/pending) is empty. The rows below are limits of what the runs check.
+The sign-off has no open items, and its list of them (signoff/pending) is empty. The first row is a failing check of ``make checks``. The others are limits of what the runs check.
 
 .. list-table::
    :header-rows: 1
@@ -334,6 +334,10 @@ The sign-off has no open items, and its list of them (signoff/pending) is empty.
      - Figure
      - Limit
      - Run
+   * - Clock tree check, slow corner
+     - insertion delay of the top's registers 3.021 ns, one of the top's registers at the lanes clocked 0.263 ns from their mean, and the lanes' port registers clocked 0.325 ns from the top's registers at the lanes
+     - 3.000 ns, 0.261 ns and 0.261 ns
+     - ``make checks`` on the clean rebuild of commit 2d930af
    * - Lane mutants in a release run
      - 25 of 30 caught by the chip bench alone
      - 26
@@ -341,7 +345,7 @@ The sign-off has no open items, and its list of them (signoff/pending) is empty.
    * - Lane utilization once placed and routed
      - 54.3% and 56.5%, reported and not judged
      - judged on the floorplan only
-     - utilization check of ``make checks`` on the clean rebuild
+     - scripts/utilization.py on the clean rebuild of commit 2d930af
    * - Output pad load and slew
      - 5 pF and 10 pF, slew not judged
      - 2.10 to 9.69 pF in the Liberty
