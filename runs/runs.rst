@@ -250,3 +250,39 @@ One row per run that reached a stage worth recording. WNS, TNS and hold are in n
      - 0
      - 0
      - 281,535
+   * - 2026-12-22-top-rule-core (rule core, tree on register pins, result cells beside their pads)
+     - calendula
+     - slack and electrical sign-off, lane before the fix of P6
+     - 0.154
+     - 0
+     - 0.112
+     - 0
+     - 0
+     - -
+   * - 2026-12-23-make-signoff (fresh clone of b647af9)
+     - tracker_lane
+     - whole sign-off, PASS
+     - 1.194
+     - 0
+     - 0.104
+     - -
+     - 0
+     - 526,517
+   * - 2026-12-23-make-signoff (fresh clone of b647af9)
+     - calendula
+     - whole sign-off stopped on slack (result window -0.250)
+     - -0.250
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 2026-12-22-top-rule-core (columns by routed area, commit 2d930af)
+     - calendula
+     - slack and electrical sign-off on the clean rebuild
+     - 0.095
+     - 0
+     - 0.040
+     - -
+     - 0
+     - -

@@ -2,32 +2,32 @@ name,figure,value
 calendula,bench_bist_cycles,5138
 calendula,bench_latency_cycles,69
 calendula,bench_mbins_per_s,26.214
-calendula,cell_area_um2,281535
-calendula,core_area_um2,4.43583e+06
+calendula,cell_area_um2,295778
+calendula,core_area_um2,4.10817e+06
 calendula,die_area_um2,9.4249e+06
 calendula,excepted_endpoints,204
 calendula,exceptions,13
-calendula,hold_slack_ns,0.100782
+calendula,hold_slack_ns,0.039879
 calendula,max_delays_ns,8.6956
 calendula,multicycles,15
 calendula,period_ns,8.6956
-calendula,power_mw,59.8713
-calendula,setup_slack_ns,0.756075
-calendula,synth_cells,7066
+calendula,power_mw,60.2203
+calendula,setup_slack_ns,0.095346
+calendula,synth_cells,7091
 calendula,timed_endpoints,26238
-calendula,wire_length_um,1.5577e+06
+calendula,wire_length_um,1.65846e+06
 tracker_lane,bench_bist_cycles,5138
 tracker_lane,bench_latency_cycles,69
 tracker_lane,bench_mbins_per_s,26.214
-tracker_lane,cell_area_um2,524013
-tracker_lane,core_area_um2,1.04687e+06
-tracker_lane,die_area_um2,1.77353e+06
+tracker_lane,cell_area_um2,526517
+tracker_lane,core_area_um2,1.04656e+06
+tracker_lane,die_area_um2,1.773e+06
 tracker_lane,excepted_endpoints,0
 tracker_lane,exceptions,5
-tracker_lane,hold_slack_ns,0.059969
+tracker_lane,hold_slack_ns,0.104101
 tracker_lane,period_ns,8.6956
-tracker_lane,power_mw,20.0525
-tracker_lane,setup_slack_ns,1.41188
-tracker_lane,synth_cells,25701
+tracker_lane,power_mw,20.0868
+tracker_lane,setup_slack_ns,1.19418
+tracker_lane,synth_cells,26112
 tracker_lane,timed_endpoints,30572
-tracker_lane,wire_length_um,2.34328e+06
+tracker_lane,wire_length_um,2.38543e+06
