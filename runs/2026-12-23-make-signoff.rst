@@ -25,7 +25,7 @@ Results
    * - ``make checks``
      - SRAM pin rule, chain lengths (1,404 to 1,406), scan shift (22,515 bits), flat timing (setup 0.073 ns, hold 0.025 ns) passed; the clock tree check failed and stopped the target, so the IR sum and utilization checks were then run as their own targets and passed (0.818% / 0.873%, 52.9%)
    * - ``make bist-test``, ``make scan-test``
-     - started after the clock tree failure; see the README for their state at this commit
+     - run as their own targets after the clock tree failure; ``bist-test`` passed (the good run at both corners, BIST_CYCLES 5,138, and ten forced faults each setting only its own BIST_FAIL bit); ``scan-test`` had not finished when this was recorded
 
 The clock tree check failed at the slow corner with these lines::
 
