@@ -24,8 +24,11 @@ if {$lane_clock_load > 0.5} {
 # The lanes' views carry their own insertion delay (max_clock_tree_path), which the tree
 # balances against, so their clk pins are reached that much earlier than the top's flops.
 # Liberty's fanout limit of 8 binds the tree too.
+# The builder keeps about 0.32 ns of the skew limit back for legalizing and routing. A limit of
+# 0.2 ns left it nothing to balance with, and the gated sample slots then came 0.6 ns apart and
+# 0.35 ns behind the lanes' port registers. At 0.37 ns it has room, and the whole tree is shorter.
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -sink_clustering_size 8 -max_skew 0.2
+    -sink_clustering_size 8 -max_skew 0.37
 set_propagated_clock [all_clocks]
 
 # port budgets follow the tree
