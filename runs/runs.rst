@@ -286,3 +286,12 @@ One row per run that reached a stage worth recording. WNS, TNS and hold are in n
      - -
      - 0
      - -
+   * - 2026-12-23-top-clock-tree (skew limit 0.37 ns, commit c09e0ff, working build)
+     - calendula
+     - slack, clocks and electrical sign-off
+     - 0.201
+     - 0
+     - 0.085
+     - -
+     - -
+     - -
