@@ -335,9 +335,9 @@ The sign-off has no open items, and its list of them (signoff/pending) is empty.
      - Limit
      - Run
    * - Lane mutants in a release run
-     - 25 of 30 caught by the chip bench alone
+     - 25 of 30 caught by the chip bench alone, so the lane's release run gives SIGNOFF FAIL on that bar alone
      - 26
-     - ``make signoff`` of commit c09e0ff, lane whole sign-off
+     - ``signoff run --release`` of the lane on the build of ``make signoff`` of commit c09e0ff
    * - Lane utilization once placed and routed
      - 54.3% and 56.5%, reported and not judged
      - judged on the floorplan only

@@ -4,7 +4,7 @@ Calendula-HPT test
 
 Calendula-HPT is tested through two structures. Memory BIST runs March C- on all ten SRAM macros at once, five in each ``tracker_lane`` block, and is started and read over SPI. Eight mux-D scan chains hold the chip's 11,237 scan flops and are shifted from ``adc_data[7:0]`` to ``res_data[7:0]``. Pins, registers and the run, clear and BIST rules are defined in the interface manual (Calendula-HPT interface), and the BIST controller and the chain order in the specification (Calendula-HPT specification, sections Memory BIST and Scan).
 
-The sequences below are those of the test-engineering scripts, which drive the pins as a tester does and run on the routed netlists of both levels. Figures in this manual come from ``make bist-test`` and ``make scan-test`` at commit 09d65f9, on the sign-off layouts of commit 57dbe31 (the whole sign-off runs recorded in runs/signoff.csv).
+The sequences below are those of the test-engineering scripts, which drive the pins as a tester does and run on the routed netlists of both levels. Figures in this manual come from ``make bist-test`` and ``make scan-test`` in ``make signoff`` of commit c09e0ff, on the layouts that its whole sign-off runs passed (runs/signoff.csv).
 
 Test pins
 =========
@@ -156,7 +156,7 @@ The failing path is checked with one forced fault a run. In each run one bit of 
 Results
 -------
 
-A fault run passes when the chip reports its fault exactly as the fault table expects. ``make bist-test`` took 417 s for the twelve runs below, with 4 threads on a shared machine.
+A fault run passes when the chip reports its fault exactly as the fault table expects. ``make bist-test`` took 681 s for the twelve runs below, with 4 threads on a machine shared with a sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +266,7 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - pass
      - 33 s
 
-The delays are those of the routed layout. The router writes an SDF file of both levels from the sign-off parasitics of each corner (scripts/bist_sdf.tcl), and the simulator annotates all 72,203 cells of it onto the kit's cell, pad and SRAM models, timing checks included. The kit's SRAM Liberty has no read arc from A_BIST_CLK, so the script copies each macro's A_CLK read delays to A_BIST_CLK, which takes the same clock net. Without them the SRAM model would return BIST read data after its default 1 ns instead of the routed 6.4 ns of the slow corner. Only the 40 wires from the signal ports to the bond pads carry no delay, since the kit has no model of the bond pads. A timing violation makes its flop unknown, so that it fails the run. The slow corner takes the late delays and the fast corner the early ones. No timing check fired in any run.
+The delays are those of the routed layout. The router writes an SDF file of both levels from the sign-off parasitics of each corner (scripts/bist_sdf.tcl), and the simulator annotates all 73,831 cells of it onto the kit's cell, pad and SRAM models, timing checks included. The kit's SRAM Liberty has no read arc from A_BIST_CLK, so the script copies each macro's A_CLK read delays to A_BIST_CLK, which takes the same clock net. Without them the SRAM model would return BIST read data after its default 1 ns instead of the routed 6.4 ns of the slow corner. Only the 40 wires from the signal ports to the bond pads carry no delay, since the kit has no model of the bond pads. A timing violation makes its flop unknown, so that it fails the run. The slow corner takes the late delays and the fast corner the early ones. No timing check fired in any run.
 
 Scan
 ====
@@ -362,7 +362,7 @@ The script applies a flush pattern (0011 repeated) for the first third of the sh
 Results
 -------
 
-``make scan-test`` took 473 s for both runs, with 4 threads on a shared machine. Every chain shifted through exactly its traced length at both corners.
+``make scan-test`` took 552 s for both runs, with 4 threads on a machine shared with a sign-off run. Every chain shifted through exactly its traced length at both corners.
 
 .. list-table::
    :header-rows: 1

@@ -295,3 +295,39 @@ One row per run that reached a stage worth recording. WNS, TNS and hold are in n
      - -
      - -
      - -
+   * - 2026-12-23-make-signoff-c09e0ff (fresh clone, one target)
+     - tracker_lane
+     - whole sign-off, PASS
+     - 1.194
+     - 0
+     - 0.104
+     - -
+     - 0
+     - 526,517
+   * - 2026-12-23-make-signoff-c09e0ff (fresh clone, one target)
+     - calendula
+     - whole sign-off, PASS
+     - 0.201
+     - 0
+     - 0.085
+     - -
+     - 0
+     - 293,060
+   * - 2026-12-23-make-signoff-c09e0ff (release run)
+     - tracker_lane
+     - whole sign-off with --release, FAIL on mutants (25 of 30)
+     - 1.194
+     - 0
+     - 0.104
+     - -
+     - 0
+     - 526,517
+   * - 2026-12-23-make-signoff-c09e0ff (release run)
+     - calendula
+     - whole sign-off with --release, PASS
+     - 0.201
+     - 0
+     - 0.085
+     - -
+     - 0
+     - 293,060

@@ -2,20 +2,20 @@ name,figure,value
 calendula,bench_bist_cycles,5138
 calendula,bench_latency_cycles,69
 calendula,bench_mbins_per_s,26.214
-calendula,cell_area_um2,295778
+calendula,cell_area_um2,293060
 calendula,core_area_um2,4.10817e+06
 calendula,die_area_um2,9.4249e+06
 calendula,excepted_endpoints,204
 calendula,exceptions,13
-calendula,hold_slack_ns,0.039879
+calendula,hold_slack_ns,0.084529
 calendula,max_delays_ns,8.6956
 calendula,multicycles,15
 calendula,period_ns,8.6956
-calendula,power_mw,60.2203
-calendula,setup_slack_ns,0.095346
+calendula,power_mw,59.9772
+calendula,setup_slack_ns,0.200544
 calendula,synth_cells,7091
 calendula,timed_endpoints,26238
-calendula,wire_length_um,1.65846e+06
+calendula,wire_length_um,1.64688e+06
 tracker_lane,bench_bist_cycles,5138
 tracker_lane,bench_latency_cycles,69
 tracker_lane,bench_mbins_per_s,26.214
