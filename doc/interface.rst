@@ -424,7 +424,7 @@ Lane ports
    * - ``cfg_run``
      - in
      - 1
-     - ``smp_start`` is ignored while 0
+     - run; while 0 and no pass runs, the half in use follows ``cfg_rot_half``
    * - ``cfg_clear``
      - in
      - 1
@@ -510,7 +510,43 @@ Lane ports
      - 1
      - half in use
 
-Lane protocol rules:
+Lane protocol rules
+-------------------
 
-* A pass begins at ``smp_start`` (ignored while ``stat_busy`` or a clear runs) and visits channels 0 to 15 and, in each, bins 0 to 63. In an output pass each bin waits for a credit, and the lane sends one phasor a bin, in bin order. The lane starts with 8 credits after reset and never holds more than 8.
-* BIST: the lane holds A_MEN low while ``bist_en`` is 1 and for two cycles after it rises and after it falls, raises A_BIST_EN two cycles after ``bist_en`` rises, and sets ``bist_ready`` two cycles after that. When ``bist_en`` falls the lane clears ``bist_ready`` and drops A_BIST_EN two cycles later, holding A_BIST_MEN low from ``bist_en``'s fall. A command is applied to the macros one cycle after it is seen at the ports. The read data of a command with ``bist_cmp`` = 1 is compared with ``bist_data`` replicated to the word width, and a mismatch sets that macro's flag.
+Every input except ``clk``, ``rst_n``, the test controls, ``smp_sample``, ``host_wdata``, ``host_wmask`` and the ``bist_`` command inputs is registered once inside the lane, so an input that is set up before rising edge n acts from the cycle after edge n. Times below count rising edges from the edge that first samples the input. The driver changes inputs away from the rising edge.
+
+Passes:
+
+* A pass begins when ``smp_start`` is sampled while no pass and no clear runs. ``stat_busy`` rises at edge 1 and falls two edges after the last write-back, as ``smp_done`` pulses for one cycle. A start sampled while a pass or a clear runs is ignored and is not kept for later. A start is taken whatever ``cfg_run`` is, so a start that meets the fall of run finishes its pass.
+* ``smp_output`` is sampled with ``smp_start`` and makes the pass an output pass. ``cfg_rot_half`` is sampled with ``smp_start`` and names the rotation half of the whole pass. While no pass runs and ``cfg_run`` is 0, the half in use follows ``cfg_rot_half`` one edge after the lane samples it, and ``stat_rot_half`` always shows the half in use.
+* The pass visits channels 0 to 15 and, in each, bins 0 to 63. ``smp_channel`` names the channel whose sample the lane needs, and ``smp_sample`` must carry that channel's sample as ``smp_channel`` named it two cycles earlier, held for the whole pass. A channel's sample is used once per pass.
+* In an output pass each bin issues only while the lane holds a credit, and the lane sends one phasor a bin, in channel and bin order, with ``phs_first`` on channel 0 bin 0. The lane holds 8 credits after reset. Each cycle in which ``phs_credit`` is sampled at 1 returns one credit, and the driver must never return more credits than phasors it has received. Credits are not used in other passes, which send no phasors.
+* The phasor and the written-back words of each bin follow the specification (doc/plan.rst, sections Kept values and priming and Arithmetic), with R of the channel's port from ``cfg_noise``. A pass ends after about 1024 T + 60 cycles when credits do not hold it.
+
+Clears:
+
+* A clear begins when ``cfg_clear`` is sampled at 1 while no pass and no clear runs, and is otherwise ignored. It writes the four banks in the 512 cycles from edge 1, with ``cfg_qn`` and ``cfg_p0`` as they are sampled in those cycles, and sets each channel's kept values from ``cfg_p0`` and ``cfg_noise`` in its last 16 cycles. ``stat_clear_done`` pulses for one cycle, 514 edges after ``cfg_clear`` was sampled, and ``stat_valid`` is then all ones.
+* The driver must not present ``smp_start`` and ``cfg_clear`` in the same cycle. Both would begin, and the words that both write are then undefined.
+* ``cfg_noise``, ``cfg_p0`` and ``cfg_qn`` must be stable from the start of a pass or clear to its end.
+
+Window accesses:
+
+* A request is ``host_req`` with its ``host_write``, ``host_sel`` and ``host_addr``, held until ``host_ack``. The driver drops ``host_req`` in the cycle after ``host_ack`` and keeps it low for at least one cycle before the next request. ``host_wdata`` and ``host_wmask`` must be stable from the request to ``host_ack``.
+* An access is served in the first cycle in which its macro is free. If that cycle begins at edge k, ``host_ack`` is 1 for one cycle from edge k + 4, with the whole word on ``host_rdata`` for a read (its value after a write is not defined). A state or covariance macro is free when the lane neither reads nor writes it in that cycle, no clear runs and, for a write, the lane writes back to neither bank. The rotation macro is free in every cycle in which no bin issues. With no pass and no clear running, an access is served in the cycle that begins at the edge that samples its request, so ``host_ack`` rises 4 edges after that edge.
+* A write changes only the bits whose mask bit is 1. Rotation accesses use bits 31 to 0 of the data and mask, and a rotation read returns 0 in bits 63 to 32. ``host_sel`` 5 to 7 selects no macro: the access is acknowledged, writes nothing and reads 0.
+* An accepted state or covariance write clears the ``stat_valid`` bit of the channel of its address (bits 8 to 5) in the cycle in which it is served.
+* During a clear, state and covariance accesses wait for its end, so a write requested in any cycle of a clear is applied after it and clears its channel's ``stat_valid`` bit, and a read returns the cleared word. Rotation accesses are served during a clear.
+* During a pass, a read returns the word as it is stored when the access is served. If the pass writes back that word between the request and ``host_ack``, the read may return the word from before or after the write-back. A state or covariance write during a pass to a channel that the pass has not finished has no defined outcome for that channel, and neither has a rotation write to the half in use. The chip makes neither access.
+* ``stat_idle`` is 1 when no pass, no clear and no window access runs or is requested. It falls one edge after a start or a request is sampled and two edges after a clear is sampled.
+
+BIST:
+
+* The lane holds A_MEN low while ``bist_en`` is 1 and for two cycles after it rises and after it falls, raises A_BIST_EN two cycles after ``bist_en`` rises, and sets ``bist_ready`` two cycles after that. When ``bist_en`` falls the lane clears ``bist_ready`` and drops A_BIST_EN two cycles later, holding A_BIST_MEN low from ``bist_en``'s fall.
+* ``bist_en`` may rise only while ``stat_idle`` is 1. While ``bist_en`` is 1 and for four cycles after it falls, the lane makes no functional macro access. A window access requested in that time waits and is served after it. A pass or a clear in that time writes nothing and computes from undefined words, so the driver starts neither during BIST.
+* A command (``bist_men`` with ``bist_wen`` or ``bist_ren``, ``bist_addr`` and ``bist_data``) is taken when it is sampled at the edge that sets ``bist_ready`` or later while ``bist_en`` is 1, and is applied to the macros one cycle after it is sampled. A write stores ``bist_data`` in every bit of the word. The read data of a command with ``bist_cmp`` = 1 is compared with ``bist_data`` replicated to the word width, and a mismatch sets that macro's flag in ``bist_fail`` 3 edges after the command was sampled. The flags are sticky and clear one edge after ``bist_en`` is first sampled at 1.
+
+Reset:
+
+* ``rst_n`` clears every register of the lane, and the lane is idle from its release: ``stat_busy``, ``stat_valid``, ``bist_fail`` and ``bist_ready`` are 0, the half in use is 0, every channel's kept values are invalid and the lane holds 8 credits. The macros keep their words, and A_BIST_EN is 0 from the assertion of ``rst_n``.
+* A reset during a pass or a clear leaves the words that it was writing undefined, so the driver clears the lane before tracking again. Rotation words are never written by a pass or a clear. A reset during BIST leaves every word undefined.
+* An access requested in the first cycle after the release is served as in any other idle cycle. A request that a reset interrupts is dropped without ``host_ack``, and a write that it interrupts may or may not have changed its word.

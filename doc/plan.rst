@@ -299,6 +299,39 @@ Cycle 0 of a bin is the cycle in which its read is presented to the macros, and 
 
 With more multipliers at the same T, a few products start one cycle earlier (r3 at MULT_COUNT 7, r3 and r4 at 8, t2 at 10), while W and the phasor cycle stay as for the smallest count. The write command of a bin is at the macros in cycle W = 21, 18, 17 and 17 for T = 5, 4, 3 and 2, and its phasor leaves the lane (``phs_valid`` high) in cycle 13, 12, 12 and 12. A pass that is not held by credits takes about 1024 T + 60 cycles from ``smp_start`` to ``smp_done``. Most of the overhead is the reciprocal of channel 0, which takes longer for a small S because the divider normalizes S by one bit a cycle.
 
+Bench figures
+=============
+
+The testbenches print these figures, each on a line ``FIGURE name value``. The chip's figures come from ``calendula_tb`` and the lane's from ``lane_tb``, which drives the lane's ports alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bench
+     - Meaning
+     - Goal
+   * - ``mbins_per_s``
+     - chip
+     - bins updated per microsecond over whole sample periods of the workload run (12.8 kHz ticks, D = 2)
+     - at least 26.2
+   * - ``latency_cycles``
+     - chip
+     - worst cycles from a frame's last bit at the west pad register to the first result word of either lane's first channel
+     - at most 400
+   * - ``bist_cycles``
+     - chip
+     - cycles from the BIST start write to done
+     - at most 6,000
+   * - ``pass_cycles``
+     - lane
+     - cycles from the edge that samples ``smp_start`` to the ``smp_done`` pulse, for a pass that credits do not hold, in the workload run
+     - about 1024 T + 60
+   * - ``mphasors_per_s``
+     - lane
+     - phasors sent per microsecond at 115 MHz over the output passes of the workload run, each counted from the edge that samples its ``smp_start`` to its ``smp_done``, with credits returned as that run returns them
+     - at least 13.1, one lane's share of the 26.2 million bins a second that 32 channels need at 12.8 kHz
+
 Memories
 ========
 
