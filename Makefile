@@ -123,16 +123,26 @@ signoff-lane: $(LANE_BUILD)/final.gds
 # Every level from its sources to GDS and through the whole sign-off, lane first, since the top's
 # run reads the lane's report, then the project's own checks on the final netlists and the
 # test-engineering BIST and scan shift runs on them. Each step stops the target when it fails.
-.PHONY: signoff
+# The sign-off compares each level's main figures with runs/signoff.csv.
+.PHONY: signoff record
 signoff:
 	$(MAKE) finish-lane
-	$(MAKE) signoff-lane SIGNOFF_FLAGS=--record
+	$(MAKE) signoff-lane
 	tail -n 1 $(LANE_BUILD)/signoff.out
 	$(MAKE) finish-top
 	$(MAKE) signoff-top
 	$(MAKE) checks
 	$(MAKE) bist-test
 	$(MAKE) scan-test
+
+# After a change that moves the figures: both whole sign-offs write theirs to runs/signoff.csv,
+# which is committed with the change.
+record:
+	$(MAKE) finish-lane
+	$(MAKE) signoff-lane SIGNOFF_FLAGS=--record
+	tail -n 1 $(LANE_BUILD)/signoff.out
+	$(MAKE) finish-top
+	$(MAKE) signoff-top SIGNOFF_FLAGS=--record
 
 check-lane: $(LANE_BUILD)/place.odb
 	python3 flow/check_floorplan.py $(LANE_BUILD)/place.def --settings flow/lane/common.tcl

@@ -95,7 +95,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.hash
 # sign-off: the whole run, or a part of it between layouts (SIGNOFF_ONLY=slack,electrical,clocks)
 signoff-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.odb
 ifeq ($(SIGNOFF_ONLY),)
-	signoff run $(TOP_SIGNOFF) --out build/signoff/calendula --record
+	signoff run $(TOP_SIGNOFF) --out build/signoff/calendula $(SIGNOFF_FLAGS)
 else
 	signoff run $(TOP_SIGNOFF) --only $(SIGNOFF_ONLY) --out build/signoff/top_timing
 endif
