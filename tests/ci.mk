@@ -11,6 +11,7 @@ ci: ci-model ci-bench ci-stop-race ci-reset ci-flow ci-equiv ci-early
 ci-model:
 	python3 model/test_model.py
 	python3 model/make_cases.py
+	python3 model/make_lane_cases.py
 	git diff --exit-code --stat -- tests/cases
 
 # A stop written in the cycle of a pass start once left the bank waiting forever. The run takes
