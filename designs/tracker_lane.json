@@ -28,39 +28,24 @@
     "sync": false
   },
   "bench": {
-    "top": "calendula_tb",
+    "top": "lane_tb",
     "files": [
-      "rtl/sync_2ff.sv",
-      "rtl/reset_sync.sv",
-      "rtl/adc_receiver.sv",
-      "rtl/sample_buffer.sv",
-      "rtl/result_port.sv",
-      "rtl/spi_regs.sv",
-      "rtl/bist_ctrl.sv",
-      "rtl/calendula.sv",
-      "tb/adc_model.sv",
-      "tb/spi_host.sv",
-      "tb/result_receiver.sv",
-      "tb/pad_checker.sv",
-      "tb/calendula_tb.sv"
+      "tb/lane_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
-    "instance": "dut.u_lane0",
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=bist",
-      "+test=restart",
-      "+test=decimation",
+      "+test=clear",
+      "+test=window",
+      "+test=priming",
       "+test=rotation",
+      "+test=bist",
       "+test=reset",
-      "+test=innovation",
-      "+test=registers",
-      "+test=schedule",
-      "+test=passes",
+      "+test=start_stop",
       "+test=edges"
     ],
     "timescale": "1ns/1ps",
@@ -82,7 +67,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_mbins_per_s",
+    "figure": "bench_mphasors_per_s",
     "claimed": null
   },
   "lineage": {

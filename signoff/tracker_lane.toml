@@ -58,15 +58,6 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
-# the lane's own ports, driven as the interface manual gives them: BIST compares that fail on one
-# macro, the busy and idle status around clears and passes, which the chip's pins show only together
-[[extra_bench]]
-top = "lane_tb"
-files = ["tb/lane_tb.sv"]
-plusargs = ["+test=lane"]
-timescale = "1ns/1ps"
-defines = ["FUNCTIONAL"]
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
