@@ -814,6 +814,16 @@ def case_reset():
     case.set_run(0)
     case.wait(3)
     case.stopped_status()
+
+    # a reset while idle keeps every word, so the next pass primes every channel with no clear
+    case.reset()
+    case.stopped_status()
+    case.set_run(1)
+    case.start_pass(1)
+    case.start_pass(1)
+    case.set_run(0)
+    case.wait(3)
+    case.stopped_status()
     return case
 
 
@@ -879,6 +889,14 @@ def case_edges():
         addr, bank = word_address(13, k)
         case.write(tm.MACRO_COV0 + bank, addr, 0, FULL)
         case.write(tm.MACRO_STATE0 + bank, addr, state_word(0, 0, 0), FULL)
+
+    # channels 9 and 10 hold full-scale states in every bin, so that their predicted sample lies
+    # far beyond the sample range and the innovation saturates at both ends
+    for k in range(64):
+        addr, bank = word_address(9, k)
+        case.write(tm.MACRO_STATE0 + bank, addr, state_word((1 << 23) - 1, 0, 0), FULL)
+        addr, bank = word_address(10, k)
+        case.write(tm.MACRO_STATE0 + bank, addr, state_word(-(1 << 23), 0, 0), FULL)
     case.stopped_status()
 
     def full_scale(block):
@@ -887,6 +905,8 @@ def case_edges():
             block[c] = (1 << 23) - 1 if (case.sample_index & 1) else -(1 << 23)
         block[13] = 0
         block[0] = 0
+        block[9] = -(1 << 23)
+        block[10] = (1 << 23) - 1
         return block
 
     case.set_run(1)
@@ -897,7 +917,7 @@ def case_edges():
     case.set_run(0)
     case.wait(3)
     assert clamped >= 3, "no bin reaches K1 = 1.0"
-    for channel in (0, 1, 2, 3, 8, 13):
+    for channel in (0, 1, 2, 3, 8, 9, 10, 13):
         for k in (0, 5, 9, 33, 63):
             addr, bank = word_address(channel, k)
             case.read(tm.MACRO_COV0 + bank, addr)
