@@ -165,7 +165,7 @@ Three checks of unknown values on ``phs_valid``, ``smp_done`` and ``host_ack`` w
 Notes
 =====
 
-* The gate-level runs of the sign-off were not part of these runs.
+* ``signoff run signoff/tracker_lane.toml --only gatesim -j 6 --out build/signoff/lane_bench_gates`` on commit ab9706d passed all 18 items: the nine runs on the synthesized and on the final netlist already in the build folder, from random and all-ones starts.
 * A state or covariance write that waits for a clear clears its channel's ``stat_valid`` bit by the edge of ``stat_clear_done``, so the bench expects all ones there except for the channels of such writes.
 * A window read requested while BIST runs was acknowledged 7 edges after the edge that samples the fall of ``bist_en``. The bench takes that as the earliest acknowledge, with the access served 3 cycles after the fall and presented to the macro in the fourth.
 * The coverage exclusion for window selects 5 to 7 in ``lane_host`` still matches, although the lane bench now reaches those selects.
