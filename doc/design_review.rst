@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan of Calendula-HPT was reviewed before design work by reading the requirements and the plan alone. Each fault below was shown with a concrete failing case, and the plan was fixed before the RTL was written. A second reading of the plan found cases P1 to P5, and a directed test after RTL freeze found P6. The last column names the test or run of this repository that covers the case. Bench runs are named by their ``+test=`` plusarg (tb/calendula_tb.sv), and assertions by the module that holds them.
+The plan of Calendula-HPT was reviewed before design work by reading the requirements and the plan alone. Each fault below was shown with a concrete failing case, and the plan was fixed before the RTL was written. A second reading of the plan found cases P1 to P5, and a directed test after RTL freeze found P6. The last column names the test or run of this repository that covers the case. Bench runs are named by their ``+test=`` plusarg (tb/calendula_tb.sv, and tb/lane_tb.sv where the lane bench is named), and assertions by the module that holds them.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +97,7 @@ The plan of Calendula-HPT was reviewed before design work by reading the require
      - high
      - Found by a directed test after RTL freeze. A CTRL write of run = 0 that takes effect in the cycle after the sample buffer issues a pass start reaches each lane together with the start, through the lanes' input registers. The lanes refused the start because run was 0, the bank stayed in its pass state, STATUS busy never cleared, clears were refused and only a chip reset recovered, against the rule that a running pass finishes.
      - A lane takes every pass start it receives, whatever run is in that cycle. The sample buffer issues a start only while run is 1.
-     - ``stop_race`` (run = 0 written 476 to 489 cycles after a frame, hitting the start cycle at 484), which failed before the fix and runs in CI.
+     - ``stop_race`` (run = 0 written 476 to 489 cycles after a frame, hitting the start cycle at 484), which failed before the fix and runs in CI. In the lane's sign-off the lane bench's ``start_stop`` carries the case, with ``cfg_run`` falling from three cycles before to three cycles after ``smp_start`` and every pass checked to its ``smp_done``.
 
 Changes after the first synthesis
 =================================

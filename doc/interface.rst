@@ -513,7 +513,7 @@ Lane ports
 Lane protocol rules
 -------------------
 
-Every input except ``clk``, ``rst_n``, the test controls, ``smp_sample``, ``host_wdata``, ``host_wmask`` and the ``bist_`` command inputs is registered once inside the lane, so an input that is set up before rising edge n acts from the cycle after edge n. Times below count rising edges from the edge that first samples the input. The driver changes inputs away from the rising edge.
+Every input except ``clk``, ``rst_n``, the test controls, ``smp_sample``, ``host_wdata``, ``host_wmask`` and the ``bist_`` inputs is registered once inside the lane, so an input that is set up before rising edge n acts from the cycle after edge n. Times below count rising edges from the edge that first samples the input. The driver changes inputs away from the rising edge.
 
 Passes:
 
@@ -525,7 +525,7 @@ Passes:
 
 Clears:
 
-* A clear begins when ``cfg_clear`` is sampled at 1 while no pass and no clear runs, and is otherwise ignored. It writes the four banks in the 512 cycles from edge 1, with ``cfg_qn`` and ``cfg_p0`` as they are sampled in those cycles, and sets each channel's kept values from ``cfg_p0`` and ``cfg_noise`` in its last 16 cycles. ``stat_clear_done`` pulses for one cycle, 514 edges after ``cfg_clear`` was sampled, and ``stat_valid`` is then all ones.
+* A clear begins when ``cfg_clear`` is sampled at 1 while no pass and no clear runs, and is otherwise ignored. It writes the four banks in the 512 cycles from edge 1, with ``cfg_qn`` and ``cfg_p0`` as they are sampled in those cycles, and sets each channel's kept values from ``cfg_p0`` and ``cfg_noise`` in its last 16 cycles. ``stat_clear_done`` pulses for one cycle, 514 edges after ``cfg_clear`` was sampled, and ``stat_valid`` is then all ones, except for the channel of a write that waited for the clear (below), whose bit clears at that same edge.
 * The driver must not present ``smp_start`` and ``cfg_clear`` in the same cycle. Both would begin, and the words that both write are then undefined.
 * ``cfg_noise``, ``cfg_p0`` and ``cfg_qn`` must be stable from the start of a pass or clear to its end.
 
@@ -542,7 +542,7 @@ Window accesses:
 BIST:
 
 * The lane holds A_MEN low while ``bist_en`` is 1 and for two cycles after it rises and after it falls, raises A_BIST_EN two cycles after ``bist_en`` rises, and sets ``bist_ready`` two cycles after that. When ``bist_en`` falls the lane clears ``bist_ready`` and drops A_BIST_EN two cycles later, holding A_BIST_MEN low from ``bist_en``'s fall.
-* ``bist_en`` may rise only while ``stat_idle`` is 1. While ``bist_en`` is 1 and for four cycles after it falls, the lane makes no functional macro access. A window access requested in that time waits and is served after it. A pass or a clear in that time writes nothing and computes from undefined words, so the driver starts neither during BIST.
+* ``bist_en`` may rise only while ``stat_idle`` is 1. From the first edge that samples ``bist_en`` at 1 to the third edge that samples it at 0, the lane makes no functional macro access. A window access requested in that time waits and is served in the cycle that begins at that third edge, so its ``host_ack`` comes at the seventh. A pass or a clear in that time writes nothing and computes from undefined words, so the driver starts neither during BIST.
 * A command (``bist_men`` with ``bist_wen`` or ``bist_ren``, ``bist_addr`` and ``bist_data``) is taken when it is sampled at the edge that sets ``bist_ready`` or later while ``bist_en`` is 1, and is applied to the macros one cycle after it is sampled. A write stores ``bist_data`` in every bit of the word. The read data of a command with ``bist_cmp`` = 1 is compared with ``bist_data`` replicated to the word width, and a mismatch sets that macro's flag in ``bist_fail`` 3 edges after the command was sampled. The flags are sticky and clear one edge after ``bist_en`` is first sampled at 1.
 
 Reset:

@@ -63,8 +63,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
-
-[[coverage.exclude]]
-module = "lane_host"
-text = ["default: rdata <= '0;"]
-reason = "the SPI registers refuse window accesses to macro numbers 5 to 7, so the lane never receives such a select"
