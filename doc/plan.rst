@@ -430,9 +430,9 @@ The lane is sized from its synthesized cell area. At MULT_COUNT 4 the netlist ho
 Chip
 ----
 
-The core outline follows from 53% utilization of the area that the lanes and their 10 um halos leave free. The two lanes take 3,655,496 um2 with their halos. The synthesized top logic with its flops swapped for scan flops is 232,407 um2, of which the result port is 52,536 um2 and the rest 179,871 um2. With 5% for hold cells it needs 460,429 um2 of free area at 53%. The core height is fixed by the two stacked lanes, the 40 um channel between them and a 40 um margin above ``u_lane0`` at 2,257.28 um, so the core width is (3,655,496 + 460,429) / 2,257.28 = 1,823.40 um, which leaves 194.76 um for the columns beside the lanes. The rows of the columns outside the lanes' halos share that width in proportion to the cell area that each column holds once routed. The result port grows far more than the other logic in hold cells, repair and the pad drivers of the result pins: on the first routed layout of this core its cell area was 1.57 times its synthesized area, against 1.15 for the west column's logic. The west column, with the clock root, the ADC receivers, the sample buffer, the SPI registers, BIST and the reset synchronizer, is therefore 134.88 um wide, and the east column, with the result port, 60.00 um. The core is 1,823.52 x 2,257.28 um, 4,116,195 um2. The floorplan stage computes these figures from the netlist and the lane's LEF.
+The core outline follows from 53% utilization of the area that the lanes and their 10 um halos leave free. The two lanes take 3,655,496 um2 with their halos. The synthesized top logic with its flops swapped for scan flops is 232,407 um2, of which the result port is 52,536 um2 and the rest 179,871 um2. With 5% for hold cells it needs 460,429 um2 of free area at 53%. The core height is a whole number of 3.78 um rows: 288 for each lane, 11 (41.58 um) for the channel between them, the fewest that give 40 um, and 10 (37.80 um) for the margin above ``u_lane0``, the most that keep the die at 3,070 um. That is 597 rows or 2,256.66 um, so the core width is (3,655,496 + 460,429) / 2,256.66 = 1,823.90 um, which leaves 195.26 um for the columns beside the lanes. The rows of the columns outside the lanes' halos share that width in proportion to the cell area that each column holds once routed. The result port grows far more than the other logic in hold cells, repair and the pad drivers of the result pins: on the first routed layout of this core its cell area was 1.57 times its synthesized area, against 1.15 for the west column's logic. The west column, with the clock root, the ADC receivers, the sample buffer, the SPI registers, BIST and the reset synchronizer, is therefore 135.36 um wide, and the east column, with the result port, 60.00 um. The core is 1,824.00 x 2,256.66 um, 4,116,148 um2, and its lower edge lies on the row grid, 408.24 um above the die's. The floorplan stage computes these figures from the netlist and the lane's LEF.
 
-The die is square and follows from the core. Each side outside the core needs 405 um: 70 um of seal ring, 70 um of bond pad, 180 um of pad cell and 85 um for the core ring and the pad wires. The taller core side sets the die at 2,257.28 + 2 x 405 = 3,067.28 um, rounded up to 3,070 um (9,424,900 um2). The pad ring alone would need 2,640 um, set by the 25 east pads at 80 um between two 180 um corners, so the die is limited by the core.
+The die is square and follows from the core. Each side outside the core needs 405 um: 70 um of seal ring, 70 um of bond pad, 180 um of pad cell and 85 um for the core ring and the pad wires. The taller core side sets the die at 2,256.66 + 2 x 405 = 3,066.66 um, rounded up to 3,070 um (9,424,900 um2). The pad ring alone would need 2,640 um, set by the 25 east pads at 80 um between two 180 um corners, so the die is limited by the core.
 
 The lane's GDS carries no metal fill. The chip's fill covers the whole die inside the seal ring, the lanes included on Metal2 to Metal5, and keeps Metal2 to Metal4 off the SRAMs, so that every 800 um window meets the kit's 25% coverage rule.
 

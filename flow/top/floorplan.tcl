@@ -61,15 +61,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # core
 # The core is 53% utilized in the area that the lanes and their halos leave free, with 5% of the logic
-# added for hold cells. Its height is set by the stacked lanes, the channel between them and the margin
-# above u_lane0, so the area sets its width. The rows of the columns beside the lanes, outside the lanes'
-# halos, share that width in proportion to the routed logic that each column holds.
+# added for hold cells. Its height is set in whole rows by the stacked lanes, the channel between them
+# and the margin above u_lane0, so the area sets its width. The rows of the columns beside the lanes,
+# outside the lanes' halos, share that width in proportion to the routed logic that each column holds.
 set utilization 0.53
 set hold_share 0.05
 set lane_halo 10.0
-set channel 40.0
-set top_margin 40.0
-set core_height [expr {2 * $lane_height + $channel + $top_margin}]
+set row_height 3.78
+set lane_rows [expr {round($lane_height / $row_height)}]
+set channel_rows [expr {int(ceil(40.0 / $row_height))}]
+# Ten rows are the most that keep the die at its locked size.
+set margin_rows 10
+set core_rows [expr {2 * $lane_rows + $channel_rows + $margin_rows}]
+set core_height [expr {$core_rows * $row_height}]
 set lanes_area [expr {2 * ($lane_width + 2 * $lane_halo) * ($lane_height + 2 * $lane_halo)}]
 set logic_area [expr {($west_area + $east_area) * (1 + $hold_share) / $utilization}]
 set columns [expr {($lanes_area + $logic_area) / $core_height - $lane_width}]
@@ -107,12 +111,12 @@ set pad_limit [expr {$side_length + 2 * ($pad_depth + $seal_ring + $bond_pad)}]
 set core_limit [expr {[tcl::mathfunc::max $core_width $core_height] + 2 * $ring_depth}]
 set die_size [expr {ceil([tcl::mathfunc::max $pad_limit $core_limit] / 10.0) * 10.0}]
 set core_x [expr {floor(($die_size - $core_width) / 2 / 0.48) * 0.48}]
-set core_y [expr {($die_size - $core_height) / 2}]
+set core_y [expr {ceil(($die_size - $core_height) / 2 / $row_height) * $row_height}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_size $die_size] \
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
-puts [format "lane %.2f x %.2f um, core %.2f x %.2f um, die %.0f um (pads need %.0f, core %.2f)" \
-    $lane_width $lane_height $core_width $core_height $die_size $pad_limit $core_limit]
+puts [format "lane %.2f x %.2f um, core %.2f x %.2f um (%d rows), die %.0f um (pads need %.0f, core %.2f)" \
+    $lane_width $lane_height $core_width $core_height $core_rows $die_size $pad_limit $core_limit]
 
 make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
@@ -157,14 +161,13 @@ remove_io_rows
 
 # lanes
 set site_width 0.48
-set row_height 3.78
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set origin_x [ord::dbu_to_microns [$core xMin]]
 set origin_y [ord::dbu_to_microns [$core yMin]]
 set lane_x [expr {$origin_x + round($west_column / $site_width) * $site_width}]
 set lane1_y $origin_y
-set lane0_y [expr {$origin_y + round(($lane_height + $channel) / $row_height) * $row_height}]
+set lane0_y [expr {$origin_y + ($lane_rows + $channel_rows) * $row_height}]
 place_macro -macro_name u_lane1 -location [list $lane_x $lane1_y] -orientation R0 -exact
 place_macro -macro_name u_lane0 -location [list $lane_x $lane0_y] -orientation R0 -exact
 foreach name {u_lane0 u_lane1} {

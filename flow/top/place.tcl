@@ -50,21 +50,18 @@ foreach pad [get_cells u_pad_res_* -filter "ref_name =~ sg13g2_IOPad*"] {
 
 # scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
-# the stitch rewires the muxes, so these are held only now
-foreach mux $result_muxes {
-    set_dont_touch $mux
-}
 
-# A result flop's output also feeds its enable multiplexer and the next flop of its chain, which can
-# lie far away. Those loads get a buffer of their own beside the flop, so that the flop drives only
-# the short wire to its pad's buffer, and that net is then kept from repair.
+# A result flop's output also feeds its enable multiplexer and the next flop of its chain, or the
+# test-mode multiplexer of another result pin when its chain ends there, and these can lie far away.
+# Those loads get a buffer of their own beside the flop, so that the flop drives only the short wire
+# to its pad's buffer, and that net is then kept from repair.
 foreach buffer [get_cells u_pad_res_*_drive*] {
     set buffer_pin [get_pins -of_objects $buffer -filter "direction == input"]
     set driver_net [get_nets -of_objects $buffer_pin]
     set driver [get_cells -of_objects [get_pins -of_objects $driver_net -filter "direction == output"]]
     set other_loads [get_pins -of_objects $driver_net -filter "direction == input"]
     set other_loads [lmap pin $other_loads {
-        if {$pin eq $buffer_pin || [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] isDoNotTouch]} {
+        if {[string match u_pad_res_*_drive* [get_name [get_cells -of_objects $pin]]]} {
             continue
         }
         set pin
@@ -77,6 +74,10 @@ foreach buffer [get_cells u_pad_res_*_drive*] {
             -buffer_name [get_name $buffer]_loads -net_name [get_name $buffer]_loads
     }
     set_dont_touch $driver_net
+}
+# the stitch and the buffers above rewire the muxes, so these are held only now
+foreach mux $result_muxes {
+    set_dont_touch $mux
 }
 
 # The east column is nearly full, and later legalization moved these cells hundreds of microns from
