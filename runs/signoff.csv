@@ -16,9 +16,8 @@ calendula,setup_slack_ns,0.200544
 calendula,synth_cells,7091
 calendula,timed_endpoints,26238
 calendula,wire_length_um,1.64688e+06
-tracker_lane,bench_bist_cycles,5138
-tracker_lane,bench_latency_cycles,69
-tracker_lane,bench_mbins_per_s,26.214
+tracker_lane,bench_mphasors_per_s,20.213
+tracker_lane,bench_pass_cycles,5181
 tracker_lane,cell_area_um2,526517
 tracker_lane,core_area_um2,1.04656e+06
 tracker_lane,die_area_um2,1.773e+06
@@ -26,7 +25,7 @@ tracker_lane,excepted_endpoints,0
 tracker_lane,exceptions,5
 tracker_lane,hold_slack_ns,0.104101
 tracker_lane,period_ns,8.6956
-tracker_lane,power_mw,20.0868
+tracker_lane,power_mw,39.309
 tracker_lane,setup_slack_ns,1.19418
 tracker_lane,synth_cells,26112
 tracker_lane,timed_endpoints,30572
