@@ -35,6 +35,10 @@ OP_FIGURES = 0x0E
 OP_CLEAR_WAIT = 0x0F
 OP_ACCESS_WAIT = 0x10
 OP_START_IGNORED = 0x11
+OP_PACE = 0x12
+
+# core cycles of one 12.8 kHz sample period at 115 MHz
+SAMPLE_PERIOD = 8984
 
 SET_NOISE = 0
 SET_P0 = 1
@@ -253,6 +257,10 @@ class Case:
     def wait(self, cycles):
         self.op(OP_WAIT, cycles)
 
+    # The next start is sampled four edges after the pace ends, so the pace ends four edges early.
+    def pace(self, cycles):
+        self.op(OP_PACE, cycles - 4)
+
     # status
 
     def status(self, valid=None, rot_half=None, idle=None, busy=None, bist_ready=None, bist_fail=None):
@@ -439,10 +447,13 @@ def case_workload():
     case.setup()
     case.set_run(1)
 
-    # output passes at D = 2 and some in a row, credits withheld in some of them
+    # output passes at D = 2 and some in a row, credits withheld in some of them, one sample period
+    # apart as frames arrive in the chip, so that the run's activity is the lane's in tracking
     pattern = [1, 0, 1, 0, 1, 1, 0, 1, 0, 0, 1, 1]
     holds = [(0, 0), (0, 0), (700, 90), (0, 0), (1500, 400), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0), (300, 40), (2600, 700)]
-    for output, hold in zip(pattern, holds):
+    for number, (output, hold) in enumerate(zip(pattern, holds)):
+        if number > 0:
+            case.pace(SAMPLE_PERIOD)
         case.start_pass(output, hold=hold, figure=True)
     case.set_run(0)
     case.wait(4)

@@ -29,6 +29,7 @@ module lane_tb;
   localparam logic [7:0] OP_CLEAR_WAIT = 8'h0F;
   localparam logic [7:0] OP_ACCESS_WAIT = 8'h10;
   localparam logic [7:0] OP_START_IGNORED = 8'h11;
+  localparam logic [7:0] OP_PACE = 8'h12;
 
   real         period_ns;
   logic        clk = 1'b0;
@@ -657,6 +658,9 @@ module lane_tb;
     case (op[127:120])
       OP_WAIT:
         step(int'(op[95:64]));
+      OP_PACE:
+        while (edge_count < pass_start_edge + int'(op[95:64]))
+          step();
       OP_SET:
         set_input(op);
       OP_RESET:
