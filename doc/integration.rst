@@ -2,7 +2,7 @@
 Calendula-HPT integration
 =========================
 
-Calendula-HPT is a 3,070 x 3,070 um die in IHP SG13G2 with 60 wire-bonded pads in one ring, a seal ring and metal fill. It runs from one 115 MHz clock on ``clk_in``, receives eight serial ADCs on the west side, streams results on a 16-bit source-synchronous port on the east side and is configured over SPI on the north side. The core of 1,823.52 x 2,257.28 um holds two hardened ``tracker_lane`` blocks of 1,628.64 x 1,088.64 um, each placed from the same layout. The pins and registers are defined in the interface manual (Calendula-HPT interface), and every pad's number, cell and bond-pad centre is in the Pad list, which is generated from the final layout together with its bonding diagram.
+Calendula-HPT is a 3,070 x 3,070 um die in IHP SG13G2 with 60 wire-bonded pads in one ring, a seal ring and metal fill. It runs from one 115 MHz clock on ``clk_in``, receives eight serial ADCs on the west side, streams results on a 16-bit source-synchronous port on the east side and is configured over SPI on the north side. The core of release 1.0 is 1,823.52 x 2,252.88 um in 596 rows, and from commit 38f4d82 on it is 1,824.00 x 2,256.66 um in 597 rows (Calendula-HPT specification, section Floorplan). It holds two hardened ``tracker_lane`` blocks of 1,628.64 x 1,088.64 um, each placed from the same layout. The pins and registers are defined in the interface manual (Calendula-HPT interface), and every pad's number, cell and bond-pad centre is in the Pad list, which is generated from the final layout together with its bonding diagram.
 
 Figures in this manual come from the whole sign-off runs of both levels and from the reports of those runs, and each figure names its run. They come from ``make signoff`` of commit c09e0ff, run as one target on a fresh clone with an empty build folder. Its lane and top whole sign-offs passed, and so did the project's own checks (``make checks``) that it runs after them. Earlier runs on the layouts of commit 57dbe31, with a core of 1,969.12 x 2,257.28 um, no buffer tree on the synchronized reset and lanes without the fix of review row P6 (Design review), and the clean rebuild of commit 2d930af are no longer the source of any figure. The runs are described in section Sign-off. A figure marked as an estimate rests on an abstract view of the lane or on the typical corner alone.
 
@@ -269,7 +269,7 @@ The board loads lie above the output cells' Liberty capacitance limits at the sl
 Sign-off
 ========
 
-Each level has its own whole sign-off run. The top sees each lane as a black box with the lane's LEF, Liberty views and GDS, and reads the lane's run for what lies inside it. Its levels check passes only if the lane's run has passed. The kit's pad cells, bond pads and SRAMs are checked as black boxes. The lane's run counts the lane's own port bench beside the chip bench for coverage and mutants, except in a release run, which judges the chip bench alone.
+Each level has its own whole sign-off run. The top sees each lane as a black box with the lane's LEF, Liberty views and GDS, and reads the lane's run for what lies inside it. Its levels check passes only if the lane's run has passed. The kit's pad cells, bond pads and SRAMs are checked as black boxes. In the runs of commit c09e0ff below, the lane's run counted the lane's own port bench beside the chip bench for coverage and mutants, except in a release run, which judged the chip bench alone. From commit 5e35fc9 on, the lane's bench is ``lane_tb`` alone, a self-checking testbench of the lane's ports, in every run of the lane, releases included. Its ``workload`` run starts a pass every 8,984 cycles, as frames arrive in the chip, and gives the lane's power.
 
 .. list-table::
    :header-rows: 1

@@ -168,4 +168,32 @@ Notes
 * ``signoff run signoff/tracker_lane.toml --only gatesim -j 6 --out build/signoff/lane_bench_gates`` on commit ab9706d passed all 18 items: the nine runs on the synthesized and on the final netlist already in the build folder, from random and all-ones starts.
 * A state or covariance write that waits for a clear clears its channel's ``stat_valid`` bit by the edge of ``stat_clear_done``, so the bench expects all ones there except for the channels of such writes.
 * A window read requested while BIST runs was acknowledged 7 edges after the edge that samples the fall of ``bist_en``. The bench takes that as the earliest acknowledge, with the access served 3 cycles after the fall and presented to the macro in the fourth.
-* The coverage exclusion for window selects 5 to 7 in ``lane_host`` still matches, although the lane bench now reaches those selects.
+* The coverage exclusion for window selects 5 to 7 in ``lane_host`` was removed, since the lane bench reaches those selects. Both later whole sign-offs of the lane counted 100% of lines and branches without it.
+
+Workload pacing and the lane's power
+====================================
+
+The lane's power comes from the ``workload`` run. In its first form the run started each pass as soon as the previous one ended, so the lane issued a bin every five cycles for the whole run. The lane's whole sign-off of commit 6a6dad9 (``make signoff-lane SIGNOFF_FLAGS=--record``) passed with 29 checks and gave 39.31 mW, against 20.09 mW from the chip bench's lanes. The top's whole sign-off counts each lane at that figure, and on the layout of commit 38f4d82 it failed static IR drop alone::
+
+   FAIL  ir           1 of 2 items passed, 665 s
+           fail drop/VSS: 1.6622 % (at most 1.5), 19.9 mV at u_lane0 (1577.92, 2082.78)
+
+In the chip, passes start at the 12.8 kHz frame rate, one every 8,984 cycles, so back-to-back passes overstate a lane's activity by more than half. Since commit 833e6f7 the run starts each pass one sample period after the previous start, with a new script operation that waits for a given number of cycles from the last pass start. The pass and phasor figures count each pass's own cycles, so they hardly move. ``signoff run signoff/tracker_lane.toml --only bench,power`` on that commit gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Back-to-back passes (6a6dad9)
+     - Passes one sample period apart (833e6f7)
+   * - ``bench_pass_cycles``
+     - 5,181
+     - 5,182
+   * - ``bench_mphasors_per_s``
+     - 20.213
+     - 20.162
+   * - lane power
+     - 39.31 mW
+     - 30.09 mW
+
+The longest pass count moved by one cycle because the slot grid runs from reset, so a pass started at another time meets it at another phase.

@@ -331,3 +331,57 @@ One row per run that reached a stage worth recording. WNS, TNS and hold are in n
      - -
      - 0
      - 293,060
+   * - 2026-12-23-lane-bench (lane bench alone, commit 7c7977e)
+     - tracker_lane
+     - bench, coverage and mutants, PASS (27 of 30, 17 of 20)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 2026-12-23-top-core-rows (597 rows, first layout, working build)
+     - calendula
+     - slack sign-off, FAIL on the res_valid window
+     - -0.400
+     - -0.400
+     - 0.133
+     - 452
+     - 0
+     - 296,090
+   * - 2026-12-23-top-core-rows (597 rows, commit 38f4d82, working build)
+     - calendula
+     - whole sign-off, FAIL on IR drop (VSS 1.66%)
+     - 0.249
+     - 0
+     - 0.125
+     - 452
+     - 0
+     - 290,727
+   * - 2026-12-23-lane-bench (back-to-back workload, commit 6a6dad9, working build)
+     - tracker_lane
+     - whole sign-off with --record, PASS
+     - 1.194
+     - 0
+     - 0.104
+     - -
+     - 0
+     - 526,517
+   * - 2026-12-23-records (paced workload, commit 833e6f7, working build)
+     - tracker_lane
+     - whole sign-off with --record, PASS
+     - 1.194
+     - 0
+     - 0.104
+     - -
+     - 0
+     - 526,517
+   * - 2026-12-23-records (paced workload, commit 833e6f7, working build)
+     - calendula
+     - whole sign-off with --record, PASS
+     - 0.249
+     - 0
+     - 0.125
+     - 452
+     - 0
+     - 290,727
