@@ -66,6 +66,11 @@ Against the figures that ``make signoff`` of commit c09e0ff recorded:
 
 Every other recorded figure is unchanged. The top's static IR drop rose from 0.779% (VDD) and 0.843% (VSS) to 1.133% and 1.277%, against 1.5%, with the worst point in ``u_lane0`` as before, because the lanes draw more current. The lane's own drop is 0.051% and 0.032%.
 
+Own checks
+==========
+
+``make checks`` on the same build (13:24 to 13:29 UTC) passed every script: the SRAM pin rule, chain lengths (1,404 to 1,406 flops), the scan shift of all eight chains, flat timing (setup 0.242 ns, hold 0.095 ns), the clock trees (top insertion 2.655 ns at the slow corner, boundary offset -0.091 ns), the IR sum (1.184% VDD, 1.309% VSS, against 3%) and the lane's utilization (52.9%). The test-engineering BIST and scan shift runs (``make bist-test``, ``make scan-test``) were not run on this build.
+
 Not run
 =======
 
