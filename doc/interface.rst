@@ -136,6 +136,8 @@ The slave uses mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck``
 
 A transaction is 24 bits, MSB first, while ``spi_cs_n`` is low. Bit 23 is 1 for a write and 0 for a read, bits 22 to 16 are the register address and bits 15 to 0 the data. Several transactions may follow each other with ``spi_cs_n`` held low. A rise of ``spi_cs_n`` aborts a transaction that has fewer than 24 bits, with no effect. A write takes effect when its 24th bit is sampled. For a read, the register is sampled when the 8th bit has been sampled, and ``spi_miso`` sends it in the 16 data bits.
 
+In ``clk`` edges, counted from the edge that first samples a rising edge of ``spi_sck`` at 1 as edge 0, a write takes effect at edge 3 of its 24th bit. A read samples its register at edge 3 of its 8th bit and returns the value that the register holds just before that edge. A rising edge of ``sample_tick`` is seen in the same way, at edge 1 after the edge that first samples it at 1.
+
 Registers
 =========
 
@@ -249,6 +251,11 @@ Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Reserved bit
      - rw
      - 0x0010
      - process noise that a clear writes into the qn field of every state word
+   * - 0x26
+     - LOST
+     - r
+     - 0
+     - events that set overrun, saturating at 0xFFFF (section Lost frames); release 1.1 and later
 
 STATUS bits:
 
@@ -262,7 +269,7 @@ STATUS bits:
    * - 0
      - overrun
      - sticky
-     - a frame was discarded or a tick was ignored during a frame
+     - a frame was discarded or a tick was ignored during a frame (section Lost frames)
    * - 1
      - run refused
      - sticky
@@ -333,6 +340,42 @@ Run, clear and BIST
 * tables valid is set only by a host write of CTRL.
 * A CMD write with both bits set is taken as a clear, and the BIST start in it is refused.
 * BIST_CYCLES counts from the cycle after the CMD write takes effect. ``irq`` and ``bist_fail`` are registered and follow their sources one cycle later.
+
+Lost frames
+-----------
+
+Three events set overrun (STATUS[0]) and add 1 to LOST:
+
+* a rising edge of ``sample_tick`` that is ignored because a frame is in progress while run is 1,
+* a frame that starts while no bank is free, counted once, at its start,
+* a frame that has a bank and whose bit 95 is captured while run is 0, that is, with run at 0 in the cycle after the capture.
+
+A tick while run is 0, a request that run cancels before ``adc_fsync`` rises and a frame that waits in a full bank when run is cleared are not events. LOST saturates at 0xFFFF. Writing STATUS with bit 0 set clears overrun and LOST together. Writes to 0x26 are ignored, and a write of STATUS with bit 0 at 0 leaves LOST as it is.
+
+Each event is counted at one ``clk`` edge, its counting edge, at which overrun is set and LOST grows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Counting edge
+   * - ignored tick
+     - edge 3 after the edge that first samples the rise of ``sample_tick`` at 1
+   * - frame without a bank
+     - edge 2 after the edge that raises ``adc_fsync``
+   * - frame that ends while run is 0
+     - edge 2 after the capture of bit 95
+
+Where events and accesses meet, the outcome is as follows.
+
+* At most two events share a counting edge, an ignored tick and a frame without a bank, and LOST then grows by 2. This happens when the tick is first sampled at 1 one edge before the edge that raises ``adc_fsync`` for that frame. A frame that ends while run is 0 shares its edge with no other event, because an ignored tick needs run at 1 in the same cycle.
+* A clearing write and events on the same edge: the write clears first and the events then count, so LOST holds the number of those events (1 or 2) after that edge and overrun stays set. Events at earlier edges are cleared, and events at later edges count from 0.
+* At 0xFFFF an event leaves LOST at 0xFFFF, and two events at 0xFFFE give 0xFFFF. Overrun is set by every event, saturated or not.
+* A read whose sampling edge is an event's counting edge returns LOST before that event, and the next read includes it. The 16 bits are sampled at one edge, so a read never mixes two counts.
+* A chip reset sets LOST to 0 and ends any frame in progress without counting it. The first event after the release counts from 0.
+* Events counted between a read of LOST and the following clearing write are cleared without being read.
+
+Release 1.0.1 has no LOST register, so 0x26 reads 0 there, and it does not set overrun for a frame that ends while run is 0.
 
 Decimation
 ----------
