@@ -144,3 +144,53 @@ Eight changes to the plan followed the first synthesis, and each was reviewed in
      - The lane's LEF opens TopMetal1, where it has only its supply straps
      - The top's grid drops its TopMetal2 vias onto the straps, which are pins. The views stage stops with an error if any signal net of the lane has a TopMetal1 shape, so that no open area can hide a wire. The top and its sign-off read this LEF as written, with no edited copy.
      - The top's sign-off ``macros`` check on the LEF, grid and LVS; the views stage's own TopMetal1 test, seen to fail on a lane DEF with one wire moved to TopMetal1.
+
+Release 1.1: lost-frame counter
+===============================
+
+The LOST register (0x26) of release 1.1 was reviewed in the same way, by reading the interface manual (sections ADC interface, Sample banks, SPI and Lost frames), this specification and the requirements for cases that break it. The cases found are below, with the ``lost`` run of the patched chip bench and its script positions, or the other run, that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The interface manual counts a frame that ends while run is 0 as discarded (section Sample banks), and STATUS[0] is set when a frame is discarded, but release 1.0.1 sets overrun only for a frame without a bank and for an ignored tick. A meter that counts lost frames would miss the frames that a stop drops.
+     - Medium
+     - The ECO sets overrun and counts LOST for such a frame.
+     - ``lost`` at 20 and 35; ``schedule`` (a frame that ends after run is cleared now expects overrun); ``stop_race``
+   * - L2
+     - An ignored tick and a frame without a bank can fall on one counting edge. With one overrun input the two would count as one.
+     - Medium
+     - The two event sources reach the counter apart and both are added.
+     - ``lost`` at 163 and 166 to 167
+   * - L3
+     - A clearing write of STATUS and an event on the same edge. If the write won, the event would be lost from both overrun and LOST.
+     - Medium
+     - The write clears first and the events of that edge then count, as for the sticky bit.
+     - ``lost`` at 65 to 69, 141 to 142, 153 to 154 and 163 to 164, each with the edges either side
+   * - L4
+     - Two events at 0xFFFE wrap a 16-bit sum to 0x0000.
+     - Low
+     - The sum has a carry bit and saturates.
+     - ``lost`` at 1569 to 1588
+   * - L5
+     - A read whose sampling edge is an event's counting edge needs a defined result, and a count taken in two halves could mix two values.
+     - Low
+     - A read returns the count before the event, all 16 bits from one edge.
+     - ``lost`` at 88 to 109, 147 to 150, 169 to 173 and 876
+   * - L6
+     - A chip reset in mid-frame must not leave the interrupted frame to be counted after the release.
+     - Low
+     - Reset clears LOST and ends the frame uncounted.
+     - ``lost`` at 1594 to 1609
+   * - L7
+     - Firmware that reads LOST and then clears it loses the events counted between the read and the write.
+     - Low
+     - None in the register as asked for. The interface manual states it.
+     - Not testable as a fault.

@@ -445,3 +445,45 @@ Lane port budgets
 -----------------
 
 Every registered lane port is timed as one cycle shared between a register in the top and a register in the lane. The top's share holds its clock-to-output or setup, the route across the channel with its repeaters, and the skew between the two clock trees. An input therefore arrives at 40% of the period, which leaves the lane 60% for its port buffer, wire and first register, and an output must be ready at 40% of the period, which leaves the top 60% (an output delay of 60%). Both count from the mean clock arrival at the lane's registers. The early bound is 0.1 ns for inputs, a top register's fastest clock-to-output with no wire, and 0 ns for outputs, so that no help from the channel is assumed for hold. The reset input is timed like any other input and checked for recovery and removal at the flops. The same shares apply to the 40 ns period of the shift mode.
+
+ECO plan
+========
+
+Release 1.1 adds the LOST register (interface manual, section Lost frames) to the signed-off chip of release 1.0.1 as an ECO. The RTL, constraints and flow of release 1.0.1 stay as they are. The changes to the RTL, the model and the testbench are patches in eco/, applied to a copy of the sources, and the ECO stage edits a copy of the routed top database of release 1.0.1. The lane does not change.
+
+The RTL change is small. ``spi_regs`` gets a 16-bit saturating counter with its read address, and its overrun input becomes two event inputs, the ignored tick and the discarded frame, so that two events on one edge add 2. ``sample_buffer`` also signals a discarded frame when a frame that holds a bank ends while run is 0.
+
+Method
+------
+
+The patched top is synthesized with the frozen settings. Every register, clock-gate, pad and lane input of the resynthesized netlist is then compared with the same input of the routed netlist of release 1.0.1, by simulating both netlists on the same 8,192 random values at every register, pad and lane output. Seventeen inputs change (the data inputs of the 16 SPI read shift registers, whose read multiplexer gains LOST, and of ``discard``), and the 16 LOST registers are new. The changed inputs take their new cones from the resynthesized netlist, and a node of a new cone whose values equal those of a routed net is taken from that net, so only new logic is added. Gates of the old cones that then drive nothing are removed. The sign-off's equivalence check proves the result against the resynthesized netlist, so a wrong match of two nets cannot pass unseen.
+
+* The new registers are scan flops (sg13g2_sdfrbpq_1) and keep their synthesized names. Their clock and scan enable come from the nets of the nearest routed registers that have room under the fanout limit of 8. The reset tree's leaves are all full, so two new buffers, of the tree's own type, feed their resets from the nearest tree net with room.
+* Each of the eight chains takes two of the new registers, ahead of its register nearest to them, so the chains stay as balanced as the frozen stitch left them (1,406 to 1,408 flops).
+* New cells are placed at the mean of the cells they connect to and legalized with every frozen cell locked. The rows of the channel between the lanes are full, so the cells whose connections centre there go to the nearest free rows, at the channel's west end.
+* Repair may only touch what the edits changed: every other net and every frozen cell is held. Design repair runs on the placed cells, then design and timing repair on the global routes, where the new cones' long wires first show (the read multiplexer's worst path was 0.67 ns short at the slow corner), and design repair once more on the extracted routed layout, where a kept flop's output net grew from under 300 fF to 529 fF. After each round the new cells are legalized, and the wires of every net with a new, moved or removed pin are destroyed and routed again. The filler cells are placed again, with their frozen names where they return unchanged.
+* Fill, seal ring and GDS follow as for the frozen top.
+
+Goals
+-----
+
+The sign-off configuration of the ECO holds these goals. They come from the plan of the edits and, for repair and routing, from development runs of the stage with its three repair rounds, before the ECO's whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Estimate
+   * - cells_added
+     - at most 520
+     - 302 cells of the plan (284 gates, 16 registers and 2 reset buffers) and up to 218 repair buffers, of which the three rounds inserted 183 in development runs. Filler cells are not counted.
+   * - cells_removed
+     - at most 320
+     - the 314 gates of the old cones that the plan finds driving nothing
+   * - cells_moved
+     - 0
+     - frozen cells are locked through every legalization
+   * - nets_rerouted
+     - at most 2,400
+     - about 1,020 nets whose pins change, and as many again whose wires the detailed router changes around them while it clears the violations of the new wires (2,164 in all in a development run)
