@@ -113,6 +113,6 @@ signoff-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.odb
 	signoff run signoff/calendula_eco.toml --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # the project's own checks, and the test-engineering runs, on the ECO top's signed-off netlist
-checks-eco: eco-next-state
+checks-eco: eco-next-state test-eco-next-state
 	$(MAKE) checks CHECK_TOP_RUN=$(ECO_SIGNOFF) CHECKS_BUILD=build/checks_eco
 	$(MAKE) bist-test scan-test TEST_TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v TEST_BUILD=build/test_eco
