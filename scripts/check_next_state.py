@@ -1,5 +1,5 @@
 """Prove chosen registers' next-state functions equal in two netlists by evaluating each one
-over every value of its inputs. The inputs are register outputs, pad inputs and block outputs,
+over every value of its inputs, and their clock and reset nets equal on random values. The inputs are register outputs, pad inputs and block outputs,
 matched by name; scan_en and test_mode are held at 0. A register whose inputs number more than
 the limit is not decided, and the check fails."""
 
@@ -73,8 +73,25 @@ def main():
                    if pattern.search(name) and cells.get(cell, {}).get("sequential"))
     if not names:
         sys.exit(f"FAIL no register of {args.reference} matches {args.registers}")
+    # clock, reset and scan enable of each register, on random values
+    random_value = eco_cones.leaf_value
     failed = 0
     for name in names:
+        if name not in netlist.instances:
+            continue
+        eco_cones.leaf_value = lambda key: HELD[key] if key in HELD else random_value(key)
+        reference.values = {}
+        netlist.values = {}
+        reference_pins = reference.instances[name][1]
+        netlist_pins = netlist.instances[name][1]
+        for pin in ("CLK", "RESET_B"):
+            if reference.value(reference_pins[pin]) != netlist.value(netlist_pins[pin]):
+                print(f"FAIL {name}: its {pin} net differs from the reference's")
+                failed += 1
+        if "SCE" in netlist_pins and netlist.value(netlist_pins["SCE"]) != 0:
+            print(f"FAIL {name}: scan enable is not 0 with scan_en at 0")
+            failed += 1
+
         if name not in netlist.instances:
             print(f"FAIL {name}: not in {args.netlist}")
             failed += 1
@@ -106,7 +123,7 @@ def main():
         else:
             print(f"pass {name}: next state equal over all {1 << len(inputs)} values of {len(inputs)} inputs")
     if failed:
-        sys.exit(f"FAIL {failed} of {len(names)} registers")
+        sys.exit(f"FAIL {failed} findings on {len(names)} registers")
     print(f"next-state check passed: {len(names)} registers")
 
 

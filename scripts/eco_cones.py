@@ -522,10 +522,17 @@ def main():
             continue
         order = by_distance(routed_flops, places[cell_name])
         entry["neighbour"] = order[0]
+        fresh_pins = fresh.instances[entry["register"]][1]
+        wanted = {"CLK": fresh.value(fresh_pins["CLK"]), "RESET_B": fresh.value(fresh_pins["RESET_B"]),
+                  "SCE": leaf_value("net:scan_en")}
+        entry["wanted"] = wanted
         for pin in ("CLK", "RESET_B", "SCE"):
             chosen = None
             for name in order[:NEARBY_REGISTERS]:
                 net = routed.instances[name][1][pin]
+                # a gated clock or another reset would change the register's function
+                if routed.value(net) != wanted[pin]:
+                    continue
                 if load_count[net] + added_loads[net] < FANOUT_LIMIT:
                     chosen = net
                     break
@@ -541,11 +548,12 @@ def main():
         for group_start in range(0, len(flops), FANOUT_LIMIT):
             group = flops[group_start:group_start + FANOUT_LIMIT]
             place = (sum(places[f][0] for f in group) // len(group), sum(places[f][1] for f in group) // len(group))
-            nearest_flop = by_distance(routed_flops, place)[0]
+            value = new_cells[group[0]]["wanted"][pin]
+            matching = [name for name in routed_flops if routed.value(routed.instances[name][1][pin]) == value]
+            nearest_flop = by_distance(matching, place)[0]
             tree_net = routed.instances[nearest_flop][1][pin]
             driver_name, driver_pin = routed.driver[tree_net]
             master = routed.instances[driver_name][0]
-            value = routed.value(tree_net)
             feeds = [net for net in routed.driver if routed.value(net) == value
                      and load_count.get(net, 0) + added_loads[net] < FANOUT_LIMIT]
             if not feeds:

@@ -256,13 +256,18 @@ place_fillers
 route_detail
 
 # Routed wires can load a kept net beyond its limit where the global route did not (a flop's
-# output went from under 300 fF to 529 fF), so design repair runs once more on the extracted
-# layout, and the nets that it changes are routed again.
+# output went from under 300 fF to 529 fF), so design and timing repair run once more on the
+# extracted layout, and the nets that they change are routed again. The margins cover the
+# sign-off's slow corner, which scales wire capacitance by about 11% over this extraction and
+# read a read multiplexer path 0.6 ns slower than this stage did.
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -allow_connection_faults -for_timing
+report_changed_slack "routed"
 remove_fillers
 global_route -start_incremental
 hold_frozen
-repair_design
+repair_design -cap_margin 15 -slew_margin 15
+repair_timing -setup -setup_margin 0.8
+report_changed_slack "routed after repair"
 release_frozen
 place_new_cells
 route_changed_nets

@@ -84,8 +84,8 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(LANE_GDS) flow/top/stream.py fl
 		-rd height=$$(sed -n 's/^DIEAREA ( 0 0 ) ( [0-9]* \([0-9]*\) ).*/\1/p' $(ECO_BUILD)/final.def | awk '{print $$1 / 1000}') \
 		> $(ECO_BUILD)/sealring.log 2>&1
 
-# Next states of the new registers, by evaluation over every value of their inputs. It stands
-# in for the sign-off's equivalence check on these registers (signoff/pending).
+# The new registers by the project's own means: next states by evaluation over every value of
+# their inputs, clocks and resets on random values, against the resynthesized netlist.
 .PHONY: eco-next-state test-eco-next-state
 ECO_REGISTERS := u_spi_regs\.lost\[
 
