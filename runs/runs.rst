@@ -385,3 +385,21 @@ One row per run that reached a stage worth recording. WNS, TNS and hold are in n
      - 452
      - 0
      - 290,727
+   * - 2026-12-23-release-1.0.1 (make signoff, fresh clone of 7039069)
+     - tracker_lane
+     - whole sign-off and release run, PASS
+     - 1.194
+     - 0
+     - 0.104
+     - -
+     - 0
+     - 526,517
+   * - 2026-12-23-release-1.0.1 (make signoff, fresh clone of 7039069)
+     - calendula
+     - whole sign-off and release run, PASS
+     - 0.249
+     - 0
+     - 0.125
+     - 452
+     - 0
+     - 290,727
