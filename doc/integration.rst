@@ -2,9 +2,9 @@
 Calendula-HPT integration
 =========================
 
-Calendula-HPT is a 3,070 x 3,070 um die in IHP SG13G2 with 60 wire-bonded pads in one ring, a seal ring and metal fill. It runs from one 115 MHz clock on ``clk_in``, receives eight serial ADCs on the west side, streams results on a 16-bit source-synchronous port on the east side and is configured over SPI on the north side. The core of release 1.0 is 1,823.52 x 2,252.88 um in 596 rows, and from commit 38f4d82 on it is 1,824.00 x 2,256.66 um in 597 rows (Calendula-HPT specification, section Floorplan). It holds two hardened ``tracker_lane`` blocks of 1,628.64 x 1,088.64 um, each placed from the same layout. The pins and registers are defined in the interface manual (Calendula-HPT interface), and every pad's number, cell and bond-pad centre is in the Pad list, which is generated from the final layout together with its bonding diagram.
+Calendula-HPT is a 3,070 x 3,070 um die in IHP SG13G2 with 60 wire-bonded pads in one ring, a seal ring and metal fill. It runs from one 115 MHz clock on ``clk_in``, receives eight serial ADCs on the west side, streams results on a 16-bit source-synchronous port on the east side and is configured over SPI on the north side. The core is 1,824.00 x 2,256.66 um in 597 rows (Calendula-HPT specification, section Floorplan), where release 1.0 had 1,823.52 x 2,252.88 um in 596 rows. The core holds two hardened ``tracker_lane`` blocks of 1,628.64 x 1,088.64 um, each placed from the same layout. The pins and registers are defined in the interface manual (Calendula-HPT interface), and every pad's number, cell and bond-pad centre is in the Pad list, which is generated from the final layout together with its bonding diagram.
 
-Figures in this manual come from the whole sign-off runs of both levels and from the reports of those runs, and each figure names its run. They come from ``make signoff`` of commit c09e0ff, run as one target on a fresh clone with an empty build folder. Its lane and top whole sign-offs passed, and so did the project's own checks (``make checks``) that it runs after them. Earlier runs on the layouts of commit 57dbe31, with a core of 1,969.12 x 2,257.28 um, no buffer tree on the synchronized reset and lanes without the fix of review row P6 (Design review), and the clean rebuild of commit 2d930af are no longer the source of any figure. The runs are described in section Sign-off. A figure marked as an estimate rests on an abstract view of the lane or on the typical corner alone.
+Figures in this manual come from the whole sign-off runs of both levels and from the reports of those runs, and each figure names its run. They come from ``make signoff`` of commit 7039069, which is release 1.0.1, run as one target on a fresh clone with an empty build folder. Its lane and top whole sign-offs passed, and so did the project's own checks (``make checks``) that it runs after them. ``signoff run --release`` then passed at both levels on the same build. Release 1.0 (``make signoff`` of commit c09e0ff) and the runs before it are no longer the source of any figure. The runs are described in section Sign-off. A figure marked as an estimate rests on an abstract view of the lane or on the typical corner alone.
 
 Supplies
 ========
@@ -45,7 +45,7 @@ The ranges are those of the three sign-off corners: slow at 1.08 V, 3.0 V and 12
 Power
 -----
 
-Power was measured on the testbench's ``workload`` test, which runs the chip for 1.80 ms in the function mode, at the typical corner. Activity comes from a simulation without cell delays, so glitch power is left out. Each lane is counted with the figure of its own whole run, because the top sees it as a black box. The figures are estimates.
+Power was measured on the testbench's ``workload`` test, which runs the chip for 1.80 ms in the function mode, at the typical corner. Activity comes from a simulation without cell delays, so glitch power is left out. Each lane is counted with the figure of its own whole run, because the top sees it as a black box. The lane's run measures the lane's power on the ``workload`` test of ``lane_tb`` (section Sign-off), which runs for 0.94 ms. The figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -54,25 +54,25 @@ Power was measured on the testbench's ``workload`` test, which runs the chip for
      - Power (mW)
      - Run
    * - Chip total
-     - 59.98
-     - ``make signoff`` of commit c09e0ff, top whole sign-off
-   * - Two lanes, 20.09 mW each
-     - 40.17
-     - ``make signoff`` of commit c09e0ff, lane whole sign-off
+     - 80.16
+     - ``make signoff`` of commit 7039069, top whole sign-off
+   * - Two lanes, 30.09 mW each
+     - 60.17
+     - ``make signoff`` of commit 7039069, lane whole sign-off
    * - Pad cells
      - 16.22
-     - ``make signoff`` of commit c09e0ff, top whole sign-off
-   * - Top logic (clock 1.64, registers 1.84, combinational 0.11)
-     - 3.59
-     - ``make signoff`` of commit c09e0ff, top whole sign-off
+     - ``make signoff`` of commit 7039069, top whole sign-off
+   * - Top logic (clock 1.81, registers 1.85, combinational 0.10)
+     - 3.76
+     - ``make signoff`` of commit 7039069, top whole sign-off
    * - Leakage of the top
      - 0.004
-     - ``make signoff`` of commit c09e0ff, top whole sign-off
+     - ``make signoff`` of commit 7039069, top whole sign-off
    * - Leakage of one lane
      - 0.008
-     - ``make signoff`` of commit c09e0ff, lane whole sign-off
+     - ``make signoff`` of commit 7039069, lane whole sign-off
 
-The top's run counts each lane at the 20.09 mW of the lane's run. The workload takes 108.0 uJ. The run does not divide the pad power between VDD and IOVDD. Without the pad cells the chip takes 43.8 mW, about 36 mA from VDD at 1.2 V.
+The top's run counts each lane at the 30.09 mW of the lane's run. The workload takes 144.3 uJ. The run does not divide the pad power between VDD and IOVDD. Without the pad cells the chip takes 63.9 mW, about 53 mA from VDD at 1.2 V.
 
 Static IR drop was analysed with ideal supplies at the pads. The pads' own current is left out, and IOVDD and IOVSS are not analysed.
 
@@ -85,18 +85,18 @@ Static IR drop was analysed with ideal supplies at the pads. The pads' own curre
      - Limit
      - Run
    * - Top
-     - 0.779% (9.35 mV)
-     - 0.843% (10.1 mV)
+     - 1.133% (13.6 mV)
+     - 1.277% (15.3 mV)
      - 1.5%
-     - ``make signoff`` of commit c09e0ff, top whole sign-off
+     - ``make signoff`` of commit 7039069, top whole sign-off
    * - Lane
-     - 0.037% (0.45 mV)
-     - 0.030% (0.36 mV)
+     - 0.051% (0.62 mV)
+     - 0.032% (0.39 mV)
      - 1.5%
-     - ``make signoff`` of commit c09e0ff, lane whole sign-off
+     - ``make signoff`` of commit 7039069, lane whole sign-off
    * - Sum of both levels (estimate)
-     - 0.817%
-     - 0.873%
+     - 1.184%
+     - 1.309%
      - 3%
      - the two rows above, added as ``make checks`` adds them (scripts/ir_shares.py)
 
@@ -125,9 +125,9 @@ Every register and macro runs on ``clk``, which enters on ``clk_in``. The two ot
      - 17.391 ns, ``clk`` / 2
      - result pins change at its falling edge and are sampled at its rising edge
 
-The constraints reserve 0.3 ns of setup and 0.05 ns of hold uncertainty on every clock for jitter and skew, and derate cell and wire delays by 5% either way. The clock reaches the registers 2.67 ns (slow), 1.69 ns (typical) and 1.13 ns (fast) after ``clk_in`` on average, with at most 0.12 ns spread over the registers that serve the pins (``make signoff`` of commit c09e0ff, top whole sign-off).
+The constraints reserve 0.3 ns of setup and 0.05 ns of hold uncertainty on every clock for jitter and skew, and derate cell and wire delays by 5% either way. The clock reaches the registers 2.83 ns (slow), 1.79 ns (typical) and 1.20 ns (fast) after ``clk_in`` on average, with at most 0.125 ns spread over the registers that serve the pins (``make signoff`` of commit 7039069, top whole sign-off).
 
-The forwarded clocks leave through their own registers and pad cells. Their delay from ``clk_in`` at the pins, on the late path with the 5% derate, is given below (``make signoff`` of commit c09e0ff, top whole sign-off). The board timing of both interfaces is referred to these pins, not to ``clk_in``.
+The forwarded clocks leave through their own registers and pad cells. Their delay from ``clk_in`` at the pins, on the late path with the 5% derate, is given below (``make signoff`` of commit 7039069, top whole sign-off). The board timing of both interfaces is referred to these pins, not to ``clk_in``.
 
 .. list-table::
    :header-rows: 1
@@ -137,13 +137,13 @@ The forwarded clocks leave through their own registers and pad cells. Their dela
      - Typical (ns)
      - Fast (ns)
    * - ``adc_sclk`` rising, after ``clk_in`` rising
-     - 6.60
-     - 4.02
-     - 2.71
+     - 6.67
+     - 4.07
+     - 2.76
    * - ``res_clk`` falling, after ``clk_in`` rising
-     - 7.20
-     - 4.27
-     - 2.82
+     - 6.84
+     - 4.07
+     - 2.73
 
 Reset
 =====
@@ -160,13 +160,13 @@ The synchronized reset reaches the reset pins of the top's registers through a b
      - Removal slack (ns)
      - Run
    * - Top registers, worst corner
-     - 4.17 (slow)
-     - 0.89 (fast)
-     - ``make signoff`` of commit c09e0ff, top whole sign-off
+     - 3.49 (slow)
+     - 1.11 (fast)
+     - ``make signoff`` of commit 7039069, top whole sign-off
    * - Lane registers from the lane's ``rst_n`` pin, worst corner
      - 1.19 (slow)
      - 0.24 (fast)
-     - ``make signoff`` of commit c09e0ff, lane whole sign-off
+     - ``make signoff`` of commit 7039069, lane whole sign-off
 
 In scan shift (``test_mode`` = 1) the synchronizer is bypassed and the pin drives the internal reset directly. In function and BIST, ``test_mode`` and ``scan_en`` must be held low.
 
@@ -183,18 +183,18 @@ Each ADC k receives ``adc_sclk`` and ``adc_fsync`` and returns its serial data o
      - Margin at sign-off
    * - ``adc_data`` valid after ``adc_sclk`` rises at its pin, earliest
      - 4.0 ns
-     - 6.20 ns
+     - 6.18 ns
    * - ``adc_data`` valid after ``adc_sclk`` rises at its pin, latest
      - 14.0 ns
-     - 3.41 ns
+     - 3.66 ns
    * - ``adc_fsync`` setup and hold at the ADC, around the ``adc_sclk`` rise
      - 5.0 ns each
-     - 28.9 ns
+     - 28.7 ns
    * - Load on ``adc_sclk`` and ``adc_fsync``
      - 5 pF
      -
 
-The data window includes the ADC's clock-to-output and the board's delay in both directions. ``adc_fsync`` is launched at the ``clk`` edge that lowers ``adc_sclk``, half an ``adc_sclk`` period ahead of the edge that samples it. The margins are the worst over the three corners in the function mode (``make signoff`` of commit c09e0ff, top whole sign-off). The worst data paths end at the lanes' scan inputs, which the top times by the lane's Liberty view, so the data margins are estimates. The flat timing check across both levels (``make checks`` of commit c09e0ff) passes in every mode.
+The data window includes the ADC's clock-to-output and the board's delay in both directions. ``adc_fsync`` is launched at the ``clk`` edge that lowers ``adc_sclk``, half an ``adc_sclk`` period ahead of the edge that samples it. The margins are the worst over the three corners in the function mode (``make signoff`` of commit 7039069, top whole sign-off). The worst data paths end at the lanes' scan inputs, which the top times by the lane's Liberty view, so the data margins are estimates. The flat timing check across both levels (``make checks`` of commit 7039069) passes in every mode.
 
 Result port
 ===========
@@ -212,28 +212,28 @@ At the pins every data transition lies within 1.5 ns of the falling edge of ``re
      - Pin and corner
    * - Latest transition after ``res_clk`` falls
      - 1.5 ns
-     - 1.30 ns (0.201 ns margin)
-     - ``res_valid``, slow
+     - 1.25 ns (0.249 ns margin)
+     - ``res_data[4]``, slow
    * - Earliest transition before ``res_clk`` falls
      - 1.5 ns
-     - 1.23 ns (0.268 ns margin)
-     - ``res_data[13]``, slow
+     - 0.56 ns (0.938 ns margin)
+     - ``res_data[11]``, slow
 
-These figures are those of the function and BIST modes (``make signoff`` of commit c09e0ff, top whole sign-off). They rest on the 30 mA pad cells driving 10 pF, which lies above the cells' own Liberty limit (section Pad cells).
+These figures are those of the function and BIST modes (``make signoff`` of commit 7039069, top whole sign-off). They rest on the 30 mA pad cells driving 10 pF, which lies above the cells' own Liberty limit (section Pad cells).
 
 SPI and status pins
 ===================
 
-The SPI slave uses mode 0 at up to 10 MHz, with the transactions and registers of the interface manual. ``spi_sck``, ``spi_cs_n``, ``spi_mosi`` and ``sample_tick`` are asynchronous to ``clk`` and are oversampled through two-stage synchronizers. The path from each of these pins to its first synchronizer stage is bounded by one ``clk`` period, with at least 6.72 ns to spare (``make signoff`` of commit c09e0ff, top whole sign-off).
+The SPI slave uses mode 0 at up to 10 MHz, with the transactions and registers of the interface manual. ``spi_sck``, ``spi_cs_n``, ``spi_mosi`` and ``sample_tick`` are asynchronous to ``clk`` and are oversampled through two-stage synchronizers. The path from each of these pins to its first synchronizer stage is bounded by one ``clk`` period, with at least 6.95 ns to spare (``make signoff`` of commit 7039069, top whole sign-off).
 
 ``spi_mosi`` passes a synchronizer of the same depth as ``spi_sck`` and is taken at the ``clk`` edge that first sees ``spi_sck`` high. It must therefore be stable from one ``clk`` period before each rising edge of ``spi_sck`` to two periods after it (8.7 ns and 17.4 ns at the pins). ``spi_miso`` changes within three ``clk`` cycles of the falling edge of ``spi_sck``, and reaches its pin within the following cycle, so it is valid at most 34.8 ns after that edge. At 10 MHz the host samples it 50 ns after the edge, which leaves 15.2 ns for the board and the host's setup. A rising edge of ``sample_tick`` is seen when the pin stays high and then low for at least two ``clk`` periods each. These figures follow from the design and are not checked by the sign-off, whose crossing check judges the synchronizers' structure only.
 
-``irq`` and ``bist_fail`` are registered sticky flags. These two pins and ``spi_miso`` settle within the ``clk`` period that launches them, into 5 pF, with at least 0.76 ns to spare (``make signoff`` of commit c09e0ff, top whole sign-off).
+``irq`` and ``bist_fail`` are registered sticky flags. These two pins and ``spi_miso`` settle within the ``clk`` period that launches them, into 5 pF, with at least 0.81 ns to spare (``make signoff`` of commit 7039069, top whole sign-off).
 
 Scan test
 =========
 
-With ``test_mode`` and ``scan_en`` high and ``clk_in`` at 25 MHz, the eight scan chains shift from ``adc_data[7:0]`` to ``res_data[7:0]``. The tester must hold each scan input for 4 ns after the rising edge of ``clk_in`` and present it within 16 ns (40% of the cycle) of that edge. The scan outputs, ``adc_fsync`` and the result pins are valid within 24 ns of the edge, which leaves the tester 16 ns, and ``spi_miso``, ``irq`` and ``bist_fail`` within 30 ns. The chains are 1,404 to 1,406 flops long (``make checks`` of commit c09e0ff, on the netlists of its sign-off runs).
+With ``test_mode`` and ``scan_en`` high and ``clk_in`` at 25 MHz, the eight scan chains shift from ``adc_data[7:0]`` to ``res_data[7:0]``. The tester must hold each scan input for 4 ns after the rising edge of ``clk_in`` and present it within 16 ns (40% of the cycle) of that edge. The scan outputs, ``adc_fsync`` and the result pins are valid within 24 ns of the edge, which leaves the tester 16 ns, and ``spi_miso``, ``irq`` and ``bist_fail`` within 30 ns. The chains are 1,404 to 1,406 flops long (``make checks`` of commit 7039069, on the netlists of its sign-off runs).
 
 Pad cells
 =========
@@ -269,7 +269,7 @@ The board loads lie above the output cells' Liberty capacitance limits at the sl
 Sign-off
 ========
 
-Each level has its own whole sign-off run. The top sees each lane as a black box with the lane's LEF, Liberty views and GDS, and reads the lane's run for what lies inside it. Its levels check passes only if the lane's run has passed. The kit's pad cells, bond pads and SRAMs are checked as black boxes. In the runs of commit c09e0ff below, the lane's run counted the lane's own port bench beside the chip bench for coverage and mutants, except in a release run, which judged the chip bench alone. From commit 5e35fc9 on, the lane's bench is ``lane_tb`` alone, a self-checking testbench of the lane's ports, in every run of the lane, releases included. Its ``workload`` run starts a pass every 8,984 cycles, as frames arrive in the chip, and gives the lane's power.
+Each level has its own whole sign-off run. The top sees each lane as a black box with the lane's LEF, Liberty views and GDS, and reads the lane's run for what lies inside it. Its levels check passes only if the lane's run has passed. The kit's pad cells, bond pads and SRAMs are checked as black boxes. From release 1.0.1 on, the lane's bench is ``lane_tb``, a self-checking testbench of the lane's ports, in every run of the lane, releases included. Its ``workload`` run starts a pass every 8,984 cycles, as frames arrive in the chip, and gives the lane's power. After the whole runs, ``signoff run --release`` was run at both levels on the same build, each in an output folder of its own.
 
 .. list-table::
    :header-rows: 1
@@ -277,42 +277,48 @@ Each level has its own whole sign-off run. The top sees each lane as a black box
    * - Run
      - Verdict
      - Covers
-   * - ``make signoff`` of commit c09e0ff, lane whole sign-off
+   * - ``make signoff`` of commit 7039069, lane whole sign-off
      - PASS
-     - the chip's bench and the lane's own port bench, coverage and mutants, equivalence and gate-level simulation of the routed netlist, timing in three modes at three corners against the lane port budgets, electrical and clock checks, static IR drop, DRC without density, LVS, antennas and power
-   * - ``make signoff`` of commit c09e0ff, top whole sign-off
+     - the lane's bench ``lane_tb``, coverage and mutants, equivalence and gate-level simulation of the routed netlist, timing in three modes at three corners against the lane port budgets, electrical and clock checks, static IR drop, DRC without density, LVS, antennas, power and the comparison of its figures with the recorded ones
+   * - ``make signoff`` of commit 7039069, top whole sign-off
      - PASS
-     - the chip's bench, coverage and mutants, equivalence and gate-level simulation, timing of every pin in three modes at three corners with the lanes by their Liberty views, electrical and clock checks, static IR drop, DRC of the whole die with fill, seal ring and density, LVS, antennas, power and the levels check
-   * - project's own checks, ``make checks`` of commit c09e0ff
+     - the chip's bench, coverage and mutants, equivalence and gate-level simulation, timing of every pin in three modes at three corners with the lanes by their Liberty views, electrical and clock checks, static IR drop, DRC of the whole die with fill, seal ring and density, LVS, antennas, power, the levels check and the comparison of its figures with the recorded ones
+   * - ``signoff run --release`` of the lane on the build of ``make signoff`` of commit 7039069
      - PASS
-     - the SRAM pin rule, chain lengths, scan shift of all eight chains, flat timing across both levels (setup 0.178 ns, hold 0.066 ns), the clock trees of both levels at the slow and fast corners (top insertion delay 2.529 ns, boundary offset -0.179 ns at the slow corner), the IR sum and the lane's utilization
+     - the checks of the lane whole sign-off (30 passed), mutants judged on ``lane_tb``, DRC without the kit's extra rules
+   * - ``signoff run --release`` of the top on the build of ``make signoff`` of commit 7039069
+     - PASS
+     - the checks of the top whole sign-off (31 passed), DRC without the kit's extra rules
+   * - project's own checks, ``make checks`` of commit 7039069
+     - PASS
+     - the SRAM pin rule, chain lengths, scan shift of all eight chains, flat timing across both levels (setup 0.242 ns, hold 0.095 ns), the clock trees of both levels at the slow and fast corners (top insertion delay 2.655 ns, boundary offset -0.090 ns at the slow corner), the IR sum and the lane's utilization
 
-The earlier top whole sign-off (commit 57dbe31) was OPEN on its mutant bar and on the levels check. In ``make signoff`` of commit c09e0ff the chip's bench catches 26 of the top's 30 mutants and the lane's run passes, so both checks pass. The figures of the runs are given below.
+The earlier top whole sign-off (commit 57dbe31) was OPEN on its mutant bar and on the levels check. In ``make signoff`` of commit 7039069 the chip's bench catches 26 of the top's 30 mutants and the lane's run passes, so both checks pass. Release 1.0's lane release run failed its mutant bar because it judged the chip bench alone, which caught 25 of 30. The lane release run of release 1.0.1 passed, with ``lane_tb`` catching 27 of 30 mutants and 17 of 20 in control. The figures of the runs are given below.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Lane, ``make signoff`` of commit c09e0ff
-     - Top, ``make signoff`` of commit c09e0ff
+     - Lane, ``make signoff`` of commit 7039069
+     - Top, ``make signoff`` of commit 7039069
    * - Worst setup-type slack at the slow, typical and fast corners, function and BIST (ns)
      - 1.194, 2.257 and 2.606
-     - 0.201, 0.410 and 0.562
+     - 0.249, 0.409 and 0.536
    * - Worst hold slack at the slow, typical and fast corners, function and BIST (ns)
      - 0.326, 0.193 and 0.104
-     - 0.268, 0.178 and 0.085
+     - 0.364, 0.215 and 0.125
    * - Worst setup and hold slack in scan shift (ns)
      - 14.153 and 0.104
-     - 6.724 and 0.085
+     - 6.959 and 0.125
    * - Power at the typical corner (estimate)
-     - 20.09 mW
-     - 59.98 mW for the chip
+     - 30.09 mW
+     - 80.16 mW for the chip
    * - Static IR drop, VDD and VSS
-     - 0.037% and 0.030%
-     - 0.779% and 0.843%
-   * - Mutants caught (bar 26 of 30)
-     - 27 of 30 with the lane's own bench, 25 of 30 by the chip bench alone
-     - 26 of 30
+     - 0.051% and 0.032%
+     - 1.133% and 1.277%
+   * - Mutants caught, all and control (bars 26 of 30 and 14 of 20)
+     - 27 of 30 and 17 of 20 by ``lane_tb``
+     - 26 of 30 and 18 of 20 by the chip's bench
    * - Line and branch coverage
      - 100% and 100%
      - 100% and 100%
@@ -320,7 +326,7 @@ The earlier top whole sign-off (commit 57dbe31) was OPEN on its mutant bar and o
      - 52.9% (53% with 52 to 54% allowed)
      -
 
-At the slow corner the lane's worst setup-type check is the recovery of its registers from ``rst_n``, and the top's is the late side of the result window. The sizing rule takes the floorplan's cells with their scan flops and 5% for hold cells against the lane's free area (Calendula-HPT specification, section Floorplan). In ``make checks`` of commit c09e0ff the utilization check also reports 54.3% once placed and 56.5% once routed, without judging them.
+Each release run gave the same figures as the whole run of its level, the RTL simulation time aside. At the slow corner the lane's worst setup-type check is the recovery of its registers from ``rst_n``, and the top's is the late side of the result window. The sizing rule takes the floorplan's cells with their scan flops and 5% for hold cells against the lane's free area (Calendula-HPT specification, section Floorplan). In ``make checks`` of commit 7039069 the utilization check also reports 54.3% once placed and 56.5% once routed, without judging them.
 
 Not signed off
 --------------
@@ -334,26 +340,22 @@ The sign-off has no open items, and its list of them (signoff/pending) is empty.
      - Figure
      - Limit
      - Run
-   * - Lane mutants in a release run
-     - 25 of 30 caught by the chip bench alone, so the lane's release run gives SIGNOFF FAIL on that bar alone
-     - 26
-     - ``signoff run --release`` of the lane on the build of ``make signoff`` of commit c09e0ff
    * - Lane utilization once placed and routed
      - 54.3% and 56.5%, reported and not judged
      - judged on the floorplan only
-     - ``make checks`` of commit c09e0ff
+     - ``make checks`` of commit 7039069
    * - Output pad load and slew
      - 5 pF and 10 pF, slew not judged
      - 2.10 to 9.69 pF in the Liberty
-     - ``make signoff`` of commit c09e0ff, top whole sign-off
+     - ``make signoff`` of commit 7039069, top whole sign-off
    * - IR drop on IOVDD and IOVSS, and the pads' own current
      - not analysed
      -
-     - ``make signoff`` of commit c09e0ff, top whole sign-off
+     - ``make signoff`` of commit 7039069, top whole sign-off
    * - Power (estimate)
-     - 59.98 mW, typical corner, no glitch power
+     - 80.16 mW, typical corner, no glitch power
      -
-     - ``make signoff`` of commit c09e0ff, top whole sign-off
+     - ``make signoff`` of commit 7039069, top whole sign-off
    * - Slow and fast parasitics
      - the nominal extraction with capacitance scaled by 1.12 and 0.88
      -
@@ -371,9 +373,9 @@ The sign-off has no open items, and its list of them (signoff/pending) is empty.
      -
      - none
    * - ``make signoff`` as one target from a clean build folder
-     - ran to the end on a fresh clone in 2 h 19 min, through the builds and whole sign-offs of both levels, ``make checks`` and the BIST and scan tests on the routed netlists
+     - ran to the end on a fresh clone in 1 h 58 min, through the builds and whole sign-offs of both levels, ``make checks`` and the BIST and scan tests on the routed netlists
      -
-     - ``make signoff`` of commit c09e0ff
+     - ``make signoff`` of commit 7039069
 
 The multicycle paths of the ADC and result interfaces are covered by the testbench instead. The ADC receiver asserts the capture phase of every bit, and the pad checker fails when a result pin or ``adc_fsync`` moves at any edge but a falling one of its clock.
 
@@ -435,3 +437,10 @@ Hand-off views
      - no run
 
 The lane's constraints take their port budgets from the sign-off command's SDC library (/opt/signoff/sdc.tcl), which must be present where they are read. The chip's constraints model every input as driven by sg13g2_buf_4 and load the outputs as given above.
+
+Release 1.1
+===========
+
+Release 1.1 adds the LOST register at address 0x26. It is read-only and counts the events that set overrun (STATUS[0]), saturating at 0xFFFF. A write of 1 to STATUS[0] clears it together with overrun. Its behaviour is specified in the interface manual (Calendula-HPT interface, section Lost frames).
+
+Release 1.1 is the chip of release 1.0.1 changed by an ECO on its routed database. The lane is unchanged, and the pins, the die and the pad ring stay the same. The figures of this manual are those of release 1.0.1. Release 1.1's own figures are given in the README and in its run record once its sign-off has run. Release 1.0.1 reads 0 at 0x26, and it does not set overrun for a frame that ends while run is 0.

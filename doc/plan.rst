@@ -458,10 +458,10 @@ Method
 
 The patched top is synthesized with the frozen settings. Every register, clock-gate, pad and lane input of the resynthesized netlist is then compared with the same input of the routed netlist of release 1.0.1, by simulating both netlists on the same 8,192 random values at every register, pad and lane output. Seventeen inputs change (the data inputs of the 16 SPI read shift registers, whose read multiplexer gains LOST, and of ``discard``), and the 16 LOST registers are new. The changed inputs take their new cones from the resynthesized netlist, and a node of a new cone whose values equal those of a routed net is taken from that net, so only new logic is added. Gates of the old cones that then drive nothing are removed. The sign-off's equivalence check proves the result against the resynthesized netlist, so a wrong match of two nets cannot pass unseen.
 
-* The new registers are scan flops (sg13g2_sdfrbpq_1) and keep their synthesized names. Their clock and scan enable come from the nets of the nearest routed registers that have room under the fanout limit of 8. The reset tree's leaves are all full, so two new buffers, of the tree's own type, feed their resets from the nearest tree net with room.
+* The new registers are scan flops (sg13g2_sdfrbpq_1) and keep their synthesized names. Their clock and scan enable come from the nets of the nearest routed registers that have room under the fanout limit of 8 and carry the same function as in the resynthesized netlist, so that no new register hangs on a gated clock. The reset tree's leaves are all full, so two new buffers, of the tree's own type, feed their resets from the nearest tree net with room.
 * Each of the eight chains takes two of the new registers, ahead of its register nearest to them, so the chains stay as balanced as the frozen stitch left them (1,406 to 1,408 flops).
 * New cells are placed at the mean of the cells they connect to and legalized with every frozen cell locked. The rows of the channel between the lanes are full, so the cells whose connections centre there go to the nearest free rows, at the channel's west end.
-* Repair may only touch what the edits changed: every other net and every frozen cell is held. Design repair runs on the placed cells, then design and timing repair on the global routes, where the new cones' long wires first show (the read multiplexer's worst path was 0.67 ns short at the slow corner), and design repair once more on the extracted routed layout, where a kept flop's output net grew from under 300 fF to 529 fF. After each round the new cells are legalized, and the wires of every net with a new, moved or removed pin are destroyed and routed again. The filler cells are placed again, with their frozen names where they return unchanged.
+* Repair may only touch what the edits changed: every other net and every frozen cell is held. Design repair runs on the placed cells, then design and timing repair on the global routes, where the new cones' long wires first show (the read multiplexer's worst path was 0.67 ns short at the slow corner), and design and timing repair once more on the extracted routed layout, where a kept flop's output net grew from under 300 fF to 529 fF. The last round keeps margins of 15% on slew and capacitance and 0.8 ns on setup, since the sign-off read the read multiplexer's worst path 0.6 ns slower than the stage's extraction. After each round the new cells are legalized, and the wires of every net with a new, moved or removed pin are destroyed and routed again. The filler cells are placed again, with their frozen names where they return unchanged.
 * Fill, seal ring and GDS follow as for the frozen top.
 
 Goals

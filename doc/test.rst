@@ -4,7 +4,7 @@ Calendula-HPT test
 
 Calendula-HPT is tested through two structures. Memory BIST runs March C- on all ten SRAM macros at once, five in each ``tracker_lane`` block, and is started and read over SPI. Eight mux-D scan chains hold the chip's 11,237 scan flops and are shifted from ``adc_data[7:0]`` to ``res_data[7:0]``. Pins, registers and the run, clear and BIST rules are defined in the interface manual (Calendula-HPT interface), and the BIST controller and the chain order in the specification (Calendula-HPT specification, sections Memory BIST and Scan).
 
-The sequences below are those of the test-engineering scripts, which drive the pins as a tester does and run on the routed netlists of both levels. Figures in this manual come from ``make bist-test`` and ``make scan-test`` in ``make signoff`` of commit c09e0ff, on the layouts that its whole sign-off runs passed (runs/signoff.csv).
+The sequences below are those of the test-engineering scripts, which drive the pins as a tester does and run on the routed netlists of both levels. Figures in this manual come from ``make bist-test`` and ``make scan-test`` in ``make signoff`` of commit 7039069 (release 1.0.1), on the layouts that its whole sign-off runs passed.
 
 Test pins
 =========
@@ -156,7 +156,7 @@ The failing path is checked with one forced fault a run. In each run one bit of 
 Results
 -------
 
-A fault run passes when the chip reports its fault exactly as the fault table expects. ``make bist-test`` took 681 s for the twelve runs below, with 4 threads on a machine shared with a sign-off run.
+A fault run passes when the chip reports its fault exactly as the fault table expects. The twelve runs below took 440 s of simulation in all, with 4 threads each.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +176,7 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - 5,138
      - 17
      - pass
-     - 35 s
+     - 40 s
    * - fault0
      - slow
      - 0x0001
@@ -184,7 +184,7 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - 5,138
      - 17
      - pass
-     - 34 s
+     - 42 s
    * - fault1
      - slow
      - 0x0002
@@ -192,7 +192,7 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - 5,138
      - 17
      - pass
-     - 36 s
+     - 40 s
    * - fault2
      - slow
      - 0x0004
@@ -200,7 +200,7 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - 5,138
      - 17
      - pass
-     - 29 s
+     - 36 s
    * - fault3
      - slow
      - 0x0008
@@ -208,7 +208,7 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - 5,138
      - 17
      - pass
-     - 35 s
+     - 30 s
    * - fault4
      - slow
      - 0x0010
@@ -216,7 +216,7 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - 5,138
      - 17
      - pass
-     - 38 s
+     - 34 s
    * - fault5
      - slow
      - 0x0020
@@ -224,7 +224,7 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - 5,138
      - 17
      - pass
-     - 43 s
+     - 32 s
    * - fault6
      - slow
      - 0x0040
@@ -240,7 +240,7 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - 5,138
      - 17
      - pass
-     - 38 s
+     - 35 s
    * - fault8
      - slow
      - 0x0100
@@ -248,7 +248,7 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - 5,138
      - 17
      - pass
-     - 28 s
+     - 42 s
    * - fault9
      - slow
      - 0x0200
@@ -256,7 +256,7 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - 5,138
      - 17
      - pass
-     - 30 s
+     - 44 s
    * - pass
      - fast
      - 0x0000
@@ -264,9 +264,9 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - 5,138
      - 17
      - pass
-     - 33 s
+     - 37 s
 
-The delays are those of the routed layout. The router writes an SDF file of both levels from the sign-off parasitics of each corner (scripts/bist_sdf.tcl), and the simulator annotates all 73,831 cells of it onto the kit's cell, pad and SRAM models, timing checks included. The kit's SRAM Liberty has no read arc from A_BIST_CLK, so the script copies each macro's A_CLK read delays to A_BIST_CLK, which takes the same clock net. Without them the SRAM model would return BIST read data after its default 1 ns instead of the routed 6.4 ns of the slow corner. Only the 40 wires from the signal ports to the bond pads carry no delay, since the kit has no model of the bond pads. A timing violation makes its flop unknown, so that it fails the run. The slow corner takes the late delays and the fast corner the early ones. No timing check fired in any run.
+The delays are those of the routed layout. The router writes an SDF file of both levels from the sign-off parasitics of each corner (scripts/bist_sdf.tcl), and the simulator annotates all 73,694 cells of it onto the kit's cell, pad and SRAM models, timing checks included. The kit's SRAM Liberty has no read arc from A_BIST_CLK, so the script copies each macro's A_CLK read delays to A_BIST_CLK, which takes the same clock net. Without them the SRAM model would return BIST read data after its default 1 ns instead of the routed 6.4 ns of the slow corner. Only the 40 wires from the signal ports to the bond pads carry no delay, since the kit has no model of the bond pads. A timing violation makes its flop unknown, so that it fails the run. The slow corner takes the late delays and the fast corner the early ones. No timing check fired in any run.
 
 Scan
 ====
@@ -362,7 +362,7 @@ The script applies a flush pattern (0011 repeated) for the first third of the sh
 Results
 -------
 
-``make scan-test`` took 552 s for both runs, with 4 threads on a machine shared with a sign-off run. Every chain shifted through exactly its traced length at both corners.
+``make scan-test`` ran both corners with 4 threads. Every chain shifted through exactly its traced length at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -380,14 +380,14 @@ Results
      - 22,515
      - 0
      - 0
-     - 243 s
+     - 240 s
    * - fast
      - early
      - 4,218
      - 22,515
      - 0
      - 0
-     - 214 s
+     - 194 s
 
 Not covered
 ===========

@@ -32,10 +32,10 @@ Results
      - 15:35 to 15:36
      - all passed: SRAM pin rule, chain lengths (1,404 to 1,406), scan shift (22,515 bits), flat timing (setup 0.242 ns, hold 0.095 ns), clock trees (top insertion 2.655 ns, boundary offset -0.090 ns), IR sum (1.184% / 1.309%), utilization 52.9%
    * - ``make bist-test``
-     - 15:36 to 15:46
+     - 15:36 to 15:44
      - passed: the good run at the slow and fast corners (BIST_FAIL 0x0000, BIST_CYCLES 5,138) and ten forced read faults, each setting only its own BIST_FAIL bit and ``bist_fail``
    * - ``make scan-test``
-     - 15:46 to 15:51
+     - 15:44 to 15:51
      - passed at both corners with routed delays: every chain shifted through its traced length, 22,515 bits compared, no error
    * - top release run
      - 15:51 to 16:34
@@ -53,6 +53,6 @@ Against release 1.0
 
 Every figure of the whole runs equals the one recorded from the working build of 833e6f7 (runs/2026-12-23-records.rst), so the rebuild from a clean checkout repeats the recorded layout. Against release 1.0 (c09e0ff), the lane now counts its own bench: its release run passes the mutant bar that release 1.0 missed by the chip bench alone (25 of 30). The lane's power and the top's IR drop and power come from the paced workload of the lane bench and from the chip bench's workload with both lanes at that power. The top's setup and hold slack grew with the core on the row grid (0.201 / 0.085 ns before, 0.249 / 0.125 ns now).
 
-The lane's release run shared the machine with the top's flow. The DRC of each release run reports 590 and 591 KLayout rules run, against 862 and 863 in the whole runs; both found nothing. Why the counts differ was not looked into.
+The lane's release run shared the machine with the top's flow. The DRC of each release run ran 590 and 591 of the deck's rules, against 862 and 863 in the whole runs, because a release run of over 10,000 cells leaves out the kit's extra rules, as its report states. Both found nothing.
 
 After the release runs, ``make handoff`` collected its 24 files in the same build folder, ``make doc-pads`` regenerated the pad list and bonding diagram from the final DEF, identical to the committed ones, and ``make test-checks`` and ``make test-test-scripts`` saw every project check and both test-engineering scripts fail on their spoiled inputs.
