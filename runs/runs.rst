@@ -403,3 +403,12 @@ One row per run that reached a stage worth recording. WNS, TNS and hold are in n
      - 452
      - 0
      - 290,727
+   * - 2026-12-23-eco-lost (ECO top, commit af26b92, working build)
+     - calendula_eco
+     - whole sign-off with --record, PASS
+     - 0.194
+     - 0
+     - 0.124
+     - -
+     - 0
+     - 292,873

@@ -16,6 +16,23 @@ calendula,setup_slack_ns,0.249173
 calendula,synth_cells,7091
 calendula,timed_endpoints,26238
 calendula,wire_length_um,1.65469e+06
+calendula_eco,bench_bist_cycles,5138
+calendula_eco,bench_latency_cycles,69
+calendula_eco,bench_mbins_per_s,26.214
+calendula_eco,cell_area_um2,292873
+calendula_eco,core_area_um2,4.11615e+06
+calendula_eco,die_area_um2,9.4249e+06
+calendula_eco,excepted_endpoints,204
+calendula_eco,exceptions,13
+calendula_eco,hold_slack_ns,0.124179
+calendula_eco,max_delays_ns,8.6956
+calendula_eco,multicycles,15
+calendula_eco,period_ns,8.6956
+calendula_eco,power_mw,80.2712
+calendula_eco,setup_slack_ns,0.193656
+calendula_eco,synth_cells,7155
+calendula_eco,timed_endpoints,26366
+calendula_eco,wire_length_um,1.74167e+06
 tracker_lane,bench_mphasors_per_s,20.162
 tracker_lane,bench_pass_cycles,5182
 tracker_lane,cell_area_um2,526517
