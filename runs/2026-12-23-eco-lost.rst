@@ -121,5 +121,5 @@ The flat timing's setup margin at the slow corner is 0.103 ns against 0.242 ns f
 Not done or not checked
 =======================
 
-* The frozen route stage puts an antenna diode beside every gate that a lane output drives, because the lane's abstract has no antenna areas. The ECO stage does not, and 44 lane nets gained a new gate without one. The sign-off's antenna check passes, and the stricter antenna deck was not run on the ECO's GDS.
+* The frozen route stage puts an antenna diode beside every gate that a lane output drives, because the lane's abstract has no antenna areas. The ECO stage does not: 44 lane nets gained a new cell, and those that a lane output drives have no diode beside them. The sign-off's antenna check passes, and the stricter antenna deck was not run on the ECO's GDS.
 * The ECO's whole sign-off ran on the working build, not on a fresh clone, and no release run of the ECO configuration has been made.
