@@ -1,6 +1,7 @@
-# TOP_BUILD, TOP_LANE_LEF, LANE_BUILD, LANE_VIEWS and run_pnr come from the flow and the tool layer.
+# TOP_BUILD (the default HANDOFF_TOP_BUILD), TOP_LANE_LEF, LANE_BUILD, LANE_VIEWS and run_pnr come from the flow and the tool layer.
 
 HANDOFF := build/handoff
+HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
 HANDOFF_TOP_RUN ?= build/signoff/calendula
 HANDOFF_LANE_RUN ?= build/signoff/tracker_lane
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -11,7 +12,7 @@ handoff_run_calendula = $(HANDOFF_TOP_RUN)
 handoff_run_tracker_lane = $(HANDOFF_LANE_RUN)
 
 # source:copy, one pair a view
-HANDOFF_COPIES = $(TOP_BUILD)/final.gds:calendula.gds \
+HANDOFF_COPIES = $(HANDOFF_TOP_BUILD)/final.gds:calendula.gds \
 	$(LANE_VIEWS)/tracker_lane.lef:tracker_lane.lef \
 	$(foreach corner,slow typ fast,$(LANE_VIEWS)/tracker_lane_$(corner).lib:tracker_lane_$(corner).lib) \
 	$(foreach level,calendula tracker_lane,$(foreach kind,v pg.v, \
@@ -22,15 +23,15 @@ HANDOFF_COPIES = $(TOP_BUILD)/final.gds:calendula.gds \
 # The views must be those that the sign-off runs read: each file's hash must stand in the report of
 # its run, and the top's DEF must be the run's own copy. HANDOFF_UNSIGNED=1 hands off a changed layout
 # all the same, for a trial, and lists what differs in NOT_SIGNED_OFF in the folder.
-HANDOFF_SIGNED = $(TOP_BUILD)/final.gds:$(HANDOFF_TOP_RUN)/report.json \
-	$(TOP_BUILD)/final.odb:$(HANDOFF_TOP_RUN)/report.json \
+HANDOFF_SIGNED = $(HANDOFF_TOP_BUILD)/final.gds:$(HANDOFF_TOP_RUN)/report.json \
+	$(HANDOFF_TOP_BUILD)/final.odb:$(HANDOFF_TOP_RUN)/report.json \
 	$(TOP_LANE_LEF):$(HANDOFF_TOP_RUN)/report.json \
 	$(foreach corner,slow typ fast,$(LANE_VIEWS)/tracker_lane_$(corner).lib:$(HANDOFF_TOP_RUN)/report.json) \
 	$(LANE_BUILD)/final.def:$(HANDOFF_LANE_RUN)/report.json
 
 HANDOFF_INPUTS = $(foreach pair,$(HANDOFF_COPIES),$(firstword $(subst :, ,$(pair)))) \
 	$(foreach pair,$(HANDOFF_SIGNED),$(subst :, ,$(pair))) \
-	$(TOP_BUILD)/final.def $(HANDOFF_TOP_RUN)/layout/final.def $(HANDOFF_SDC)
+	$(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_RUN)/layout/final.def $(HANDOFF_SDC)
 
 .PHONY: handoff doc-pads
 
@@ -51,8 +52,8 @@ handoff:
 			echo "handoff: $$file is not the one that $$report signed off" | tee -a $$differences; \
 		fi; \
 	done; \
-	if ! cmp -s $(TOP_BUILD)/final.def $(HANDOFF_TOP_RUN)/layout/final.def; then \
-		echo "handoff: $(TOP_BUILD)/final.def differs from $(HANDOFF_TOP_RUN)/layout/final.def" | tee -a $$differences; \
+	if ! cmp -s $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_RUN)/layout/final.def; then \
+		echo "handoff: $(HANDOFF_TOP_BUILD)/final.def differs from $(HANDOFF_TOP_RUN)/layout/final.def" | tee -a $$differences; \
 	fi; \
 	if [ ! -s $$differences ]; then rm $$differences; \
 	elif [ "$(HANDOFF_UNSIGNED)" = 1 ]; then mv $$differences $(HANDOFF)/NOT_SIGNED_OFF; \
@@ -77,15 +78,15 @@ handoff:
 	done; done
 
 	@# chip abstract, from the DEF that the sign-off database was read from
-	@if [ ! -f $(HANDOFF)/calendula.lef ] || [ $(TOP_BUILD)/final.def -nt $(HANDOFF)/calendula.lef ] \
+	@if [ ! -f $(HANDOFF)/calendula.lef ] || [ $(HANDOFF_TOP_BUILD)/final.def -nt $(HANDOFF)/calendula.lef ] \
 			|| [ flow/top/abstract.tcl -nt $(HANDOFF)/calendula.lef ]; then \
-		ABSTRACT_DEF=$(TOP_BUILD)/final.def ABSTRACT_LEF=$(HANDOFF)/calendula.lef LANE_LEF=$(TOP_LANE_LEF) \
+		ABSTRACT_DEF=$(HANDOFF_TOP_BUILD)/final.def ABSTRACT_LEF=$(HANDOFF)/calendula.lef LANE_LEF=$(TOP_LANE_LEF) \
 		$(call run_pnr,flow/top/abstract.tcl,$(HANDOFF)/abstract.log) \
 			|| { tail -n 3 $(HANDOFF)/abstract.log; rm -f $(HANDOFF)/calendula.lef; exit 1; }; \
 		grep '^abstract:' $(HANDOFF)/abstract.log; \
 	fi
 
-	@python3 scripts/pad_list.py --def $(TOP_BUILD)/final.def --csv $(HANDOFF)/pads.csv
+	@python3 scripts/pad_list.py --def $(HANDOFF_TOP_BUILD)/final.def --csv $(HANDOFF)/pads.csv
 	@for report in $(HANDOFF_TOP_RUN)/report.json $(HANDOFF_LANE_RUN)/report.json; do \
 		printf '%s ' $$report; grep -m 1 '"verdict"' $$report; \
 	done > $(HANDOFF)/verdicts.txt
@@ -95,5 +96,5 @@ handoff:
 
 # pad list and bonding diagram of the documents, from the final layout
 doc-pads:
-	python3 scripts/pad_list.py --def $(TOP_BUILD)/final.def --rst doc/pads.rst
-	python3 scripts/bonding_diagram.py --def $(TOP_BUILD)/final.def --png doc/bonding.png
+	python3 scripts/pad_list.py --def $(HANDOFF_TOP_BUILD)/final.def --rst doc/pads.rst
+	python3 scripts/bonding_diagram.py --def $(HANDOFF_TOP_BUILD)/final.def --png doc/bonding.png

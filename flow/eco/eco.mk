@@ -112,6 +112,12 @@ ECO_SIGNOFF ?= build/signoff/calendula_eco
 signoff-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.odb
 	signoff run signoff/calendula_eco.toml --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS)
 
+# hand-off views of the ECO top: its GDS, database, DEF and parasitics from its own sign-off run,
+# the lane's from the lane's run
+.PHONY: handoff-eco
+handoff-eco:
+	$(MAKE) handoff HANDOFF_TOP_BUILD=$(ECO_BUILD) HANDOFF_TOP_RUN=$(ECO_SIGNOFF) HANDOFF=build/handoff_eco
+
 # the project's own checks, and the test-engineering runs, on the ECO top's signed-off netlist
 checks-eco: eco-next-state test-eco-next-state
 	$(MAKE) checks CHECK_TOP_RUN=$(ECO_SIGNOFF) CHECKS_BUILD=build/checks_eco
