@@ -123,3 +123,20 @@ test-checks:
 		sed -E 's/ \+ HALO [0-9 ]+;/ ;/' $(CHECK_LANE_FLOORPLAN) > $(CHECK_BAD)/lane_no_halo.def; \
 		expect_failure 'FAIL: utilization' python3 scripts/utilization.py $(CHECK_BAD)/lane_no_halo.def --halo 0; }; \
 	if [ $$failed -ne 0 ]; then echo "check tests failed"; exit 1; fi; echo "every check failed on its spoiled input"
+
+# Strict antenna check of a top GDS (by default the ECO top's), and its test on a layout with one
+# unprotected and one protected gate. A run takes about 55 minutes on the top at 3 threads.
+ANTENNA_GDS ?= build/calendula_eco/final.gds
+ANTENNA_BUILD ?= $(CHECKS_BUILD)/antenna_strict
+.PHONY: check-antenna-strict test-antenna-strict
+check-antenna-strict:
+	LAYOUT_TOOL=$(LAYOUT_VIEWER) scripts/antenna_strict.sh $(ANTENNA_GDS) calendula $(ANTENNA_BUILD)
+
+test-antenna-strict:
+	@mkdir -p $(ANTENNA_BUILD)_test
+	$(PYTHON_EXE) tests/cases/antenna_case.py $(ANTENNA_BUILD)_test/antenna_case.gds
+	LAYOUT_TOOL=$(LAYOUT_VIEWER) scripts/antenna_strict.sh $(ANTENNA_BUILD)_test/antenna_case.gds antenna_test \
+		$(ANTENNA_BUILD)_test --expect-only-below 40
+	@if python3 scripts/antenna_strict.py $(ANTENNA_BUILD)_test/report.lyrdb > /dev/null; then \
+		echo "strict antenna check passed a layout with an unprotected gate"; exit 1; fi
+	@echo "strict antenna check failed on the unprotected gate, as it must"
