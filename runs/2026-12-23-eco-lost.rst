@@ -116,7 +116,7 @@ Own checks
 * ``make checks``: SRAM pin rule, chain lengths 1,406 to 1,408 flops, scan shift of all chains (22,547 bits), flat timing (setup 0.103 ns, hold 0.095 ns), clock trees (top insertion 2.673 ns, boundary offset -0.099 ns), IR sum 1.185% and 1.310%, utilization;
 * ``make bist-test`` (good run at both corners and ten forced read faults) and ``make scan-test`` at both corners, on the ECO netlist with routed delays.
 
-The flat timing's setup margin at the slow corner is 0.103 ns against 0.242 ns for release 1.0.1. Its report's register endpoints all keep 0.8 ns or more, so the margin is set elsewhere, and the path that sets it was not read.
+The flat timing's setup margin at the slow corner is 0.103 ns against 0.242 ns for release 1.0.1. An earlier reading of its report stopped at the lane-boundary paths (0.713 ns and more) and took the margin to be set elsewhere. The report of ``make checks-eco`` (build/checks_eco/flat_timing/func_slow.log, read after the run) gives the path: from ``u_spi_regs.shift_in[1]`` through the address decode, the new ``eco__07885_``, ``load_slew7590``, ``eco__07887_``, ``load_slew7591``, ``eco__07888_`` and ``eco__07890_`` to ``u_spi_regs.read_shift[14]``, the endpoint that also sets the sign-off's 0.194 ns. The two slew buffers take 1.025 and 0.773 ns on the long wires described above. The path is the same new read multiplexer path in both. How the 0.091 ns between the two figures divides between clock arrival and wire delay was not broken down. In release 1.0.1 the same report's worst register path ended at ``read_shift[15]`` with 0.748 ns, and the 0.242 ns margin was set by the output ``res_data[4]``.
 
 Not done or not checked
 =======================
