@@ -1,10 +1,11 @@
 #!/bin/bash
-# Strict antenna check of a GDS, by the kit's antenna deck with one change: a gate counts as
-# protected only where its own net holds diode area of more than 0.16 um2 (its ratio is then 0), and
-# the rules for gates with a diode are never applied. The kit's deck as installed also counts
-# protection that reaches the gate only through a higher metal, which hides gates at the lanes'
-# edges, whose abstract has no antenna areas. The deck is derived from the installed one at each
-# run and is not kept in the repository.
+# Strict antenna check of a GDS, by the kit's antenna deck with one change: at each metal and via
+# layer, a gate counts as protected only where more than 0.16 um2 of contacted diffusion (a diode,
+# or a driver's drain) joins it through that layer and those below, and its ratio is then 0; the
+# rules for gates with a diode are never applied. The kit's deck as installed takes protection from
+# the whole net, so a driver that only a higher metal joins also protects the lower layers' wires,
+# which hides gates at the lanes' edges, whose abstract has no antenna areas. The deck is derived
+# from the installed one at each run and is not kept in the repository.
 #
 #   scripts/antenna_strict.sh GDS TOPCELL OUTDIR [extra arguments of scripts/antenna_strict.py]
 #
