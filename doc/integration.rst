@@ -443,4 +443,44 @@ Release 1.1
 
 Release 1.1 adds the LOST register at address 0x26. It is read-only and counts the events that set overrun (STATUS[0]), saturating at 0xFFFF. A write of 1 to STATUS[0] clears it together with overrun. Its behaviour is specified in the interface manual (Calendula-HPT interface, section Lost frames).
 
-Release 1.1 is the chip of release 1.0.1 changed by an ECO on its routed database. The lane is unchanged, and the pins, the die and the pad ring stay the same. The figures of this manual are those of release 1.0.1. Release 1.1's own figures are given in the README and in its run record once its sign-off has run. Release 1.0.1 reads 0 at 0x26, and it does not set overrun for a frame that ends while run is 0.
+Release 1.1 is the chip of release 1.0.1 changed by an ECO on its routed database. The lane is unchanged, and the pins, the die, the pad ring and the pad list stay the same. Release 1.0.1 reads 0 at 0x26, and it does not set overrun for a frame that ends while run is 0.
+
+The other sections give release 1.0.1's figures. Release 1.1 is ``make signoff`` of commit e23d4b6 on a fresh clone, whose ECO top passed its whole sign-off and its release run, and where it differs the figures are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0.1
+     - Run
+   * - setup slack, worst mode and corner
+     - 0.194 ns (slow corner, SPI read path through the LOST read multiplexer)
+     - 0.249 ns
+     - ECO top whole sign-off
+   * - hold slack, worst mode and corner
+     - 0.124 ns
+     - 0.125 ns
+     - ECO top whole sign-off
+   * - static IR drop of the top
+     - 1.133% VDD, 1.278% VSS
+     - 1.133%, 1.277%
+     - ECO top whole sign-off
+   * - power, workload, typical corner (estimate)
+     - 80.27 mW
+     - 80.16 mW
+     - ECO top whole sign-off
+   * - flat setup and hold across both levels
+     - 0.103 ns and 0.095 ns
+     - 0.242 ns and 0.095 ns
+     - scripts/flat_timing.tcl (``make checks-eco``)
+   * - top clock insertion and boundary offset, slow corner
+     - 2.673 ns and -0.099 ns
+     - 2.655 ns and -0.090 ns
+     - scripts/clock_tree.tcl (``make checks-eco``)
+   * - scan chains
+     - 1,406 to 1,408 flops, 11,253 scan flops
+     - 1,404 to 1,406, 11,237
+     - scripts/chain_lengths.py (``make checks-eco``)
+
+The hand-off views of release 1.1 come from ``make handoff-eco``, which takes the top's GDS, database, netlists and parasitics from the ECO top's sign-off run and the lane's from the lane's run.

@@ -4,7 +4,7 @@ Calendula-HPT test
 
 Calendula-HPT is tested through two structures. Memory BIST runs March C- on all ten SRAM macros at once, five in each ``tracker_lane`` block, and is started and read over SPI. Eight mux-D scan chains hold the chip's 11,237 scan flops and are shifted from ``adc_data[7:0]`` to ``res_data[7:0]``. Pins, registers and the run, clear and BIST rules are defined in the interface manual (Calendula-HPT interface), and the BIST controller and the chain order in the specification (Calendula-HPT specification, sections Memory BIST and Scan).
 
-The sequences below are those of the test-engineering scripts, which drive the pins as a tester does and run on the routed netlists of both levels. Figures in this manual come from ``make bist-test`` and ``make scan-test`` in ``make signoff`` of commit 7039069 (release 1.0.1), on the layouts that its whole sign-off runs passed.
+The sequences below are those of the test-engineering scripts, which drive the pins as a tester does and run on the routed netlists of both levels. Figures in this manual come from ``make bist-test`` and ``make scan-test`` in ``make signoff`` of commit 7039069 (release 1.0.1), on the layouts that its whole sign-off runs passed. Release 1.1 changes the chains, and its figures are in section Release 1.1.
 
 Test pins
 =========
@@ -388,6 +388,55 @@ Results
      - 0
      - 0
      - 194 s
+
+Release 1.1
+===========
+
+Release 1.1 adds the 16 LOST registers to the top as scan flops, two on each chain, so every top segment is two flops longer. The BIST sequence, the fault runs and the test pins do not change, and ``make bist-test`` on the release 1.1 netlist gave the results of the tables above: BIST_CYCLES 5,138 at both corners, BIST_FAIL 0x0000 for a good chip and each forced fault on its own bit alone. The figures of this section come from ``make checks-eco``, which runs ``make bist-test`` and ``make scan-test`` on the ECO netlist, in ``make signoff`` of commit e23d4b6 (release 1.1).
+
+The top holds 3,051 scan flops and each lane 4,101, 11,253 in all. The chains are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Top flops
+     - Lane flops
+     - Length
+   * - 0
+     - 381
+     - 1,025
+     - 1,406
+   * - 1
+     - 381
+     - 1,025
+     - 1,406
+   * - 2
+     - 382
+     - 1,026
+     - 1,408
+   * - 3
+     - 381
+     - 1,025
+     - 1,406
+   * - 4
+     - 381
+     - 1,025
+     - 1,406
+   * - 5
+     - 382
+     - 1,025
+     - 1,407
+   * - 6
+     - 381
+     - 1,026
+     - 1,407
+   * - 7
+     - 382
+     - 1,025
+     - 1,407
+
+A full load or unload takes 1,408 cycles (56.3 us at 25 MHz). The script shifted 3 x 1,408 = 4,224 cycles on every chain and compared 22,547 bits at each corner with routed delays, with no mismatch and no timing violation (239 s of simulation at the slow corner, 203 s at the fast, 4 threads). The lane segments and lockup latches are those of release 1.0.1.
 
 Not covered
 ===========

@@ -118,8 +118,30 @@ Own checks
 
 The flat timing's setup margin at the slow corner is 0.103 ns against 0.242 ns for release 1.0.1. An earlier reading of its report stopped at the lane-boundary paths (0.713 ns and more) and took the margin to be set elsewhere. The report of ``make checks-eco`` (build/checks_eco/flat_timing/func_slow.log, read after the run) gives the path: from ``u_spi_regs.shift_in[1]`` through the address decode, the new ``eco__07885_``, ``load_slew7590``, ``eco__07887_``, ``load_slew7591``, ``eco__07888_`` and ``eco__07890_`` to ``u_spi_regs.read_shift[14]``, the endpoint that also sets the sign-off's 0.194 ns. The two slew buffers take 1.025 and 0.773 ns on the long wires described above. The path is the same new read multiplexer path in both. How the 0.091 ns between the two figures divides between clock arrival and wire delay was not broken down. In release 1.0.1 the same report's worst register path ended at ``read_shift[15]`` with 0.748 ns, and the 0.242 ns margin was set by the output ``res_data[4]``.
 
+Antennas
+========
+
+The frozen route stage puts an antenna diode beside every gate that a lane output drives, because the lane's abstract has no antenna areas. The ECO stage adds none: 44 lane nets gained a new cell, and those that a lane output drives have no diode beside them. The sign-off's antenna check passes. The stricter check ``make check-antenna-strict`` (scripts/antenna_strict.sh: the kit's antenna deck, changed so that protection counts only where diffusion joins the gate through the layer being checked and those below) then ran on the GDS of both tops of the working build and on the ECO GDS of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - Run
+     - Findings
+   * - release 1.0.1 top, working build
+     - 19:56 to 20:51 UTC, 3 threads, by hand with the same deck edit
+     - 0 of 31 rules
+   * - ECO top, working build of af26b92
+     - 19:56 to 20:52 UTC, 3 threads, by hand with the same deck edit
+     - 0 of 31 rules
+   * - ECO top of release 1.1 (fresh clone of e23d4b6)
+     - 22:48 to 23:50 UTC, ``make check-antenna-strict`` of c77d8f8, 3 threads
+     - 0 of 31 rules
+
+``make test-antenna-strict`` writes a layout with an inverter whose input carries 400 um of Metal2 (a ratio of about 330 against 200), once without a diode and once with an sg13g2_antennanp on the wire. The check reports the first on Metal2 and every layer above and passes the second, so it can fail. The new cells of the ECO therefore need no diode by this deck, and the stage was left without one.
+
 Not done or not checked
 =======================
 
-* The frozen route stage puts an antenna diode beside every gate that a lane output drives, because the lane's abstract has no antenna areas. The ECO stage does not: 44 lane nets gained a new cell, and those that a lane output drives have no diode beside them. The sign-off's antenna check passes, and the stricter antenna deck was not run on the ECO's GDS.
-* The ECO's whole sign-off ran on the working build, not on a fresh clone, and no release run of the ECO configuration has been made.
+* The ECO's whole sign-off in this record ran on the working build. Release 1.1's fresh-clone run and release runs are in runs/2026-12-23-release-1.1.rst.

@@ -412,3 +412,30 @@ One row per run that reached a stage worth recording. WNS, TNS and hold are in n
      - -
      - 0
      - 292,873
+   * - 2026-12-23-release-1.1 (make signoff, fresh clone of e23d4b6)
+     - tracker_lane
+     - whole sign-off and release run, PASS
+     - 1.194
+     - 0
+     - 0.104
+     - -
+     - 0
+     - 526,517
+   * - 2026-12-23-release-1.1 (make signoff, fresh clone of e23d4b6)
+     - calendula
+     - whole sign-off, PASS
+     - 0.249
+     - 0
+     - 0.125
+     - -
+     - 0
+     - 290,727
+   * - 2026-12-23-release-1.1 (make signoff, fresh clone of e23d4b6)
+     - calendula_eco
+     - whole sign-off and release run, PASS
+     - 0.194
+     - 0
+     - 0.124
+     - -
+     - 0
+     - 292,873
