@@ -113,6 +113,8 @@ Every figure of the ECO's whole run equals the one recorded from the working bui
 
 The ECO release run's DRC ran 591 of the deck's rules, since a release of over 10,000 cells leaves out the kit's extra rules, as its report states, and found nothing. Its bench, gate simulation and mutant runs shared the machine with ``make checks-eco``.
 
+After the release runs, on the same build and the ECO netlist, ``make test-checks CHECK_TOP_RUN=build/signoff/calendula_eco CHECKS_BUILD=build/checks_eco`` saw every project check fail on its spoiled input, and ``make test-test-scripts TEST_TOP_NETLIST=build/signoff/calendula_eco/layout/final.v TEST_BUILD=build/test_eco`` saw both test-engineering scripts fail on each of theirs (00:30 to 00:38 UTC). ``make doc-pads TOP_BUILD=build/calendula_eco`` wrote a pad list and bonding diagram equal to the committed ones except for the name of the DEF that the pad list's heading gives, so the ECO changed no pad.
+
 Bench time
 ==========
 
