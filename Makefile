@@ -4,7 +4,6 @@ include tests/ci.mk
 include scripts/checks.mk
 include scripts/test.mk
 include flow/handoff.mk
-include flow/eco/eco.mk
 
 .DEFAULT_GOAL := all
 
@@ -123,9 +122,8 @@ signoff-lane: $(LANE_BUILD)/final.gds
 
 # Every level from its sources to GDS and through the whole sign-off, lane first, since the top's
 # run reads the lane's report, then the project's own checks on the final netlists and the
-# test-engineering BIST and scan shift runs on them. The ECO top of release 1.1 follows from the
-# frozen top's routed database, with its own sign-off, checks and test runs. Each step stops the
-# target when it fails. The sign-off compares each level's main figures with runs/signoff.csv.
+# test-engineering BIST and scan shift runs on them. Each step stops the target when it fails.
+# The sign-off compares each level's main figures with runs/signoff.csv.
 .PHONY: signoff record
 signoff:
 	$(MAKE) finish-lane
@@ -136,9 +134,6 @@ signoff:
 	$(MAKE) checks
 	$(MAKE) bist-test
 	$(MAKE) scan-test
-	$(MAKE) eco
-	$(MAKE) signoff-eco
-	$(MAKE) checks-eco
 
 # After a change that moves the figures: both whole sign-offs write theirs to runs/signoff.csv,
 # which is committed with the change.
@@ -148,8 +143,6 @@ record:
 	tail -n 1 $(LANE_BUILD)/signoff.out
 	$(MAKE) finish-top
 	$(MAKE) signoff-top SIGNOFF_FLAGS=--record
-	$(MAKE) eco
-	$(MAKE) signoff-eco SIGNOFF_FLAGS=--record
 
 check-lane: $(LANE_BUILD)/place.odb
 	python3 flow/check_floorplan.py $(LANE_BUILD)/place.def --settings flow/lane/common.tcl

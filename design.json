@@ -60,7 +60,8 @@
       "+test=registers",
       "+test=schedule",
       "+test=passes",
-      "+test=edges"
+      "+test=edges",
+      "+test=lost"
     ],
     "timescale": "1ns/1ps",
     "defines": [

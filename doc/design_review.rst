@@ -148,7 +148,7 @@ Eight changes to the plan followed the first synthesis, and each was reviewed in
 Release 1.1: lost-frame counter
 ===============================
 
-The LOST register (0x26) of release 1.1 was reviewed in the same way, by reading the interface manual (sections ADC interface, Sample banks, SPI and Lost frames), this specification and the requirements for cases that break it. The cases found are below, with the ``lost`` run of the patched chip bench and its script positions, or the other run, that covers each.
+The LOST register (0x26) of release 1.1 was reviewed in the same way, by reading the interface manual (sections ADC interface, Sample banks, SPI and Lost frames), this specification and the requirements for cases that break it. The cases found are below, with the ``lost`` run of the chip bench and its script positions, or the other run, that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +162,7 @@ The LOST register (0x26) of release 1.1 was reviewed in the same way, by reading
    * - L1
      - The interface manual counts a frame that ends while run is 0 as discarded (section Sample banks), and STATUS[0] is set when a frame is discarded, but release 1.0.1 sets overrun only for a frame without a bank and for an ignored tick. A meter that counts lost frames would miss the frames that a stop drops.
      - Medium
-     - The ECO sets overrun and counts LOST for such a frame.
+     - ``sample_buffer`` sets overrun and counts LOST for such a frame (by ECO in release 1.1, in the RTL since release 1.2).
      - ``lost`` at 20 and 35; ``schedule`` (a frame that ends after run is cleared now expects overrun); ``stop_race``
    * - L2
      - An ignored tick and a frame without a bank can fall on one counting edge. With one overrun input the two would count as one.

@@ -483,4 +483,4 @@ The other sections give release 1.0.1's figures. Release 1.1 is ``make signoff``
      - 1,404 to 1,406, 11,237
      - scripts/chain_lengths.py (``make checks-eco``)
 
-The hand-off views of release 1.1 come from ``make handoff-eco``, which takes the top's GDS, database, netlists and parasitics from the ECO top's sign-off run and the lane's from the lane's run.
+The hand-off views of release 1.1 came from ``make handoff-eco`` on its commit e23d4b6 (main no longer holds the ECO stage), which takes the top's GDS, database, netlists and parasitics from the ECO top's sign-off run and the lane's from the lane's run.

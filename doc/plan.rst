@@ -449,6 +449,8 @@ Every registered lane port is timed as one cycle shared between a register in th
 ECO plan
 ========
 
+This section describes release 1.1, commit e23d4b6. From release 1.2 on, the LOST register is part of the RTL, the model and the chip bench, the chip is built from them through the flow of the earlier sections, and the ECO stage, its patches and its sign-off configuration are no longer part of the sources.
+
 Release 1.1 adds the LOST register (interface manual, section Lost frames) to the signed-off chip of release 1.0.1 as an ECO. The RTL, constraints and flow of release 1.0.1 stay as they are. The changes to the RTL, the model and the testbench are patches in eco/, applied to a copy of the sources, and the ECO stage edits a copy of the routed top database of release 1.0.1. The lane does not change.
 
 The RTL change is small. ``spi_regs`` gets a 16-bit saturating counter with its read address, and its overrun input becomes two event inputs, the ignored tick and the discarded frame, so that two events on one edge add 2. ``sample_buffer`` also signals a discarded frame when a frame that holds a bank ends while run is 0.

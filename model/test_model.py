@@ -161,9 +161,30 @@ def test_window_modes():
           and chip.read_register(tm.REG_VALID1) == marked and chip.window_word(1, tm.MACRO_COV1, 0x0A5) & 0xFFFF == 3)
 
 
+def test_lost():
+    chip = tm.Chip()
+    chip.discard_frame()
+    chip.discard_frame(2)
+    check("events add to LOST and set overrun", chip.read_register(tm.REG_LOST) == 3 and chip.sticky & tm.ST_OVERRUN)
+    chip.host_write(tm.REG_LOST, 0)
+    chip.host_write(tm.REG_STATUS, 0xFFFE)
+    check("LOST writes and STATUS without bit 0 leave it", chip.read_register(tm.REG_LOST) == 3
+          and chip.sticky & tm.ST_OVERRUN)
+    chip.host_write(tm.REG_STATUS, tm.ST_OVERRUN)
+    check("STATUS bit 0 clears LOST and overrun", chip.read_register(tm.REG_LOST) == 0 and not chip.sticky)
+    chip.discard_frame(0xFFFE)
+    chip.discard_frame(2)
+    top = chip.read_register(tm.REG_LOST)
+    chip.discard_frame()
+    check("LOST holds at 0xFFFF", top == 0xFFFF and chip.read_register(tm.REG_LOST) == 0xFFFF)
+    chip.reset()
+    check("reset clears LOST", chip.read_register(tm.REG_LOST) == 0)
+
+
 def main():
     for test in (test_rounding, test_reciprocal, test_bin_by_hand, test_words,
-                 test_invariants, test_priming, test_registers, test_decimation, test_window_modes):
+                 test_invariants, test_priming, test_registers, test_decimation, test_window_modes,
+                 test_lost):
         test()
     passed = sum(1 for _, ok in results if ok)
     failed = len(results) - passed

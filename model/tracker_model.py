@@ -30,6 +30,9 @@ REG_VALID0 = 0x22
 REG_VALID1 = 0x23
 REG_SAMPLES = 0x24
 REG_QN = 0x25
+REG_LOST = 0x26
+
+LOST_MAX = 0xFFFF
 
 ST_OVERRUN = 1 << 0
 ST_RUN_REFUSED = 1 << 1
@@ -191,6 +194,7 @@ class Chip:
         self.valid = np.zeros(CHANNELS, dtype=bool)
         self.bist_fail = 0
         self.bist_running = False
+        self.lost = 0
 
     # state of the control
 
@@ -256,6 +260,8 @@ class Chip:
             return self.pass_count & 0xFFFF
         if addr == REG_QN:
             return self.qn
+        if addr == REG_LOST:
+            return self.lost
         return 0
 
     def host_write(self, addr, data):
@@ -276,6 +282,8 @@ class Chip:
             return True
         if addr == REG_STATUS:
             self.sticky &= ~(data & 0xFF)
+            if data & ST_OVERRUN:
+                self.lost = 0
             return True
         if addr == REG_IRQ_EN:
             self.irq_en = data & 0xFF
@@ -466,8 +474,11 @@ class Chip:
             return None
         return set_words(phasors)
 
-    def discard_frame(self):
+    def discard_frame(self, events=1):
+        """Events that set overrun on one clk edge: an ignored tick, a frame without a bank or
+        a frame that ends while run is 0."""
         self.sticky |= ST_OVERRUN
+        self.lost = min(self.lost + events, LOST_MAX)
 
     def window_word(self, lane, macro, addr):
         return int(self.lanes[lane].macro(macro)[addr])

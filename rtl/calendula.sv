@@ -250,7 +250,7 @@ module calendula (
     .run_start       (run_start),
     .decim           (decim),
     .clearing        (clearing),
-    .overrun         (tick_overrun || discard),
+    .overrun         ({tick_overrun, discard}),
     .busy            (busy),
     .smp_start       (smp_start),
     .samples         (samples),

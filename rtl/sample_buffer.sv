@@ -83,9 +83,12 @@ module sample_buffer (
         end
       end
 
-      // a frame that ends while stopped is dropped
+      // a frame that ends while stopped is dropped and counted as lost
       if (frame_end && (state[fill_bank] == FILL)) begin
         state[fill_bank] <= run ? FULL : FREE;
+        if (!run) begin
+          discard <= 1'b1;
+        end
         if (!bank_full[!fill_bank]) begin
           next_bank <= fill_bank;
         end

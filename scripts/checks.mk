@@ -124,9 +124,9 @@ test-checks:
 		expect_failure 'FAIL: utilization' python3 scripts/utilization.py $(CHECK_BAD)/lane_no_halo.def --halo 0; }; \
 	if [ $$failed -ne 0 ]; then echo "check tests failed"; exit 1; fi; echo "every check failed on its spoiled input"
 
-# Strict antenna check of a top GDS (by default the ECO top's), and its test on a layout with one
+# Strict antenna check of a top GDS (by default the top's), and its test on a layout with one
 # unprotected and one protected gate. A run takes about 55 minutes on the top at 3 threads.
-ANTENNA_GDS ?= build/calendula_eco/final.gds
+ANTENNA_GDS ?= $(TOP_BUILD)/final.gds
 ANTENNA_BUILD ?= $(CHECKS_BUILD)/antenna_strict
 .PHONY: check-antenna-strict test-antenna-strict
 check-antenna-strict:

@@ -10,6 +10,7 @@ module spi_host (
 
   real     half_ns = 50.0;
   real     phase_ns = 0.1;
+  int      half_cycles = 0;
   logic    selected = 1'b0;
   int      burst_edges = 0;
   realtime last_rise = 0.0;
@@ -24,6 +25,23 @@ module spi_host (
   task automatic setup(input real half, input real phase);
     half_ns = half;
     phase_ns = phase;
+    half_cycles = 0;
+  endtask
+
+  // every spi_sck and spi_cs_n edge a fixed phase after a clk edge, so that the
+  // slave samples each at a known clk edge
+  task automatic setup_clocked(input int cycles, input real phase);
+    half_cycles = cycles;
+    phase_ns = phase;
+  endtask
+
+  task automatic half_bit();
+    if (half_cycles > 0) begin
+      repeat (half_cycles) @(posedge clk);
+      #(phase_ns);
+    end else begin
+      #(half_ns);
+    end
   endtask
 
   task automatic transfer(input logic [23:0] frame, input logic hold, output logic [15:0] data);
@@ -44,7 +62,7 @@ module spi_host (
     end
     for (int i = 23; i >= 24 - bits; i--) begin
       spi_mosi = frame[i];
-      #(half_ns);
+      half_bit();
       spi_sck = 1'b1;
       last_rise = $realtime;
       if (i == 16)
@@ -52,15 +70,15 @@ module spi_host (
       burst_edges = burst_edges + 1;
       if (i < 16)
         data[i] = spi_miso;
-      #(half_ns);
+      half_bit();
       spi_sck = 1'b0;
     end
     if (!hold) begin
-      #(half_ns);
+      half_bit();
       spi_cs_n = 1'b1;
       spi_mosi = 1'b0;
       selected = 1'b0;
-      #(3.0 * half_ns);
+      repeat (3) half_bit();
     end
   endtask
 

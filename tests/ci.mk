@@ -2,9 +2,9 @@
 CI_OUT := build/ci
 LANE_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/tracker_lane.json'))['files']))")
 
-.PHONY: ci ci-model ci-bench ci-stop-race ci-reset ci-flow ci-equiv ci-early ci-eco
+.PHONY: ci ci-model ci-bench ci-stop-race ci-reset ci-flow ci-equiv ci-early
 
-ci: ci-model ci-bench ci-stop-race ci-reset ci-flow ci-equiv ci-early ci-eco
+ci: ci-model ci-bench ci-stop-race ci-reset ci-flow ci-equiv ci-early
 	@echo "CI passed"
 
 # model self-test, and the committed cases equal the generator's output
@@ -41,9 +41,12 @@ ci-flow: place-lane check-lane test-floorplan-check
 		echo "placed check passed a constraint that matches nothing"; exit 1; fi
 	@grep -q 'no_such_port matches nothing' $(CI_OUT)/check_unmatched.log
 
+# the placed lane's netlist, proved equal to the RTL and held to the SRAM pin rule: only buffers
+# in front of a macro input and nothing between A_DOUT and its flop (specification, section Clocking)
 ci-equiv: place-lane
 	NETLIST_STAGE=place LANE_BUILD=$(LANE_BUILD) LANE_SDC=$(LANE_SDC) \
 		$(call run_pnr,flow/lane/netlist.tcl,$(LANE_BUILD)/netlist.log)
+	python3 scripts/macro_pins.py $(LANE_BUILD)/place.v
 	tools/equiv.sh tracker_lane $(LANE_BUILD)/place.v $(LANE_BUILD)/stages $(CI_OUT)/equiv_lane $(LANE_FILES)
 
 # constraints of both levels against their limits: the lane on its placed DEF, the top on its
@@ -53,21 +56,3 @@ ci-early: place-lane
 	$(MAKE) views-lane LANE_VIEW_STAGE=place
 	$(MAKE) synth-top
 	signoff run signoff/calendula.toml --early $(TOP_BUILD)/synth.v -j 4 --out $(CI_OUT)/top_early
-
-# Release 1.1: the ECO's patches apply to the frozen sources, the patched model passes its self-test
-# and writes its cases, and the patched bench passes every run, stop_race included, on the patched RTL
-CI_ECO := $(CI_OUT)/eco
-
-ci-eco:
-	$(MAKE) eco-src ECO_BUILD=$(CI_ECO)
-	cd $(CI_ECO)/src && $(CURDIR)/tools/bench_build.sh obj calendula_tb -f tb/sim.f > build.log 2>&1 \
-		|| { tail -20 build.log; exit 1; }
-	@cd $(CI_ECO)/src && \
-	runs="$$(python3 -c "import json; print(' '.join(p.split()[0][6:] for p in json.load(open('design.json'))['bench']['plusargs']))") stop_race"; \
-	printf '%s\n' $$runs | xargs -P 4 -I RUN sh -c 'obj/Vcalendula_tb +test=RUN +period_ns=8.6956 > RUN.log 2>&1'; \
-	failed=0; \
-	for run in $$runs; do \
-		if [ "$$(grep -v '^- ' $$run.log | tail -n 1)" = "BENCH PASS" ]; then echo "$$run PASS"; \
-		else echo "$$run FAIL"; grep -m 5 'BENCH ERROR' $$run.log; failed=1; fi; \
-	done; \
-	[ $$failed -eq 0 ] && echo "ECO bench passed"
