@@ -73,6 +73,13 @@ repair_design
 global_placement -timing_driven -routability_driven -incremental -density $density -keep_resize_below_overflow 0
 estimate_parasitics -placement
 repair_design
+
+# reset tree, clear of the SRAMs' 30 um halos
+set reset_pin [get_ports rst_n]
+set reset_keepout_cells [lmap macro $memories { get_full_name $macro }]
+set reset_keepout_margin 32.0
+source [file join [file dirname [info script]] .. reset_tree.tcl]
+
 foreach flop $read_flops { $flop setPlacementStatus PLACED }
 detailed_placement
 check_placement

@@ -100,8 +100,11 @@ repair_timing -setup -setup_margin 0.1 -within_reach
 detailed_placement
 improve_placement
 
-# reset tree
-source [file join [file dirname [info script]] reset_tree.tcl]
+# reset tree, clear of the lanes' 10 um halos
+set reset_pin [get_pins u_lane0/rst_n]
+set reset_keepout_cells {u_lane0 u_lane1}
+set reset_keepout_margin 12.0
+source [file join [file dirname [info script]] .. reset_tree.tcl]
 detailed_placement
 check_placement -verbose
 global_connect

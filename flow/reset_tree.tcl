@@ -1,9 +1,10 @@
-# The synchronized reset reaches every top register and both lanes' rst_n pins, over 3,000 loads.
-# Design repair alone leaves it as a chain of small buffers, so it is built here as a tree: the
-# loads are split by location into groups of at most 8, the library's fanout limit, each group
-# gets a buffer at its centre, and the buffers are grouped by four the same way up to one root, which
-# keeps the long wires of the upper levels short enough for one strong buffer each. The tree is
-# kept out of later repair, which would rebuild it as a chain.
+# The reset reaches thousands of register reset pins at both levels. Design repair alone leaves it
+# as a chain of small buffers, so it is built here as a tree: the loads are split by location into
+# groups of at most 8, the library's fanout limit, each group gets a buffer at its centre, and the
+# buffers are grouped by four the same way up to one root, which keeps the long wires of the upper
+# levels short enough for one strong buffer each. The tree is kept out of later repair, which would
+# rebuild it as a chain. The caller gives reset_pin, a pin or port on the reset net, and
+# reset_keepout_cells, the blocks whose area the tree's buffers keep reset_keepout_margin um away from.
 set reset_fanout 8
 set reset_upper_fanout 4
 set reset_leaf_span 150.0
@@ -14,8 +15,8 @@ set reset_repeater_distance 400.0
 proc reset_driver {net} {
     get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]
 }
-set reset_root [get_nets -of_objects [get_pins u_lane0/rst_n]]
-while {[string match sg13g2_buf_* [get_property [reset_driver $reset_root] ref_name]]} {
+set reset_root [get_nets -of_objects $reset_pin]
+while {[llength [reset_driver $reset_root]] == 1 && [string match sg13g2_buf_* [get_property [reset_driver $reset_root] ref_name]]} {
     set reset_root [get_nets -of_objects [get_pins -of_objects [reset_driver $reset_root] -filter "direction == input"]]
 }
 set reset_buffers {}
@@ -32,7 +33,6 @@ while {[llength $reset_nets] > 0} {
 }
 if {[llength $reset_buffers] > 0} { remove_buffers $reset_buffers }
 puts "reset tree: [llength $reset_buffers] placement buffers removed"
-set reset_pin [get_pins u_lane0/rst_n]
 
 proc reset_split {points fanout span} {
     set xs [lmap point $points { lindex $point 1 }]
@@ -67,12 +67,12 @@ proc reset_split {points fanout span} {
         [reset_split [lrange $sorted $half end] $fanout $span]]
 }
 
-# a place inside a lane or its halo moves to the nearest side of that lane
+# a place inside a block or its halo moves to the nearest side of that block
 set reset_keepouts {}
-foreach lane {u_lane0 u_lane1} {
-    set box [[[ord::get_db_block] findInst $lane] getBBox]
+foreach name $reset_keepout_cells {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
     lappend reset_keepouts [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] sign {-1 -1 1 1} {
-        expr {[ord::dbu_to_microns $value] + $sign * 12.0}
+        expr {[ord::dbu_to_microns $value] + $sign * $reset_keepout_margin}
     }]
 }
 proc reset_place {x y} {
@@ -93,9 +93,9 @@ proc reset_mean {values} {
 }
 
 # loads as {pin x y}, at the centre of their cell, in microns
-# The tree serves the registers' reset pins. The lanes' rst_n pins, whose port budget leaves the top
-# only 40% of the period, and the gates that hold the clock gates open during reset stay on the root
-# net, where repair buffers them for timing.
+# The tree serves the registers' reset pins. Other loads, such as the lanes' rst_n pins, whose port
+# budget leaves the top only 40% of the period, and the gates that hold the top's clock gates open
+# during reset, stay on the root net, where repair buffers them for timing.
 set points {}
 foreach pin [get_pins -of_objects [get_nets -of_objects $reset_pin] -filter "direction == input"] {
     if {[get_property $pin name] ne "RESET_B"} continue
@@ -150,7 +150,7 @@ foreach branch $branches {
 }
 puts "reset tree: $repeaters repeaters"
 
-# The lanes and gates left on the root net get a buffer of their own, so that the repair buffers on
+# The loads left on the root net get a buffer of their own, so that the repair buffers on
 # their long wires do not sit ahead of the tree.
 set branch_pins [get_pins -of_objects [get_nets -of_objects $reset_pin] -filter "direction == input"]
 set branch_pins [lmap pin $branch_pins { expr {[string match reset_* [get_full_name [get_cells -of_objects $pin]]] ? [continue] : $pin} }]
