@@ -387,7 +387,43 @@ Clocks, resets and modes
      - 17.391 ns
      - timing of the result pins
 
-All logic runs on ``clk``. The divided clocks leave the chip only, and the registers that serve them use phase enables. The SPI pins, ``sample_tick`` and ``rst_n`` are asynchronous and enter through ``sync_2ff`` or ``reset_sync``, so the design has one clock domain. Each lane gates its datapath clock (multipliers, pass pipeline, sums) with one ``clock_gate`` (sg13g2_slgcp_1), enabled while a pass or a clear runs, with ``test_mode`` as its test enable. The macro interface registers, the first flops after A_DOUT and the BIST compare stay on the ungated clock, because BIST and window accesses run while the lane is stopped.
+All logic runs on ``clk``. The divided clocks leave the chip only, and the registers that serve them use phase enables. The SPI pins, ``sample_tick`` and ``rst_n`` are asynchronous and enter through ``sync_2ff`` or ``reset_sync``, so the design has one clock domain. Each lane gates its datapath clock (multipliers, pass pipeline, sums) with one ``clock_gate`` (sg13g2_slgcp_1), enabled while a pass or a clear runs, with ``test_mode`` as its test enable. Since release 1.2 the lane's wide registers that load only now and then have clock gates of their own, in place of load enables, so that a register takes a clock edge only in a cycle that loads it. Every gate has ``test_mode`` as its test enable, so scan shifts and captures through all of them. The enables are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Open in a cycle that
+   * - ``u_clock_gate``
+     - the datapath, the divider and the pass pipeline
+     - runs a pass or a clear, has a bin in flight or a division running
+   * - ``u_control.g_kept[c]``, c = 0 to 15
+     - the kept prediction and variance of channel c (56 bits)
+     - writes channel c's kept pair, at its last write-back or in the last 16 cycles of a clear
+   * - ``u_datapath`` hold lines (``g_line`` of each ``lane_hold`` with stages, 24 at MULT_COUNT 4)
+     - the stages of one hold line
+     - is the slot phase at which the line loads, behind the datapath gate
+   * - ``u_memory_port.g_word[m].u_address_gate``
+     - A_ADDR of bank m
+     - issues a clear, lane read, lane write or window access to bank m
+   * - ``u_memory_port.u_state_data_gate``, ``u_cov_data_gate``
+     - A_DIN and A_BM of the state pair or the covariance pair
+     - issues a clear, a write-back or a window write to that pair
+   * - ``u_memory_port.u_rot_address_gate``
+     - A_ADDR of ``u_rot``
+     - issues a rotation read or a window access to ``u_rot``
+   * - ``u_memory_port.u_rot_data_gate``
+     - A_DIN and A_BM of ``u_rot``
+     - issues a window write to ``u_rot``
+   * - ``u_memory_port.g_word[m].u_dout_gate``, ``u_rot_dout_gate``
+     - the first flops after A_DOUT of one macro
+     - follows a cycle with A_MEN and A_REN both high at that macro, or has the macros in BIST mode
+   * - ``u_host.u_rdata_gate``
+     - the window read data
+     - catches a window word
+
+A_DOUT changes only at a read, so a read-data flop that takes its clock only in the cycle after a read holds the same word as one that loads every cycle. Its gate has no logic on the data path, because a load enable would put a multiplexer between A_DOUT and the flop, which the SRAM rule forbids. In BIST the read-data flops take every clock while A_BIST_EN is high. That covers every BIST read, because A_BIST_MEN is low for two cycles on either side of each A_BIST_EN change, so the data of the last BIST read is caught before A_BIST_EN falls. The enables of the macro input registers are the same conditions that load them, so a macro's inputs hold still between its accesses. The control registers, the macro enables (A_MEN, A_WEN, A_REN), the lane's input registers, the read-done flags and the BIST compare stay on the ungated clock.
 
 .. list-table::
    :header-rows: 1

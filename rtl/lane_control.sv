@@ -3,6 +3,7 @@ module lane_control #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
 
   input  logic              smp_start,
   input  logic              smp_output,
@@ -221,14 +222,26 @@ module lane_control #(
     end
   end
 
-  // reset so that a pass without a clear still runs from a defined S
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      prediction <= '0;
-      variance <= '0;
-    end else if (kept_enable) begin
-      prediction[kept_index] <= kept_prediction_in;
-      variance[kept_index] <= kept_variance_in;
+  // Each channel's pair has a clock gate of its own, open only in the cycle
+  // that writes it. The reset gives a pass without a clear a defined S.
+  for (genvar c = 0; c < 16; c++) begin : g_kept
+    logic kept_clk;
+
+    clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (kept_enable && (kept_index == 4'(c))),
+      .test_enable(test_mode),
+      .gated_clk  (kept_clk)
+    );
+
+    always_ff @(posedge kept_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prediction[c] <= '0;
+        variance[c] <= '0;
+      end else begin
+        prediction[c] <= kept_prediction_in;
+        variance[c] <= kept_variance_in;
+      end
     end
   end
 

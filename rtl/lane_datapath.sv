@@ -4,6 +4,7 @@ module lane_datapath #(
   input  logic                clk,
   input  logic                gated_clk,
   input  logic                rst_n,
+  input  logic                test_mode,
   input  logic [2:0]          phase,
 
   input  logic                issue,
@@ -222,9 +223,10 @@ module lane_datapath #(
   end
 
   lane_hold #(.WIDTH($bits(tag_t)), .STAGES(TAG_STAGES), .RESET(1'b1)) u_tag_hold (
-    .clk  (gated_clk),
-    .rst_n(rst_n),
-    .load (phase == 3'd0),
+    .clk        (gated_clk),
+    .rst_n      (rst_n),
+    .test_enable(test_mode),
+    .load       (phase == 3'd0),
     .d    (tag_q),
     .q    (tag_line)
   );
@@ -271,21 +273,21 @@ module lane_datapath #(
   assign read_load = (phase == phase_of(READ_AT));
 
   lane_hold #(.WIDTH(24), .STAGES(ST_I)) u_i_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(read_load), .d(state_word[63:40]), .q(i_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(read_load), .d(state_word[63:40]), .q(i_line));
   lane_hold #(.WIDTH(24), .STAGES(ST_Q)) u_q_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(read_load), .d(state_word[39:16]), .q(q_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(read_load), .d(state_word[39:16]), .q(q_line));
   lane_hold #(.WIDTH(16), .STAGES(ST_QN)) u_qn_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(read_load), .d(state_word[15:0]), .q(qn_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(read_load), .d(state_word[15:0]), .q(qn_line));
   lane_hold #(.WIDTH(20), .STAGES(ST_P11)) u_p11_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(read_load), .d(cov_word[59:40]), .q(p11_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(read_load), .d(cov_word[59:40]), .q(p11_line));
   lane_hold #(.WIDTH(20), .STAGES(ST_P12)) u_p12_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(read_load), .d(cov_word[39:20]), .q(p12_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(read_load), .d(cov_word[39:20]), .q(p12_line));
   lane_hold #(.WIDTH(20), .STAGES(ST_P22)) u_p22_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(read_load), .d(cov_word[19:0]), .q(p22_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(read_load), .d(cov_word[19:0]), .q(p22_line));
   lane_hold #(.WIDTH(16), .STAGES(ST_COS)) u_cos_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(read_load), .d(rot_dout[31:16]), .q(cos_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(read_load), .d(rot_dout[31:16]), .q(cos_line));
   lane_hold #(.WIDTH(16), .STAGES(ST_SIN)) u_sin_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(read_load), .d(rot_dout[15:0]), .q(sin_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(read_load), .d(rot_dout[15:0]), .q(sin_line));
 
   // multipliers
   logic [16:0][24:0] prod_a;
@@ -394,52 +396,52 @@ module lane_datapath #(
   logic [ST_T4:0][44:0]   t4_line;
 
   lane_hold #(.WIDTH(20), .STAGES(ST_K1)) u_k1_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(A_K1)), .d(k1_q), .q(k1_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(A_K1)), .d(k1_q), .q(k1_line));
   lane_hold #(.WIDTH(20), .STAGES(ST_K2)) u_k2_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(A_K2)), .d(k2_q), .q(k2_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(A_K2)), .d(k2_q), .q(k2_line));
   lane_hold #(.WIDTH(20), .STAGES(ST_C)) u_c_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(A_C)), .d(c_q), .q(c_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(A_C)), .d(c_q), .q(c_line));
   lane_hold #(.WIDTH(20), .STAGES(ST_S2)) u_s2_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(A_S2)), .d(s2_q), .q(s2_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(A_S2)), .d(s2_q), .q(s2_line));
   lane_hold #(.WIDTH(24), .STAGES(ST_IP)) u_ip_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(A_IP)), .d(ip_q), .q(ip_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(A_IP)), .d(ip_q), .q(ip_line));
   lane_hold #(.WIDTH(24), .STAGES(ST_QP)) u_qp_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(A_QP)), .d(qp_q), .q(qp_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(A_QP)), .d(qp_q), .q(qp_line));
   lane_hold #(.WIDTH(20), .STAGES(ST_P11P)) u_p11p_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(A_P11P)), .d(p11p_q), .q(p11p_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(A_P11P)), .d(p11p_q), .q(p11p_line));
   lane_hold #(.WIDTH(20), .STAGES(ST_P22P)) u_p22p_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(A_P22P)), .d(p22p_q), .q(p22p_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(A_P22P)), .d(p22p_q), .q(p22p_line));
   lane_hold #(.WIDTH(20), .STAGES(ST_P12P)) u_p12p_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(A_P12P)), .d(p12p_q), .q(p12p_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(A_P12P)), .d(p12p_q), .q(p12p_line));
   lane_hold #(.WIDTH(22), .STAGES(ST_D)) u_d_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(A_DA)), .d(d_q), .q(d_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(A_DA)), .d(d_q), .q(d_line));
   lane_hold #(.WIDTH(38), .STAGES(ST_AQ)) u_aq_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(A_DA)), .d(aq_q), .q(aq_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(A_DA)), .d(aq_q), .q(aq_line));
   lane_hold #(.WIDTH(24), .STAGES(ST_IR)) u_ir_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(T_IR + 1)), .d(ir_q), .q(ir_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(T_IR + 1)), .d(ir_q), .q(ir_line));
   lane_hold #(.WIDTH(24), .STAGES(ST_QR)) u_qr_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(T_QR + 1)), .d(qr_q), .q(qr_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(T_QR + 1)), .d(qr_q), .q(qr_line));
   lane_hold #(.WIDTH(40), .STAGES(ST_PR)) u_pr_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(T_PR + 1)), .d({p11r_q, p22r_q}), .q(pr_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(T_PR + 1)), .d({p11r_q, p22r_q}), .q(pr_line));
   lane_hold #(.WIDTH(20), .STAGES(ST_P12R)) u_p12r_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(T_P12R + 1)), .d(p12r_q), .q(p12r_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(T_P12R + 1)), .d(p12r_q), .q(p12r_line));
 
   lane_hold #(.WIDTH(45), .STAGES(ST_R1)) u_r1_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(S_R1 + 3)), .d(result[9]), .q(r1_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(S_R1 + 3)), .d(result[9]), .q(r1_line));
   lane_hold #(.WIDTH(45), .STAGES(ST_R2)) u_r2_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(S_R2 + 3)), .d(result[10]), .q(r2_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(S_R2 + 3)), .d(result[10]), .q(r2_line));
   lane_hold #(.WIDTH(45), .STAGES(ST_R3)) u_r3_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(S_R3 + 3)), .d(result[11]), .q(r3_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(S_R3 + 3)), .d(result[11]), .q(r3_line));
   lane_hold #(.WIDTH(45), .STAGES(ST_R4)) u_r4_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(S_R4 + 3)), .d(result[12]), .q(r4_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(S_R4 + 3)), .d(result[12]), .q(r4_line));
   lane_hold #(.WIDTH(45), .STAGES(ST_T1)) u_t1_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(S_T1 + 3)), .d(result[13]), .q(t1_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(S_T1 + 3)), .d(result[13]), .q(t1_line));
   lane_hold #(.WIDTH(45), .STAGES(ST_T2)) u_t2_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(S_T2 + 3)), .d(result[14]), .q(t2_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(S_T2 + 3)), .d(result[14]), .q(t2_line));
   lane_hold #(.WIDTH(45), .STAGES(ST_T3)) u_t3_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(S_T3 + 3)), .d(result[15]), .q(t3_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(S_T3 + 3)), .d(result[15]), .q(t3_line));
   lane_hold #(.WIDTH(45), .STAGES(ST_T4)) u_t4_hold (
-    .clk(gated_clk), .rst_n(rst_n), .load(phase == phase_of(S_T4 + 3)), .d(result[16]), .q(t4_line));
+    .clk(gated_clk), .rst_n(rst_n), .test_enable(test_mode), .load(phase == phase_of(S_T4 + 3)), .d(result[16]), .q(t4_line));
 
   // product operands
   tag_t tag_g1;

@@ -5,6 +5,7 @@ module lane_hold #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           test_enable,
   input  logic                           load,
   input  logic [WIDTH-1:0]               d,
   output logic [STAGES:0][WIDTH-1:0]     q
@@ -14,18 +15,27 @@ module lane_hold #(
   // T cycles after its k-th load. q[0] is the input itself.
   assign q[0] = d;
 
-  for (genvar k = 1; k <= STAGES; k++) begin : g_stage
-    if (RESET) begin : g_reset
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          q[k] <= '0;
-        end else if (load) begin
-          q[k] <= q[k-1];
+  if (STAGES > 0) begin : g_line
+    logic load_clk;
+
+    clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (load),
+      .test_enable(test_enable),
+      .gated_clk  (load_clk)
+    );
+
+    for (genvar k = 1; k <= STAGES; k++) begin : g_stage
+      if (RESET) begin : g_reset
+        always_ff @(posedge load_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            q[k] <= '0;
+          end else begin
+            q[k] <= q[k-1];
+          end
         end
-      end
-    end else begin : g_plain
-      always_ff @(posedge clk) begin
-        if (load) begin
+      end else begin : g_plain
+        always_ff @(posedge load_clk) begin
           q[k] <= q[k-1];
         end
       end

@@ -1,6 +1,7 @@
 module lane_host (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   input  logic             req,
   input  logic             write,
@@ -56,10 +57,19 @@ module lane_host (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic rdata_clk;
+
+  clock_gate u_rdata_gate (
+    .clk        (clk),
+    .enable     (running && count == 2'd1),
+    .test_enable(test_mode),
+    .gated_clk  (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;
-    end else if (running && count == 2'd1) begin
+    end else begin
       case (sel)
         3'd0, 3'd1, 3'd2, 3'd3: rdata <= word_dout[sel[1:0]];
         3'd4: rdata <= {32'd0, rot_dout};

@@ -1,7 +1,9 @@
 module lane_memory_port (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             function_block,
+  input  logic             macro_bist_en,
 
   input  logic             issue,
   input  logic [3:0]       issue_channel,
@@ -55,6 +57,23 @@ module lane_memory_port (
 
   assign read_addr = {issue_channel, issue_bin[5:1]};
 
+  // A register in front of a macro input takes its clock only in a cycle that
+  // loads it, and the flops after A_DOUT only in the cycle after a read. A_DOUT
+  // changes on a read alone, so they hold the same word as a flop that loads
+  // every cycle would. In BIST the read-data flops take every cycle.
+  logic [3:0] word_read_done;
+  logic       rot_read_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_read_done <= '0;
+      rot_read_done <= 1'b0;
+    end else begin
+      word_read_done <= word_men & word_ren;
+      rot_read_done <= rot_men && rot_ren;
+    end
+  end
+
   // The two banks of a pair share their data and mask registers. A lane
   // write reaches one bank a cycle, so a host write waits for both banks.
   logic [3:0]  host_write_go;
@@ -87,20 +106,37 @@ module lane_memory_port (
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic address_clk;
+    logic dout_clk;
+
+    clock_gate u_address_gate (
+      .clk        (clk),
+      .enable     (clearing || lane_read[m] || lane_write[m] || host_go[m]),
+      .test_enable(test_mode),
+      .gated_clk  (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
       if (clearing) begin
         word_addr[m] <= clear_addr;
       end else if (lane_read[m]) begin
         word_addr[m] <= read_addr;
       end else if (lane_write[m]) begin
         word_addr[m] <= wb_addr;
-      end else if (host_go[m]) begin
+      end else begin
         word_addr[m] <= host_addr;
       end
     end
 
     // first flop after the macro output
-    always_ff @(posedge clk) begin
+    clock_gate u_dout_gate (
+      .clk        (clk),
+      .enable     (word_read_done[m] || macro_bist_en),
+      .test_enable(test_mode),
+      .gated_clk  (dout_clk)
+    );
+
+    always_ff @(posedge dout_clk) begin
       word_dout[m] <= word_macro_dout[m];
     end
 
@@ -112,21 +148,38 @@ module lane_memory_port (
   assign pair_lane_write = {wb_valid, wb_valid};
   assign pair_host_write = {|host_write_go[3:2], |host_write_go[1:0]};
 
-  always_ff @(posedge clk) begin
+  logic state_data_clk;
+  logic cov_data_clk;
+
+  clock_gate u_state_data_gate (
+    .clk        (clk),
+    .enable     (clearing || pair_lane_write[0] || pair_host_write[0]),
+    .test_enable(test_mode),
+    .gated_clk  (state_data_clk)
+  );
+
+  always_ff @(posedge state_data_clk) begin
     if (clearing) begin
       state_din <= {48'd0, cfg_qn};
       state_bm <= '1;
     end else if (pair_lane_write[0]) begin
       state_din <= wb_state;
       state_bm <= 64'hffff_ffff_ffff_0000;
-    end else if (pair_host_write[0]) begin
+    end else begin
       state_din <= host_wdata;
       state_bm <= host_wmask;
     end
   end
 
+  clock_gate u_cov_data_gate (
+    .clk        (clk),
+    .enable     (clearing || pair_lane_write[1] || pair_host_write[1]),
+    .test_enable(test_mode),
+    .gated_clk  (cov_data_clk)
+  );
+
   // P22 of bin 0 starts at 0
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cov_data_clk) begin
     if (clearing) begin
       cov_din <= {8'd0, cfg_p0, 20'd0};
       cov_p22[0] <= (clear_addr[4:0] == '0) ? 20'd0 : {4'd0, cfg_p0};
@@ -136,7 +189,7 @@ module lane_memory_port (
       cov_din <= wb_cov[63:20];
       cov_p22 <= {2{wb_cov[19:0]}};
       cov_bm <= '1;
-    end else if (pair_host_write[1]) begin
+    end else begin
       cov_din <= host_wdata[63:20];
       cov_p22 <= {2{host_wdata[19:0]}};
       cov_bm <= host_wmask;
@@ -167,17 +220,45 @@ module lane_memory_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic rot_address_clk;
+  logic rot_data_clk;
+  logic rot_dout_clk;
+
+  clock_gate u_rot_address_gate (
+    .clk        (clk),
+    .enable     (issue || rot_host_go),
+    .test_enable(test_mode),
+    .gated_clk  (rot_address_clk)
+  );
+
+  always_ff @(posedge rot_address_clk) begin
     if (issue) begin
       rot_addr <= {rot_half, issue_channel[3:2], issue_bin};
-    end else if (rot_host_go) begin
+    end else begin
       rot_addr <= host_addr;
-      rot_din <= host_wdata[31:0];
-      rot_bm <= host_wmask[31:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_rot_data_gate (
+    .clk        (clk),
+    .enable     (rot_host_go && host_write),
+    .test_enable(test_mode),
+    .gated_clk  (rot_data_clk)
+  );
+
+  always_ff @(posedge rot_data_clk) begin
+    rot_din <= host_wdata[31:0];
+    rot_bm <= host_wmask[31:0];
+  end
+
+  clock_gate u_rot_dout_gate (
+    .clk        (clk),
+    .enable     (rot_read_done || macro_bist_en),
+    .test_enable(test_mode),
+    .gated_clk  (rot_dout_clk)
+  );
+
+  always_ff @(posedge rot_dout_clk) begin
     rot_dout <= rot_macro_dout;
   end
 

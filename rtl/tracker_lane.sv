@@ -150,6 +150,7 @@ module tracker_lane #(
   lane_control #(.MULT_COUNT(MULT_COUNT)) u_control (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .smp_start      (smp_start_q),
     .smp_output     (smp_output_q),
     .phs_credit     (phs_credit_q),
@@ -229,6 +230,7 @@ module tracker_lane #(
     .clk            (clk),
     .gated_clk      (gated_clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .phase          (phase),
     .issue          (issue),
     .issue_output   (issue_output),
@@ -264,6 +266,7 @@ module tracker_lane #(
   lane_host u_host (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .req               (host_req_q),
     .write             (host_write_q),
     .sel               (host_sel_q),
@@ -330,7 +333,9 @@ module tracker_lane #(
   lane_memory_port u_memory_port (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .function_block (function_block),
+    .macro_bist_en  (macro_bist_en),
     .issue          (issue),
     .issue_channel  (issue_channel),
     .issue_bin      (issue_bin),
