@@ -4,6 +4,8 @@ include tests/ci.mk
 include scripts/checks.mk
 include scripts/test.mk
 include flow/handoff.mk
+include scripts/power.mk
+include tests/power/gating.mk
 
 .DEFAULT_GOAL := all
 
@@ -54,7 +56,7 @@ $(LANE_BUILD)/pdn.hash: $(LANE_BUILD)/floorplan.odb FORCE
 	$(call input_hash,$@,,$(LANE_BUILD)/floorplan.def $(call LANE_STAGE_INPUTS,pdn))
 
 $(LANE_BUILD)/place.hash: $(LANE_BUILD)/pdn.odb FORCE
-	$(call input_hash,$@,,$(LANE_BUILD)/pdn.def flow/lane/stitch.tcl $(call LANE_STAGE_INPUTS,place))
+	$(call input_hash,$@,,$(LANE_BUILD)/pdn.def flow/lane/stitch.tcl flow/reset_tree.tcl $(call LANE_STAGE_INPUTS,place))
 
 $(LANE_BUILD)/cts.hash: $(LANE_BUILD)/place.odb FORCE
 	$(call input_hash,$@,,$(LANE_BUILD)/place.def $(call LANE_STAGE_INPUTS,cts))

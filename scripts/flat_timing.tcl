@@ -44,7 +44,9 @@ report_checks -path_delay min -digits 3
 
 set failures {}
 if {$missing > 0} { lappend failures "$missing drivers have no parasitics" }
-if {$setup < 0} { lappend failures [format "setup WNS %.3f ns" $setup] }
+# release 1.2 keeps the top's setup margin of 0.15 ns across both levels as well
+set setup_goal 0.15
+if {$setup < $setup_goal} { lappend failures [format "setup WNS %.3f ns, below %.2f ns" $setup $setup_goal] }
 if {$hold < 0} { lappend failures [format "hold WNS %.3f ns" $hold] }
 foreach failure $failures { puts "FAIL: $mode $corner: $failure" }
 if {[llength $failures]} {

@@ -63,3 +63,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# Release 1.2 recovers the lane's wasted power, without spending the setup margin of release 1.1.
+[[goal]]
+figure = "power_mw"
+max = 26.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 1.0
