@@ -63,8 +63,12 @@ check-clock-tree:
 check-ir:
 	python3 scripts/ir_shares.py $(CHECK_LANE_RUN)/report.json $(CHECK_TOP_RUN)/report.json
 
+# the lane outline fixed at RTL freeze (specification, section Floorplan)
+LANE_FROZEN_OUTLINE := 1628.64 1088.64
+
 check-utilization:
-	python3 scripts/utilization.py $(CHECK_LANE_FLOORPLAN) --placed $(CHECK_LANE_PLACED) --routed $(CHECK_LANE_DEF)
+	python3 scripts/utilization.py $(CHECK_LANE_FLOORPLAN) --placed $(CHECK_LANE_PLACED) --routed $(CHECK_LANE_DEF) \
+		--frozen-outline $(LANE_FROZEN_OUTLINE)
 
 # Each check must fail on an input spoiled on purpose. Where the original is missing, nothing
 # can be spoiled and this target fails, since a check that fails on a missing file proves little.
@@ -120,8 +124,10 @@ test-checks:
 		expect_failure 'VDD: lane drop 2.9' python3 scripts/ir_shares.py $(CHECK_BAD)/lane_report.json $(CHECK_TOP_RUN)/report.json; }; \
 	name=utilization; \
 	original $(CHECK_LANE_FLOORPLAN) && { \
-		sed -E 's/ \+ HALO [0-9 ]+;/ ;/' $(CHECK_LANE_FLOORPLAN) > $(CHECK_BAD)/lane_no_halo.def; \
-		expect_failure 'FAIL: utilization' python3 scripts/utilization.py $(CHECK_BAD)/lane_no_halo.def --halo 0; }; \
+		sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \)/DIEAREA ( 0 0 ) ( \1 1084860 )/' $(CHECK_LANE_FLOORPLAN) \
+			> $(CHECK_BAD)/lane_short.def; \
+		expect_failure 'differs from the frozen outline' python3 scripts/utilization.py $(CHECK_BAD)/lane_short.def \
+			--frozen-outline $(LANE_FROZEN_OUTLINE); }; \
 	if [ $$failed -ne 0 ]; then echo "check tests failed"; exit 1; fi; echo "every check failed on its spoiled input"
 
 # Strict antenna check of a top GDS (by default the top's), and its test on a layout with one

@@ -13,9 +13,11 @@ import check_floorplan  # noqa: E402
 # Fill and decap cells go in after routing and would count the whole free area.
 NOT_COUNTED = r"sg13g2_(fill|decap)_\d+"
 
-# The lane outline is sized for 53% of the free area, from the synthesized cells with their scan
-# flops and 5% added for hold cells. The floorplan holds exactly those cells, since the flops are
-# swapped there. Rounding the die to whole rows and sites moves the figure by well under a point.
+# The lane outline was sized at RTL freeze for 53% of the free area, from the synthesized cells with
+# their scan flops and 5% added for hold cells. The floorplan holds exactly those cells, since the
+# flops are swapped there. Rounding the die to whole rows and sites moves the figure by well under a
+# point. A netlist changed after freeze keeps the frozen outline, given with --frozen-outline: it is
+# then held to that outline and may not fill it beyond the window, while fewer cells are reported.
 TARGET = 53.0
 TOLERANCE = 1.0
 HOLD_SHARE = 0.05
@@ -104,6 +106,8 @@ def main():
         os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_512x32_c2_bm_bist.lef"),
     ])
     parser.add_argument("--halo", type=float, default=30.0, help="um around a macro whose DEF gives no halo")
+    parser.add_argument("--frozen-outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="die in um fixed at RTL freeze, for a netlist changed after it")
     args = parser.parse_args()
 
     stages = [("floorplan", args.floorplan_def), ("placed", args.placed), ("routed", args.routed)]
@@ -138,7 +142,19 @@ def main():
             figure = figures[stage]
             print(f"{stage}: {figure['cells']} cells of {figure['cell_area']:.0f} um2: "
                   f"{100.0 * figure['cell_area'] / figure['free']:.1f}% (reported, not judged)")
-    if not TARGET - TOLERANCE <= utilization <= TARGET + TOLERANCE:
+    if args.frozen_outline:
+        width, height = args.frozen_outline
+        die = check_floorplan.read_def(args.floorplan_def)[0]
+        die_width, die_height = die[2] - die[0], die[3] - die[1]
+        if abs(die_width - width) > 0.005 or abs(die_height - height) > 0.005:
+            return fail(f"die {die_width:.2f} x {die_height:.2f} um differs from the frozen outline {width:.2f} x {height:.2f} um")
+        print(f"die {die_width:.2f} x {die_height:.2f} um, the frozen outline")
+        if utilization > TARGET + TOLERANCE:
+            return fail(f"utilization {utilization:.1f}% lies above {TARGET + TOLERANCE:g}% in the frozen outline")
+        if utilization < TARGET - TOLERANCE:
+            print(f"note: utilization {utilization:.1f}% lies below {TARGET - TOLERANCE:g}%, since the netlist "
+                  f"has fewer cells than the one that fixed the outline")
+    elif not TARGET - TOLERANCE <= utilization <= TARGET + TOLERANCE:
         return fail(f"utilization {utilization:.1f}% lies outside {TARGET - TOLERANCE:g}% to {TARGET + TOLERANCE:g}%")
     print("utilization check passed")
     return 0

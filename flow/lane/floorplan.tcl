@@ -67,9 +67,16 @@ set rot_blocked [expr {($rot_width + 2 * $halo) * ($rot_height + 2 * $halo)}]
 set channel [expr {($free_area + $rot_blocked) / $die_width}]
 set least_channel [expr {$rot_height + 2 * $halo + 2 * $rot_room}]
 if {$channel < $least_channel} { set channel $least_channel }
-set die_height [expr {ceil((2 * $bank_band + $channel) / $row_height) * $row_height}]
-puts [format "lane: cells %.0f um2, scan %.0f um2, free area %.0f um2, die %.2f x %.2f um, channel %.1f um" \
-    $cell_area $scan_growth $free_area $die_width $die_height [expr {$die_height - 2 * $bank_band}]]
+set sized_height [expr {ceil((2 * $bank_band + $channel) / $row_height) * $row_height}]
+puts [format "lane: cells %.0f um2, scan %.0f um2, free area %.0f um2, sized die %.2f x %.2f um" \
+    $cell_area $scan_growth $free_area $die_width $sized_height]
+
+# The rule above fixed the outline at RTL freeze, at 288 rows. The clock gates of release 1.2 took
+# the load-enable multiplexers out of the netlist, so the rule now gives a shorter lane. The outline
+# stays as it was frozen, since the top's floorplan and pad ring are built around it.
+set frozen_rows 288
+set die_height [expr {$frozen_rows * $row_height}]
+puts [format "lane: die %.2f x %.2f um, channel %.1f um" $die_width $die_height [expr {$die_height - 2 * $bank_band}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] \
     -site CoreSite
