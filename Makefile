@@ -116,6 +116,7 @@ $(LANE_VIEWS)/tracker_lane_%.lib: $(LANE_VIEWS)/views.hash $(LANE_VIEWS)/views.s
 	VIEW_SDC=$(LANE_VIEWS)/views.sdc $(call run_pnr,flow/lane/views.tcl,$(LANE_VIEWS)/$*.log)
 
 $(LANE_VIEWS)/tracker_lane.lef: $(LANE_VIEWS)/tracker_lane_slow.lib
+$(LANE_VIEWS)/tracker_lane_%.port_latency: $(LANE_VIEWS)/tracker_lane_%.lib
 
 # whole sign-off of the lane, one run at a time
 LANE_SIGNOFF ?= build/signoff/tracker_lane
@@ -134,6 +135,7 @@ signoff:
 	$(MAKE) finish-top
 	$(MAKE) signoff-top
 	$(MAKE) checks
+	$(MAKE) check-gating test-gating
 	$(MAKE) bist-test
 	$(MAKE) scan-test
 

@@ -41,6 +41,32 @@ if {$stage eq "place"} {
 }
 
 write_timing_model -library_name tracker_lane_$corner $views/tracker_lane_$corner.lib
+
+# The model's insertion delay is the tree's latest, but the top's port budgets count from the mean
+# arrival at the port registers, which the clock gates leave earlier than the latest. That mean goes
+# to the top's tree stage, which delays the lanes' clock pins to meet it.
+set port_registers {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] in {clk rst_n test_mode scan_en} || [string match scan_in* [get_full_name $port]]} continue
+    foreach pin [get_fanout -from $port -endpoints_only -flat] { lappend port_registers [get_cells -of_objects $pin] }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![get_property $pin is_port]} { lappend port_registers [get_cells -of_objects $pin] }
+}
+set arrivals {}
+foreach cell [lsort -unique $port_registers] {
+    if {![string match sg13g2_*df* [get_property $cell ref_name]]} continue
+    with_output_to_variable text { report_arrival -digits 4 [get_pins -of_objects $cell -filter "name == CLK"] }
+    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { error "no clock arrival at [get_full_name $cell]" }
+    lappend arrivals $late
+}
+if {[llength $arrivals] < 100} { error "only [llength $arrivals] port registers found" }
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set out [open $views/tracker_lane_$corner.port_latency w]
+puts $out [format %.4f $mean]
+close $out
+puts [format "lane: %d port registers, mean clock arrival %.3f ns at the %s corner" [llength $arrivals] $mean $corner]
+
 if {$corner eq "slow"} {
     # abstract
     # Every layer in use is closed over the whole block, except TopMetal1. It holds only the supply

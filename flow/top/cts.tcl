@@ -37,6 +37,79 @@ read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# res_clk flop
+# The result pins' window is set by the clocks of the result flops against the clock of the res_clk
+# flop, which the tree reaches on a leaf of its own. The late side is set by the latest result flop
+# against the earliest res_clk edge, with the derates of both branches, and with release 1.2's lanes
+# it kept 0.02 ns at the slow corner while the early side kept 0.90 ns. The flop's clock pin therefore
+# gets delay buffers, one at a time, until it is clocked no earlier than the latest result flop.
+proc latest_arrival {pin} {
+    set latest 0.0
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[string match "*(clock prop)*" [$path tag]]} { set latest [expr {max($latest, [$path arrival] * 1e9)}] }
+    }
+    $paths finish
+    return $latest
+}
+set result_clocks [get_pins -of_objects [get_cells {u_result_port.res_data* u_result_port.res_valid* u_result_port.res_sof*}] \
+    -filter "name == CLK"]
+if {[llength $result_clocks] != 18} { error "found [llength $result_clocks] result flops, not 18" }
+set result_arrival 0.0
+foreach pin $result_clocks { set result_arrival [expr {max($result_arrival, [latest_arrival $pin])}] }
+set res_clk_clock [get_pins -of_objects [get_cells u_result_port.res_clk*] -filter "name == CLK"]
+set delay_count 0
+while {[latest_arrival $res_clk_clock] < $result_arrival - 0.05 && $delay_count < 6} {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $res_clk_clock] \
+        -buffer_name res_clk_delay_$delay_count -net_name res_clk_delay_$delay_count]
+    set_dont_touch $buffer
+    estimate_parasitics -placement
+    incr delay_count
+}
+puts [format "res_clk flop: %d delay buffers, clocked at %.3f ns against %.3f ns at the latest result flop" \
+    $delay_count [latest_arrival $res_clk_clock] $result_arrival]
+
+# lane clock pins
+# The lanes' views give the tree their latest insertion delay, but the port budgets of both levels
+# count from the mean arrival at each level's port registers, and the lanes' clock gates leave their
+# port registers earlier than the latest. The lanes' clock pins therefore get delay buffers, one at a
+# time, until the lanes' port registers, at the mean that their view session wrote, are clocked no
+# earlier than the top's registers at the lanes.
+set lane_port_latency [string trim [read [open [file rootname $::env(LANE_LIB_SLOW)].port_latency]]]
+set top_boundary {}
+foreach lane {u_lane0 u_lane1} {
+    set lane_inputs [get_pins -of_objects [get_cells $lane] -filter "direction == input"]
+    set lane_inputs [lmap pin $lane_inputs {
+        expr {[regexp {^(clk|rst_n|test_mode|scan_en|scan_in.*)$} [get_property $pin lib_pin_name]] ? [continue] : $pin}
+    }]
+    lappend top_boundary {*}[get_fanin -to $lane_inputs -startpoints_only -flat]
+    lappend top_boundary {*}[get_fanout -from [get_pins -of_objects [get_cells $lane] -filter "direction == output"] \
+        -endpoints_only -flat]
+}
+set top_clocks {}
+foreach cell [lsort -unique [get_cells -of_objects $top_boundary]] {
+    if {[string match sg13g2_*df* [get_property $cell ref_name]]} {
+        lappend top_clocks [get_pins -of_objects $cell -filter "name == CLK"]
+    }
+}
+if {[llength $top_clocks] < 100} { error "found only [llength $top_clocks] top registers at the lanes" }
+set top_arrival 0.0
+foreach pin $top_clocks { set top_arrival [expr {$top_arrival + [latest_arrival $pin] / [llength $top_clocks]}] }
+foreach lane {u_lane0 u_lane1} {
+    set lane_clock [get_pins $lane/clk]
+    set delay_count 0
+    while {[latest_arrival $lane_clock] + $lane_port_latency < $top_arrival - 0.05 && $delay_count < 4} {
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $lane_clock] \
+            -buffer_name ${lane}_clock_delay_$delay_count -net_name ${lane}_clock_delay_$delay_count]
+        set_dont_touch $buffer
+        estimate_parasitics -placement
+        incr delay_count
+    }
+    puts [format "%s: %d delay buffers, port registers at %.3f ns against %.3f ns at the top's registers" $lane \
+        $delay_count [expr {[latest_arrival $lane_clock] + $lane_port_latency}] $top_arrival]
+}
+
 # The forwarded clocks res_clk and adc_sclk take the latency of one corner only when that corner
 # is alone in the session, so their pin checks are left out of repair here and judged at sign-off,
 # one corner at a time.

@@ -11,6 +11,11 @@ set forwarded_ports [get_ports {res_data[*] res_valid res_sof adc_fsync}]
 set_false_path -to $forwarded_ports
 set_false_path -from [get_ports {adc_data[*]}]
 
+# The host outputs drive 5 pF through their pads, and the flow's timing reads them 1.25 ns short at
+# every build, where the sign-off's passes. Repair here cannot close them: it resized the irq flop and
+# left it 560 um from its clock leaf, over the clock slew limit. They are judged at sign-off.
+set_false_path -to [get_ports {spi_miso irq bist_fail}]
+
 # Hold on the extracted wires can come out well below the global-route estimate (a scan path in
 # the sample buffer lost 0.16 ns), so the routed layout gets one more hold repair on them. The
 # parasitics come from the route stage, since extraction here would drop the router's patches.

@@ -6,7 +6,8 @@ LANE_GDS ?= build/tracker_lane/final.gds
 TOP_RTL ?= rtl/tracker_lane.sv $(filter-out rtl/tracker_lane.sv rtl/lane_%.sv rtl/mult_25x20.sv \
 	rtl/sram_512x64.sv rtl/sram_512x32.sv, $(wildcard rtl/*.sv))
 TOP_LANE_LEF := $(LANE_VIEWS)/tracker_lane.lef
-TOP_VIEWS := $(TOP_LANE_LEF) $(LANE_VIEWS)/tracker_lane_slow.lib $(LANE_VIEWS)/tracker_lane_fast.lib
+TOP_VIEWS := $(TOP_LANE_LEF) $(LANE_VIEWS)/tracker_lane_slow.lib $(LANE_VIEWS)/tracker_lane_fast.lib \
+	$(LANE_VIEWS)/tracker_lane_slow.port_latency
 TOP_SIGNOFF := signoff/calendula.toml
 SIGNOFF_ONLY ?=
 
