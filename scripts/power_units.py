@@ -8,9 +8,10 @@ import re
 import sys
 
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
-KINDS = ["sequential", "clock gate", "clock tree", "combinational", "macro", "physical"]
+KINDS = ["sequential", "clock gate", "clock tree", "combinational", "macro", "pad", "physical"]
 
-PHYSICAL_CELL = re.compile(r"sg13g2_(fill|decap|antenna)")
+PHYSICAL_CELL = re.compile(r"(sg13g2_(fill|decap|antenna|Filler|Corner)|bondpad_)")
+PAD_CELL = re.compile(r"sg13g2_IOPad")
 SEQUENTIAL_CELL = re.compile(r"sg13g2_(s?df|dl[hl])")
 CLOCK_GATE_CELL = re.compile(r"sg13g2_s?lgcp")
 CLOCK_TREE_NAME = re.compile(r"(clkbuf_|clkload|macro_clock_)")
@@ -35,6 +36,8 @@ def register_name(instance):
 def kind_of(instance, cell):
     if PHYSICAL_CELL.match(cell):
         return "physical"
+    if PAD_CELL.match(cell):
+        return "pad"
     if not cell.startswith("sg13g2_"):
         return "macro"
     if CLOCK_GATE_CELL.match(cell):
@@ -53,6 +56,8 @@ def unit_of(instance, kind):
         return "clock tree"
     if kind == "clock gate":
         return "clock gates"
+    if kind == "pad":
+        return "pads"
     if "." in instance:
         return instance.split(".")[0]
     if UNNAMED_NAME.match(instance):

@@ -2,9 +2,9 @@
 CI_OUT := build/ci
 LANE_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/tracker_lane.json'))['files']))")
 
-.PHONY: ci ci-model ci-bench ci-stop-race ci-reset ci-flow ci-equiv ci-early
+.PHONY: ci ci-model ci-bench ci-stop-race ci-reset ci-gating ci-flow ci-equiv ci-early
 
-ci: ci-model ci-bench ci-stop-race ci-reset ci-flow ci-equiv ci-early
+ci: ci-model ci-bench ci-stop-race ci-reset ci-gating ci-flow ci-equiv ci-early
 	@echo "CI passed"
 
 # model self-test, and the committed cases equal the generator's output
@@ -22,6 +22,9 @@ ci-stop-race:
 # control outputs known after reset, and no lane reset during a shift
 ci-reset:
 	SIMULATOR="$(SIM_RUN)" tests/reset_check.sh
+
+# every lane clock gate against its rule, and the rules failing on gates spoiled on purpose
+ci-gating: check-gating test-gating
 
 # bench, coverage and mutants of both levels; misses listed in signoff/pending keep the verdict open
 ci-bench:
