@@ -441,7 +441,7 @@ A_DOUT changes only at a read, so a read-data flop that takes its clock only in 
      - test_mode = 1, scan_en = 1, rst_n = 1
      - ``clk`` 25 MHz
 
-The synchronized reset of the top reaches about 3,060 loads, the reset pins of the top's registers and a few gates. It is distributed by a buffer tree built after placement: the loads are split by location into groups of at most eight, the library's fanout limit, never across a gap of more than 50 um, and each group gets a buffer at its centre. The buffers are grouped by four in the same way up to one root, with a repeater every 400 um on longer branches. The tree's buffers are kept out of later repair, and hold repair may still add delay ahead of a reset pin. The lanes' ``rst_n`` pins are not part of the tree. Their port budget leaves the top 40% of the period, so they stay on the synchronizer's output net, and repair buffers the two wires for timing.
+The synchronized reset of the top reaches about 3,060 loads, the reset pins of the top's registers and a few gates. It is distributed by a buffer tree built after placement: the loads are split by location into groups of at most eight, the library's fanout limit, never across a gap of more than 50 um, and each group gets a buffer at its centre. The buffers are grouped by four in the same way up to one root, with a repeater every 400 um on longer branches. The tree's buffers are kept out of later repair, and hold repair may still add delay ahead of a reset pin. The lanes' ``rst_n`` pins are not part of the tree. Their port budget leaves the top 40% of the period, so they stay on the synchronizer's output net, and repair buffers the two wires for timing. Each lane builds the same kind of tree from its ``rst_n`` port over its 1,314 reset pins, with its buffers kept 32 um from the SRAMs (their 30 um halo and 2 um), because design repair left the lane's reset as a chain of 17 small buffers whose recovery slack fell under 1 ns once the clock gates of release 1.2 moved the mean clock arrival.
 
 Scan
 ====
@@ -461,7 +461,7 @@ Floorplan
 Lane
 ----
 
-The lane is sized from its synthesized cell area. At MULT_COUNT 4 the netlist holds 408,365 um2 of standard cells, and swapping its 4,101 flops for scan flops adds 59,527 um2. With 5% for hold cells, the logic needs 491,000 um2, which at 53% utilization takes 926,956 um2 of free area. The four banks sit flush with the die edges in two rows, state banks along the north edge (R0, pins facing down) and covariance banks along the south edge (MX, pins facing up), with the banks of one parity stacked. The die width is two bank widths and the two 30 um halos between them, rounded down to the 0.48 um site grid: 1,628.64 um, which leaves 59.68 um between the banks of a row, closed by their halos. Each bank row takes a band of 191.34 um plus a 30 um halo toward the channel. ``u_rot`` stands at the channel's west end, clear of the west pins, and blocks its area with its halo. The channel is therefore (926,956 + rotation area with halo) / 1,628.64 = 646 um, and the die is 1,628.64 x 1,088.64 um (288 rows of 3.78 um), 1,773,003 um2. The floorplan holds 467,892 um2 of cells with the scan flops swapped in, which with 5% for hold cells is 52.7% of its free area of 932,238 um2. Clock tree, hold and repair cells take the routed lane to about 56%. Inputs enter on the west edge and outputs leave on the east edge. Signals route on Metal1 to Metal5, and the lane's supply pins are its TopMetal1 straps.
+The lane is sized from its synthesized cell area. At MULT_COUNT 4 the netlist holds 408,365 um2 of standard cells, and swapping its 4,101 flops for scan flops adds 59,527 um2. With 5% for hold cells, the logic needs 491,000 um2, which at 53% utilization takes 926,956 um2 of free area. The four banks sit flush with the die edges in two rows, state banks along the north edge (R0, pins facing down) and covariance banks along the south edge (MX, pins facing up), with the banks of one parity stacked. The die width is two bank widths and the two 30 um halos between them, rounded down to the 0.48 um site grid: 1,628.64 um, which leaves 59.68 um between the banks of a row, closed by their halos. Each bank row takes a band of 191.34 um plus a 30 um halo toward the channel. ``u_rot`` stands at the channel's west end, clear of the west pins, and blocks its area with its halo. The channel is therefore (926,956 + rotation area with halo) / 1,628.64 = 646 um, and the die is 1,628.64 x 1,088.64 um (288 rows of 3.78 um), 1,773,003 um2. The floorplan holds 467,892 um2 of cells with the scan flops swapped in, which with 5% for hold cells is 52.7% of its free area of 932,238 um2. Clock tree, hold and repair cells take the routed lane to about 56%. This outline was fixed at RTL freeze and stays in release 1.2, whose clock gates replace about 4,400 load-enable multiplexers. The floorplan then holds 430,241 um2 with the scan flops, 48.5% of the free area with the hold share, and the routed lane about 54%. Inputs enter on the west edge and outputs leave on the east edge. Signals route on Metal1 to Metal5, and the lane's supply pins are its TopMetal1 straps.
 
 Chip
 ----
@@ -476,6 +476,13 @@ Lane clock tree
 ---------------
 
 The SRAMs are clocked about 0.5 ns ahead of their interface flops (0.47 to 0.70 ns measured). With balanced clocks the placed lane missed hold only at the SRAM inputs, by up to 0.56 ns at the slow corner, while the read path of ``u_rot`` was the slowest setup path. The lead takes most of the hold miss away and gives the same time to the read path, and the address and write paths into the macros have several nanoseconds to spare. The tree is built with the macro clock pins apart, and each macro then gets its own buffer from the net of the free tree whose arrival, less the lead, lies nearest the mean arrival at its interface flops. The flops behind each A_DOUT pin are placed just outside the SRAM halo, and the nets into and out of the macros are kept out of setup repair, so that only buffers and delay cells sit in front of a macro input and nothing between A_DOUT and its flop. Hold repair leaves 278 buffers and delay cells (3,513 um2) in front of the 1,292 macro inputs.
+
+Top clock tree
+--------------
+
+The top's tree balances each lane's clock pin against the lane view's insertion delay, which is the lane tree's latest arrival. The port budgets of both levels count from the mean arrival at the port registers instead, and since release 1.2 the lane's clock gates put its port registers about 0.1 ns ahead of its latest registers. The lane's view session therefore writes the mean arrival at its 662 port registers for each corner, and after the tree is built each lane's clock pin gets delay buffers (sg13g2_buf_16), one at a time, until the port registers at that mean are clocked no earlier than the top's registers at the lanes, within 0.05 ns. The first layout with release 1.2's lanes had them 0.27 ns early, over the 0.26 ns limit of the boundary offset, and three buffers a lane brought that to 0.04 ns.
+
+The result pins are timed against ``res_clk``, which the res_clk flop drives from a leaf of its own. That flop's clock pin gets delay buffers (sg13g2_buf_4) in the same way until it is clocked no earlier than the latest of the 18 result flops, so that the late side of the window keeps its margin. Without it the late side kept 0.02 ns at the slow corner and the early side 0.90 ns.
 
 Lane port budgets
 -----------------
