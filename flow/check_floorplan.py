@@ -8,7 +8,10 @@ import sys
 
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 TOP_SIGNAL_LAYER = "Metal5"
-UTILIZATION_RANGE = (0.50, 0.56)
+# The outline was sized at RTL freeze for 53% with the scan flops and a hold share, and stays fixed.
+# Release 1.2's clock gates took about 4,400 multiplexers out, which leaves the placed lane at 50%, so
+# the lower bound sits at 45% and only an outline far too large for its logic fails it.
+UTILIZATION_RANGE = (0.45, 0.56)
 MACRO_ORIENTATIONS = {"N": "R0", "FS": "MX"}
 WEST_OUTPUTS = ("smp_",)
 
