@@ -2,20 +2,20 @@ name,figure,value
 calendula,bench_bist_cycles,5138
 calendula,bench_latency_cycles,69
 calendula,bench_mbins_per_s,26.214
-calendula,cell_area_um2,290727
-calendula,core_area_um2,4.11615e+06
+calendula,cell_area_um2,296322
+calendula,core_area_um2,4.1194e+06
 calendula,die_area_um2,9.4249e+06
 calendula,excepted_endpoints,204
 calendula,exceptions,13
-calendula,hold_slack_ns,0.125409
+calendula,hold_slack_ns,0.070912
 calendula,max_delays_ns,8.6956
 calendula,multicycles,15
 calendula,period_ns,8.6956
-calendula,power_mw,80.1561
-calendula,setup_slack_ns,0.249173
-calendula,synth_cells,7091
-calendula,timed_endpoints,26238
-calendula,wire_length_um,1.65469e+06
+calendula,power_mw,57.838
+calendula,setup_slack_ns,0.214232
+calendula,synth_cells,7151
+calendula,timed_endpoints,26366
+calendula,wire_length_um,1.7427e+06
 calendula_eco,bench_bist_cycles,5138
 calendula_eco,bench_latency_cycles,69
 calendula_eco,bench_mbins_per_s,26.214
@@ -35,15 +35,15 @@ calendula_eco,timed_endpoints,26366
 calendula_eco,wire_length_um,1.74167e+06
 tracker_lane,bench_mphasors_per_s,20.162
 tracker_lane,bench_pass_cycles,5182
-tracker_lane,cell_area_um2,526517
+tracker_lane,cell_area_um2,503833
 tracker_lane,core_area_um2,1.04656e+06
 tracker_lane,die_area_um2,1.773e+06
 tracker_lane,excepted_endpoints,0
 tracker_lane,exceptions,5
-tracker_lane,hold_slack_ns,0.104101
+tracker_lane,hold_slack_ns,0.084526
 tracker_lane,period_ns,8.6956
-tracker_lane,power_mw,30.0859
-tracker_lane,setup_slack_ns,1.19418
-tracker_lane,synth_cells,26112
-tracker_lane,timed_endpoints,30572
-tracker_lane,wire_length_um,2.38543e+06
+tracker_lane,power_mw,18.8455
+tracker_lane,setup_slack_ns,1.37712
+tracker_lane,synth_cells,21738
+tracker_lane,timed_endpoints,30774
+tracker_lane,wire_length_um,2.15436e+06
