@@ -45,34 +45,61 @@ The ranges are those of the three sign-off corners: slow at 1.08 V, 3.0 V and 12
 Power
 -----
 
-Power was measured on the testbench's ``workload`` test, which runs the chip for 1.80 ms in the function mode, at the typical corner. Activity comes from a simulation without cell delays, so glitch power is left out. Each lane is counted with the figure of its own whole run, because the top sees it as a black box. The lane's run measures the lane's power on the ``workload`` test of ``lane_tb`` (section Sign-off), which runs for 0.94 ms. The figures are estimates.
+Power was measured on the testbench's ``workload`` test, which runs the chip for 1.80 ms in the function mode, at the typical corner. Activity comes from a simulation without cell delays, so glitch power is left out. Each lane is counted with the figure of its own whole run, because the top sees it as a black box. The lane's run measures the lane's power on the ``workload`` test of ``lane_tb`` (section Sign-off), which runs for 0.94 ms with a pass every 8,984 cycles, as frames arrive in the chip. The figures are estimates, from REL12RUN.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Power (mW)
-     - Run
    * - Chip total
-     - 80.16
-     - ``make signoff`` of commit 7039069, top whole sign-off
-   * - Two lanes, 30.09 mW each
-     - 60.17
-     - ``make signoff`` of commit 7039069, lane whole sign-off
+     - 57.84
+   * - Two lanes, 18.85 mW each
+     - 37.69
    * - Pad cells
      - 16.22
-     - ``make signoff`` of commit 7039069, top whole sign-off
-   * - Top logic (clock 1.81, registers 1.85, combinational 0.10)
-     - 3.76
-     - ``make signoff`` of commit 7039069, top whole sign-off
-   * - Leakage of the top
-     - 0.004
-     - ``make signoff`` of commit 7039069, top whole sign-off
-   * - Leakage of one lane
-     - 0.008
-     - ``make signoff`` of commit 7039069, lane whole sign-off
+   * - Top clock network (tree and gates)
+     - 1.90
+   * - Top registers
+     - 1.92
+   * - Top combinational logic
+     - 0.11
+   * - Leakage of the top, of one lane
+     - 0.004, 0.008
 
-The top's run counts each lane at the 30.09 mW of the lane's run. The workload takes 144.3 uJ. The run does not divide the pad power between VDD and IOVDD. Without the pad cells the chip takes 63.9 mW, about 53 mA from VDD at 1.2 V.
+The workload takes 104.1 uJ. The run does not divide the pad power between VDD and IOVDD. Without the pad cells the chip takes 41.6 mW, about 35 mA from VDD at 1.2 V.
+
+Since release 1.2 the lanes gate the clocks of their occasional registers (specification, section Clocks, resets and modes). The lane's power splits as follows, by the sums of ``make power-units`` over the lane run's instances. The datapath's multipliers and their pipeline take most of it during passes. A stopped lane with its clock running takes about 2.6 mW (``make power-idle``, a diagnosis outside the sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of one lane
+     - Power (mW)
+   * - Datapath registers (multipliers, pass pipeline, hold lines)
+     - 6.90
+   * - Synthesized logic (multipliers, sums, decode)
+     - 4.43
+   * - Clock tree
+     - 3.36
+   * - Repair, hold and port buffers
+     - 0.86
+   * - Input registers (configuration, sample, window fields)
+     - 0.67
+   * - Macro interface registers
+     - 0.63
+   * - Divider registers
+     - 0.51
+   * - Control registers, kept values among them
+     - 0.50
+   * - Five SRAMs
+     - 0.65
+   * - Clock gates
+     - 0.15
+   * - BIST and window registers
+     - 0.18
+   * - Total
+     - 18.85
 
 Static IR drop was analysed with ideal supplies at the pads. The pads' own current is left out, and IOVDD and IOVSS are not analysed.
 
@@ -83,22 +110,18 @@ Static IR drop was analysed with ideal supplies at the pads. The pads' own curre
      - VDD
      - VSS
      - Limit
-     - Run
    * - Top
-     - 1.133% (13.6 mV)
-     - 1.277% (15.3 mV)
+     - 0.717%
+     - 1.013% (12.2 mV)
      - 1.5%
-     - ``make signoff`` of commit 7039069, top whole sign-off
    * - Lane
-     - 0.051% (0.62 mV)
-     - 0.032% (0.39 mV)
+     - 0.028%
+     - 0.031% (0.37 mV)
      - 1.5%
-     - ``make signoff`` of commit 7039069, lane whole sign-off
-   * - Sum of both levels (estimate)
-     - 1.184%
-     - 1.309%
+   * - Sum of both levels (estimate, as ``make checks`` adds them)
+     - 0.745%
+     - 1.044%
      - 3%
-     - the two rows above, added as ``make checks`` adds them (scripts/ir_shares.py)
 
 Clocks
 ======
@@ -484,3 +507,41 @@ The other sections give release 1.0.1's figures. Release 1.1 is ``make signoff``
      - scripts/chain_lengths.py (``make checks-eco``)
 
 The hand-off views of release 1.1 came from ``make handoff-eco`` on its commit e23d4b6 (main no longer holds the ECO stage), which takes the top's GDS, database, netlists and parasitics from the ECO top's sign-off run and the lane's from the lane's run.
+
+Release 1.2
+===========
+
+Release 1.2 is a full-layer revision with the function of release 1.1. LOST is built from the RTL, and the lanes gate the clocks of their registers that load only now and then, which takes the lane's workload power from 30.09 to 18.85 mW. The pins, the pad ring, the pad list, the die, the lane outline and the registers are those of release 1.1, and the lanes behave the same at their ports. Section Power gives release 1.2's power. Where other figures differ from release 1.1, they are these, from REL12RUN:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - lane setup and hold slack, worst mode and corner
+     - 1.377 ns and 0.085 ns
+     - 1.194 ns and 0.104 ns
+   * - top setup and hold slack, worst mode and corner
+     - 0.214 ns (result window, late side) and 0.071 ns
+     - 0.194 ns and 0.124 ns
+   * - result pins against ``res_clk``, slow corner
+     - 0.214 ns late side, 0.797 ns early side
+     - 0.249 ns and 0.938 ns (release 1.0.1)
+   * - static IR drop of the top
+     - 0.717% VDD, 1.013% VSS
+     - 1.133% VDD, 1.278% VSS
+   * - flat setup and hold across both levels
+     - 0.199 ns and 0.051 ns
+     - 0.103 ns and 0.095 ns
+   * - top clock insertion and boundary offset, slow corner
+     - 2.563 ns and 0.041 ns
+     - 2.673 ns and -0.099 ns
+   * - scan chains
+     - 1,407 to 1,409 flops, 11,263 scan flops (4,106 a lane)
+     - 1,406 to 1,408, 11,253
+   * - lane cells after synthesis
+     - 21,738
+     - 26,112
+
+The lane's clock now reaches its registers through 55 clock gates in place of one, and the top delays each lane's clock pin by three buffers after its tree, so that the lanes' port registers meet the top's registers at the lanes (specification, section Top clock tree). A wrapper that instantiates the lane elsewhere must do the same: the lane's Liberty views give the tree's latest insertion delay, and the lane's port registers are clocked about 0.1 ns earlier than that.

@@ -439,3 +439,57 @@ One row per run that reached a stage worth recording. WNS, TNS and hold are in n
      - -
      - 0
      - 292,873
+   * - 2026-12-24-lane-power (before, working build of 9e04d36)
+     - tracker_lane
+     - whole sign-off, PASS
+     - 1.194
+     - 0
+     - 0.104
+     - -
+     - 0
+     - 526,517
+   * - 2026-12-24-lane-power (before, working build of 9e04d36)
+     - calendula
+     - whole sign-off, FAIL (slack, ir, record)
+     - -1.025
+     - -
+     - 0.119
+     - -
+     - 0
+     - 296,576
+   * - 2026-12-24-lane-power (clock gates, development run of 98758ec)
+     - tracker_lane
+     - slack, electrical and clocks
+     - 0.766
+     - 0
+     - 0.076
+     - -
+     - -
+     - -
+   * - 2026-12-24-lane-power (reset tree, outline held, working build of 9144a79)
+     - tracker_lane
+     - whole sign-off with --record, PASS
+     - 1.377
+     - 0
+     - 0.085
+     - -
+     - 0
+     - 503,833
+   * - 2026-12-24-lane-power (first top with release 1.2's lanes)
+     - calendula
+     - slack, electrical, clocks, power and IR
+     - 0.020
+     - 0
+     - 0.110
+     - -
+     - -
+     - -
+   * - 2026-12-24-lane-power (working build of 9144a79)
+     - calendula
+     - whole sign-off with --record, PASS
+     - 0.214
+     - 0
+     - 0.071
+     - -
+     - 0
+     - 296,322
