@@ -194,3 +194,88 @@ The LOST register (0x26) of release 1.1 was reviewed in the same way, by reading
      - Low
      - None in the register as asked for. The interface manual states it.
      - Not testable as a fault.
+
+Release 1.2: power recovery
+===========================
+
+The plan of release 1.2 was read against the requirements and the project at release 1.1 before work began. The cases Q1 to Q5 below came from that reading. The clock gates that release 1.2 adds to the lane (specification, section Clocks, resets and modes) were then reviewed in the same way, with attention to enable timing, reset, and mode changes while a gate is closed, and gave G1 to G9. The gate check (``make check-gating``) binds a checker of every gate's rule from the specification into the lane bench's runs, and ``make test-gating`` shows it failing on seven gates spoiled on purpose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - A lane goal of 24.0 mW needed 6.1 mW from a lane that is stopped only 42% of the workload, where stopped power is about 6.5 to 7.4 mW of the 30.09 mW average.
+     - High
+     - Lane goal 26.0 mW, with waste during passes in scope too (read-data flops that load every cycle while each 512x64 macro is read once in ten).
+     - Lane whole sign-off, power by kind and unit before and after (runs/2026-12-24-lane-power.rst)
+   * - Q2
+     - Two lanes at 24.0 mW and the top's own 20.10 mW come to 68.10 mW, over a chip goal of 68.0 mW.
+     - Medium
+     - Chip goal 72.5 mW, two lanes at their goal and release 1.1's top share.
+     - Top whole sign-off, power with the top's own share (runs/2026-12-24-lane-power.rst)
+   * - Q3
+     - With the benches held to release 1.1's chip bench, a whole sign-off of 7039069 or e23d4b6 fails ``lock``.
+     - Medium
+     - Stated in the README. Earlier releases build from their commits, and their records stand as run.
+     - README, section Releases
+   * - Q4
+     - A gating idea judged on a placed lane with an ideal clock counts only the flops' clock pins and misses the tree buffers that gating stops.
+     - Medium
+     - Every idea is judged by the sign-off's power check on the routed lane, against a baseline routed by the same flow, with clock-tree power reported apart.
+     - runs/2026-12-24-lane-power.rst, one row for each change
+   * - Q5
+     - A load enable on the read-data flops puts a multiplexer between A_DOUT and D, which breaks the SRAM rule.
+     - Medium
+     - Read-data flops are stopped only by a ``clock_gate`` whose enable covers function, window and BIST reads. No logic is added in front of a macro input.
+     - ``make check-macro-pins`` in ``make signoff`` and on the placed lane in CI; lane bench ``bist`` on a stopped lane with fault-free macros; ``make check-gating``
+   * - G1
+     - A read-data gate that misses one kind of read freezes the word in its flops. Without the BIST term every macro reads as failing on a good die, and without the window term a window read returns the previous word.
+     - High
+     - The enable is a per-macro flag of A_MEN and A_REN both high in the previous cycle, or A_BIST_EN high.
+     - lane bench ``bist`` and ``window``; chip bench ``bist``; ``make check-gating`` (an edge after every read); ``make test-gating`` (BIST term removed)
+   * - G2
+     - A_DOUT also changes at a write with A_REN high. A flag of reads alone would then leave a stale word in the gated flops.
+     - Medium
+     - The flag is A_MEN and A_REN, whatever A_WEN is. The lane never writes with A_REN high.
+     - ``make check-gating`` (every cycle with A_MEN and A_REN high is followed by an edge); gate-level runs of the sign-off
+   * - G3
+     - The kept pair of a channel is written both at its pass's last write-back and in the last 16 cycles of a clear. A gate decoded from the pass's channel alone would miss the clear.
+     - Medium
+     - Each channel's gate decodes the same index as the write (the clear's address during a clear, else the write-back's channel).
+     - lane bench ``clear`` and ``priming``; ``make check-gating`` (kept edges at most once a channel and pass, and only in a clear's last 16 cycles otherwise)
+   * - G4
+     - A gate that stays closed in test mode cuts its registers out of scan shift and capture.
+     - Medium
+     - Every gate takes ``test_mode`` as its test enable.
+     - ``make checks`` (scan shift of all chains), ``make scan-test``; ``make check-gating`` test-mode run; ``make test-gating`` (test enable removed)
+   * - G5
+     - Reset while a gate is closed. A register that needed a clock edge to reset would keep its old value.
+     - Medium
+     - Gated registers with a reset (kept pairs, window read data, tag line) have an asynchronous reset, which needs no edge. Gated registers without a reset (read data, macro address and data) start unknown until their first load, as they did until their first clock.
+     - lane bench ``reset``; gate-level runs of the sign-off from random starts and from all ones
+   * - G6
+     - Enable timing. A gate's enable must settle before the clock's rising edge, and the gate's own delay moves its registers' clock later. With the gates, the lane's worst recovery slack from ``rst_n`` fell to 0.77 ns, under the 1.0 ns goal.
+     - Medium
+     - Enables come from registers of the same clock and are timed as clock-gating checks. The lane's reset is a designed buffer tree, as the top's is.
+     - Lane whole sign-off, slack in every mode and corner; flat timing (``make checks``)
+   * - G7
+     - The rotation data gate opened at window reads as well as writes, so A_DIN and A_BM of ``u_rot`` followed the write data of each read.
+     - Low
+     - The enable is a window write to ``u_rot``.
+     - ``make check-gating``, run ``window``
+   * - G8
+     - A mutant that only wastes power, such as an enable held on, passes every functional bench.
+     - Low
+     - A checker of each gate's rule, bound into the lane bench's runs.
+     - ``make check-gating``, ``make test-gating`` (seven spoiled gates, each caught)
+   * - G9
+     - The window read-data gate also opens at the acknowledge of a window write, where the word it catches is not used.
+     - Low
+     - None. The register loads as it did in release 1.1, since ``host_rdata`` is a lane output after a write too.
+     - ``make check-gating`` counts these edges
