@@ -112,6 +112,11 @@ test-checks:
 		sed 's/set clk_period 8.6956/set clk_period 2.0/' $(TOP_SDC) > $(CHECK_BAD)/fast_clock.sdc; \
 		expect_failure 'setup WNS -' env $(call CHECK_ENV,slow) TOP_SDC=$(CHECK_BAD)/fast_clock.sdc CHECK_MODE=func \
 			$(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl; }; \
+	name=flat_timing_goal; \
+	original $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) && { \
+		{ cat $(TOP_SDC); echo 'set_clock_uncertainty -setup 0.4 [all_clocks]'; } > $(CHECK_BAD)/more_uncertainty.sdc; \
+		expect_failure 'below 0.15 ns' env $(call CHECK_ENV,slow) TOP_SDC=$(CHECK_BAD)/more_uncertainty.sdc CHECK_MODE=func \
+			$(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl; }; \
 	name=clock_tree; \
 	original $(CHECK_LANE_NETLIST) && { \
 		{ cat $(LANE_SDC); echo 'set_clock_latency -source 5.0 [get_clocks clk]'; } > $(CHECK_BAD)/late_clock.sdc; \
