@@ -4,7 +4,7 @@ Calendula-HPT integration
 
 Calendula-HPT is a 3,070 x 3,070 um die in IHP SG13G2 with 60 wire-bonded pads in one ring, a seal ring and metal fill. It runs from one 115 MHz clock on ``clk_in``, receives eight serial ADCs on the west side, streams results on a 16-bit source-synchronous port on the east side and is configured over SPI on the north side. The core is 1,824.00 x 2,256.66 um in 597 rows (Calendula-HPT specification, section Floorplan), where release 1.0 had 1,823.52 x 2,252.88 um in 596 rows. The core holds two hardened ``tracker_lane`` blocks of 1,628.64 x 1,088.64 um, each placed from the same layout. The pins and registers are defined in the interface manual (Calendula-HPT interface), and every pad's number, cell and bond-pad centre is in the Pad list, which is generated from the final layout together with its bonding diagram.
 
-Figures in this manual come from the whole sign-off runs of both levels and from the reports of those runs, and each figure names its run. They come from ``make signoff`` of commit 7039069, which is release 1.0.1, run as one target on a fresh clone with an empty build folder. Its lane and top whole sign-offs passed, and so did the project's own checks (``make checks``) that it runs after them. ``signoff run --release`` then passed at both levels on the same build. Release 1.0 (``make signoff`` of commit c09e0ff) and the runs before it are no longer the source of any figure. The runs are described in section Sign-off. A figure marked as an estimate rests on an abstract view of the lane or on the typical corner alone.
+Figures in this manual come from the whole sign-off runs of both levels and from the reports of those runs, and each figure names its run. Section Power and section Release 1.2 give release 1.2's figures. The other sections come from ``make signoff`` of commit 7039069, which is release 1.0.1, run as one target on a fresh clone with an empty build folder. Its lane and top whole sign-offs passed, and so did the project's own checks (``make checks``) that it runs after them. ``signoff run --release`` then passed at both levels on the same build. Release 1.0 (``make signoff`` of commit c09e0ff) and the runs before it are no longer the source of any figure. The runs are described in section Sign-off. A figure marked as an estimate rests on an abstract view of the lane or on the typical corner alone.
 
 Supplies
 ========
@@ -45,7 +45,7 @@ The ranges are those of the three sign-off corners: slow at 1.08 V, 3.0 V and 12
 Power
 -----
 
-Power was measured on the testbench's ``workload`` test, which runs the chip for 1.80 ms in the function mode, at the typical corner. Activity comes from a simulation without cell delays, so glitch power is left out. Each lane is counted with the figure of its own whole run, because the top sees it as a black box. The lane's run measures the lane's power on the ``workload`` test of ``lane_tb`` (section Sign-off), which runs for 0.94 ms with a pass every 8,984 cycles, as frames arrive in the chip. The figures are estimates, from REL12RUN.
+Power was measured on the testbench's ``workload`` test, which runs the chip for 1.80 ms in the function mode, at the typical corner. Activity comes from a simulation without cell delays, so glitch power is left out. Each lane is counted with the figure of its own whole run, because the top sees it as a black box. The lane's run measures the lane's power on the ``workload`` test of ``lane_tb`` (section Sign-off), which runs for 0.94 ms with a pass every 8,984 cycles, as frames arrive in the chip. The figures are estimates, from ``make signoff`` of commit 9144a79 on a fresh clone (release 1.2), lane and top whole sign-offs.
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +511,7 @@ The hand-off views of release 1.1 came from ``make handoff-eco`` on its commit e
 Release 1.2
 ===========
 
-Release 1.2 is a full-layer revision with the function of release 1.1. LOST is built from the RTL, and the lanes gate the clocks of their registers that load only now and then, which takes the lane's workload power from 30.09 to 18.85 mW. The pins, the pad ring, the pad list, the die, the lane outline and the registers are those of release 1.1, and the lanes behave the same at their ports. Section Power gives release 1.2's power. Where other figures differ from release 1.1, they are these, from REL12RUN:
+Release 1.2 is a full-layer revision with the function of release 1.1. LOST is built from the RTL, and the lanes gate the clocks of their registers that load only now and then, which takes the lane's workload power from 30.09 to 18.85 mW. The pins, the pad ring, the pad list, the die, the lane outline and the registers are those of release 1.1, and the lanes behave the same at their ports. Section Power gives release 1.2's power. Where other figures differ from release 1.1, they are these, from ``make signoff`` of commit 9144a79 on a fresh clone and its ``make checks``:
 
 .. list-table::
    :header-rows: 1

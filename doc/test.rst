@@ -2,7 +2,7 @@
 Calendula-HPT test
 ==================
 
-Calendula-HPT is tested through two structures. Memory BIST runs March C- on all ten SRAM macros at once, five in each ``tracker_lane`` block, and is started and read over SPI. Eight mux-D scan chains hold the chip's 11,237 scan flops and are shifted from ``adc_data[7:0]`` to ``res_data[7:0]``. Pins, registers and the run, clear and BIST rules are defined in the interface manual (Calendula-HPT interface), and the BIST controller and the chain order in the specification (Calendula-HPT specification, sections Memory BIST and Scan).
+Calendula-HPT is tested through two structures. Memory BIST runs March C- on all ten SRAM macros at once, five in each ``tracker_lane`` block, and is started and read over SPI. Eight mux-D scan chains hold the chip's 11,263 scan flops (release 1.2; 11,237 in release 1.0.1) and are shifted from ``adc_data[7:0]`` to ``res_data[7:0]``. Pins, registers and the run, clear and BIST rules are defined in the interface manual (Calendula-HPT interface), and the BIST controller and the chain order in the specification (Calendula-HPT specification, sections Memory BIST and Scan).
 
 The sequences below are those of the test-engineering scripts, which drive the pins as a tester does and run on the routed netlists of both levels. Figures in this manual come from ``make bist-test`` and ``make scan-test`` in ``make signoff`` of commit 7039069 (release 1.0.1), on the layouts that its whole sign-off runs passed. Release 1.1 changes the chains, and its figures are in section Release 1.1.
 
@@ -437,6 +437,53 @@ The top holds 3,051 scan flops and each lane 4,101, 11,253 in all. The chains ar
      - 1,407
 
 A full load or unload takes 1,408 cycles (56.3 us at 25 MHz). The script shifted 3 x 1,408 = 4,224 cycles on every chain and compared 22,547 bits at each corner with routed delays, with no mismatch and no timing violation (239 s of simulation at the slow corner, 203 s at the fast, 4 threads). The lane segments and lockup latches are those of release 1.0.1.
+
+Release 1.2
+===========
+
+Release 1.2 builds the LOST registers from the RTL and adds clock gates to the lanes (specification, section Clocks, resets and modes). Every gate takes ``test_mode`` as its test enable, so in test mode every lane register takes the free clock and shifts as before. Each lane gains five scan flops, the per-macro read flags of the read-data gates, and holds 4,106 scan flops. The top holds 3,051, 11,263 in all. The test pins, the BIST sequence and the fault runs do not change. The figures of this section come from ``make signoff`` of commit 9144a79 on a fresh clone (release 1.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Top flops
+     - Lane flops
+     - Length
+   * - 0
+     - 381
+     - 1,026
+     - 1,407
+   * - 1
+     - 381
+     - 1,026
+     - 1,407
+   * - 2
+     - 382
+     - 1,027
+     - 1,409
+   * - 3
+     - 381
+     - 1,027
+     - 1,408
+   * - 4
+     - 381
+     - 1,026
+     - 1,407
+   * - 5
+     - 382
+     - 1,026
+     - 1,408
+   * - 6
+     - 381
+     - 1,027
+     - 1,408
+   * - 7
+     - 382
+     - 1,027
+     - 1,409
+
+A full load or unload takes 1,409 cycles (56.4 us at 25 MHz). ``make scan-test`` shifted 3 x 1,409 = 4,227 cycles on every chain and compared 22,561 bits at each corner with routed delays, with no mismatch and no timing violation (127 s of simulation at the slow corner, 124 s at the fast, 4 threads). ``make bist-test`` gave BIST_CYCLES 5,138 at both corners and BIST_FAIL 0x0000 for a good chip, and each of the ten forced read faults set its own BIST_FAIL bit and ``bist_fail`` alone. The read-data flops now sit behind their clock gates, which in BIST take every clock while A_BIST_EN is high.
 
 Not covered
 ===========

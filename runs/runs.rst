@@ -493,3 +493,21 @@ One row per run that reached a stage worth recording. WNS, TNS and hold are in n
      - -
      - 0
      - 296,322
+   * - 2026-12-24-release-1.2 (make signoff, fresh clone of 9144a79)
+     - tracker_lane
+     - whole sign-off and release run, PASS
+     - 1.377
+     - 0
+     - 0.085
+     - -
+     - 0
+     - 503,833
+   * - 2026-12-24-release-1.2 (make signoff, fresh clone of 9144a79)
+     - calendula
+     - whole sign-off and release run, PASS
+     - 0.214
+     - 0
+     - 0.071
+     - -
+     - 0
+     - 296,322
