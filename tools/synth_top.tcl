@@ -25,6 +25,17 @@ read_rtl -top calendula -blackbox tracker_lane -define $::env(TOP_DEFINES) {*}$f
 link_design calendula
 read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(TOP_SDC)
 
+# metal revision ties
+# Every pair keeps both cells and their nets, though one output of each pair is open. Otherwise
+# the open cell is removed and the other may fold into the read mux as a constant.
+set revision_cells [get_cells -quiet u_spi_regs.u_metal_revision.g_bit*.u_*]
+set revision_nets [get_nets -quiet {u_spi_regs.u_metal_revision.high* u_spi_regs.u_metal_revision.low*}]
+if {[llength $revision_cells] != 8 || [llength $revision_nets] != 8} {
+    error "metal revision: [llength $revision_cells] tie cells and [llength $revision_nets] nets found, 8 of each expected"
+}
+set_dont_touch $revision_cells
+set_dont_touch $revision_nets
+
 synthesize
 write_netlist $out/synth.v
 report_results
