@@ -18,6 +18,7 @@
     "rtl/adc_receiver.sv",
     "rtl/sample_buffer.sv",
     "rtl/result_port.sv",
+    "rtl/metal_revision.sv",
     "rtl/spi_regs.sv",
     "rtl/bist_ctrl.sv",
     "rtl/calendula.sv"

@@ -256,6 +256,11 @@ Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Reserved bit
      - r
      - 0
      - events that set overrun, saturating at 0xFFFF (section Lost frames); release 1.1 and later
+   * - 0x30
+     - REV
+     - r
+     - 0x1300
+     - [15:8] base-layer revision, [3:0] metal revision (section Revision); release 1.3 and later
 
 STATUS bits:
 
@@ -403,6 +408,29 @@ WIN_ADDR selects a lane, a macro (0 ``u_state0``, 1 ``u_state1``, 2 ``u_cov0``, 
 * A written word is taken as it is, with every field read as in the specification (section Arithmetic). A negative P11 or P22 field or a full-scale P12 is therefore allowed, and the covariance update of the priming pass clamps P11 and P22 to 0 or more before the rotation.
 * A rotation write follows the half rule above. A write refused by that rule sets both rotation refused and window refused.
 * Reads are accepted during tracking. A lane serves a window access in a cycle in which the addressed macro has no lane access, so it can be delayed by up to 2T cycles, and by up to 512 cycles during a clear.
+
+Revision
+--------
+
+REV tells the host which mask set and which metal spin it talks to. It is read-only, writes to 0x30 are ignored, and reset leaves it as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value in release 1.3
+   * - 15:8
+     - base-layer revision
+     - 0x13
+   * - 7:4
+     - reserved
+     - 0
+   * - 3:0
+     - metal revision
+     - 0
+
+The base-layer revision is fixed in the RTL and changes only with a new full mask set. Each bit of the metal revision is set by a pair of tie cells, and a change of the metal and via layers alone can flip it (specification, section Revision). Every metal spin raises the metal revision, including a spin that changes only the masks of the lanes. Releases before 1.3 read 0 at 0x30.
 
 Lane ports
 ==========

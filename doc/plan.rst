@@ -448,6 +448,33 @@ Scan
 
 There are eight chains of mux-D scan flops on ``clk``. Chain k enters on ``adc_data[k]``, runs through segment k mod 4 of lane k / 4, then through top segment k, and leaves on ``res_data[k]``. The lane segment comes first because the RTL connects the lanes' ``scan_in`` to ``adc_data`` and their ``scan_out`` to the result pins' test-mode muxes, so the lanes' inputs stay as the RTL has them and only the top's own flops are inserted between a lane and its result pin. The top's flops are split into eight equal segments and each lane's into four, so the chain lengths differ by at most two flops. A lockup latch (sg13g2_dllrq_1), open while ``clk`` is low, joins each lane segment to its top segment. In test mode ``reset_sync`` passes ``rst_n`` straight through, so that shifting never resets the chip, and ``res_data[7:0]`` show the chain outputs.
 
+Revision
+========
+
+From release 1.3 the host can tell mask sets and metal spins apart by the read-only register REV at 0x30 (interface manual, section Revision). The next fixes are meant to need only metal and via masks, so the metal field must be changeable on those layers alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Source
+   * - 15:8
+     - base-layer revision, 0x13
+     - constant in ``spi_regs``, changed only with a full mask set
+   * - 7:4
+     - reserved, 0
+     - constant
+   * - 3:0
+     - metal revision, 0
+     - tie cells of ``metal_revision``, raised by every metal spin
+
+Each metal revision bit i has a pair of tie cells, ``u_spi_regs.u_metal_revision.g_bit[i].u_high`` (sg13g2_tiehi) and ``g_bit[i].u_low`` (sg13g2_tielo), placed side by side. Both cells are present whatever the bit's value, and the bit's net is connected to the L_LO pin of the tielo for 0 or to the L_HI pin of the tiehi for 1. A later spin flips a bit by moving that connection from one pin to the other, which touches only metal and via layers. In the RTL the value is the constant ``METAL_REVISION`` in ``spi_regs``, so the matching source change is one line.
+
+One output of every pair is open, and the other is a constant, so synthesis would remove the open cell and could fold the other into the read multiplexer as a constant. The cells' output nets carry a keep attribute in the RTL, and the synthesis script marks the eight cells and their nets dont_touch and stops when it does not find all of them. In the netlist each REV bit then enters the read multiplexer from the net of its tielo, and the four tiehi cells drive nets with no load. The layout must hold the same cells and nets out of repair, because design repair removes a tie cell whose loads a neighbouring tie cell can serve, and it must place each tiehi beside its tielo, because the open tiehi has no connection that pulls it there.
+
+The equivalence checks compare netlists against the RTL that instantiates the same kit cells. Both sides therefore take each bit from the same tie cell rather than from a constant of the source, and a spin that moves a connection and patches ``METAL_REVISION`` keeps the routed netlist and the RTL in step.
+
 Size
 ====
 

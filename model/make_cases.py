@@ -1468,9 +1468,41 @@ def case_passes():
     return case
 
 
+def case_revision():
+    case = Case("revision", 13)
+
+    # after reset, and beside ID in one burst
+    case.read(tm.REG_REV)
+    case.read(tm.REG_ID, burst=True)
+    case.read(tm.REG_REV, burst=True)
+    case.read(tm.REG_ID)
+
+    # writes are ignored, and change no other register
+    for data in (0x0000, 0xFFFF, tm.REV_VALUE ^ 0x00F1):
+        case.write(tm.REG_REV, data)
+        case.read(tm.REG_REV)
+    case.write(tm.REG_REV, 0x5A5A, burst=True)
+    case.read(tm.REG_REV, burst=True)
+    case.read(tm.REG_ID)
+    read_all(case)
+
+    # addresses one bit away read 0
+    for addr in (0x31, 0x32, 0x34, 0x38, 0x70):
+        case.read(addr, 0)
+    case.read(tm.REG_REV)
+
+    # a chip reset leaves it as it was
+    case.op(OP_RESET, 4)
+    case.chip.reset()
+    case.read(tm.REG_REV)
+    case.read(tm.REG_ID)
+    case.output_count()
+    return case
+
+
 CASES = [case_workload, case_bist, case_restart, case_decimation, case_rotation,
          case_reset, case_innovation, case_registers,
-         case_schedule, case_passes, case_edges, case_lost, case_stop_race]
+         case_schedule, case_passes, case_edges, case_lost, case_stop_race, case_revision]
 
 
 def main():

@@ -181,10 +181,22 @@ def test_lost():
     check("reset clears LOST", chip.read_register(tm.REG_LOST) == 0)
 
 
+def test_revision():
+    chip = tm.Chip()
+    value = chip.read_register(tm.REG_REV)
+    check("REV holds base 0x13, zeros and the metal revision", value >> 8 == 0x13 and (value >> 4) & 0xF == 0
+          and value & 0xF == tm.METAL_REVISION and 0 <= tm.METAL_REVISION <= 0xF, "%04x" % value)
+    check("REV writes are ignored", chip.host_write(tm.REG_REV, value ^ 0xFFFF) is True
+          and chip.read_register(tm.REG_REV) == value)
+    chip.reset()
+    check("REV is constant over reset", chip.read_register(tm.REG_REV) == value)
+    check("addresses beside REV read 0", chip.read_register(tm.REG_REV - 1) == 0 and chip.read_register(tm.REG_REV + 1) == 0)
+
+
 def main():
     for test in (test_rounding, test_reciprocal, test_bin_by_hand, test_words,
                  test_invariants, test_priming, test_registers, test_decimation, test_window_modes,
-                 test_lost):
+                 test_lost, test_revision):
         test()
     passed = sum(1 for _, ok in results if ok)
     failed = len(results) - passed

@@ -8,6 +8,9 @@ BINS = 64
 WORDS_PER_SET = CHANNELS * BINS * 3
 
 ID_VALUE = 0xCA1D
+BASE_REVISION = 0x13
+METAL_REVISION = 0
+REV_VALUE = (BASE_REVISION << 8) | METAL_REVISION
 
 REG_ID = 0x00
 REG_CTRL = 0x01
@@ -31,6 +34,7 @@ REG_VALID1 = 0x23
 REG_SAMPLES = 0x24
 REG_QN = 0x25
 REG_LOST = 0x26
+REG_REV = 0x30
 
 LOST_MAX = 0xFFFF
 
@@ -262,6 +266,8 @@ class Chip:
             return self.qn
         if addr == REG_LOST:
             return self.lost
+        if addr == REG_REV:
+            return REV_VALUE
         return 0
 
     def host_write(self, addr, data):

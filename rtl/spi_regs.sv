@@ -64,6 +64,11 @@ module spi_regs (
   localparam logic [6:0] ADDR_SAMPLES = 7'h24;
   localparam logic [6:0] ADDR_QN = 7'h25;
   localparam logic [6:0] ADDR_LOST = 7'h26;
+  localparam logic [6:0] ADDR_REV = 7'h30;
+
+  // revision
+  localparam logic [7:0] BASE_REVISION = 8'h13;
+  localparam logic [3:0] METAL_REVISION = 4'd0;
 
   // pin synchronizers
   logic sck_sync;
@@ -485,6 +490,15 @@ module spi_regs (
     end
   end
 
+  // metal revision
+  logic [3:0] metal_revision;
+
+  metal_revision #(
+    .VALUE (METAL_REVISION)
+  ) u_metal_revision (
+    .value (metal_revision)
+  );
+
   // read mux
   always_comb begin
     read_value = 16'd0;
@@ -525,6 +539,7 @@ module spi_regs (
       ADDR_SAMPLES: read_value = samples;
       ADDR_QN: read_value = qn;
       ADDR_LOST: read_value = lost;
+      ADDR_REV: read_value = {BASE_REVISION, 4'd0, metal_revision};
       default: read_value = 16'd0;
     endcase
   end

@@ -111,6 +111,13 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) join each top scan segment to its lane segment, open while clk is low"
 
+# REV read by the chip bench, outside its twelve locked runs
+[[extra_bench]]
+top = "calendula_tb"
+files = ["tb/adc_model.sv", "tb/spi_host.sv", "tb/result_receiver.sv", "tb/pad_checker.sv", "tb/calendula_tb.sv"]
+timescale = "1ns/1ps"
+defines = ["FUNCTIONAL"]
+plusargs = ["+test=revision"]
 
 [[coverage.exclude]]
 module = "bist_ctrl"
