@@ -26,7 +26,7 @@ CHECK_ENV = LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) 
 	check-utilization test-checks
 
 checks: check-macro-pins check-chains check-scan-shift check-flat-timing check-clock-tree check-ir \
-	check-utilization
+	check-utilization check-spares check-revision
 
 check-macro-pins:
 	python3 scripts/macro_pins.py $(CHECK_LANE_NETLIST)
@@ -74,7 +74,7 @@ check-utilization:
 # can be spoiled and this target fails, since a check that fails on a missing file proves little.
 CHECK_BAD := $(CHECKS_BUILD)/bad
 
-test-checks:
+test-checks: test-spares test-check-revision
 	@rm -rf $(CHECK_BAD) && mkdir -p $(CHECK_BAD)
 	@failed=0; \
 	original() { \
@@ -139,9 +139,10 @@ test-checks:
 # unprotected and one protected gate. A run takes about 55 minutes on the top at 3 threads.
 ANTENNA_GDS ?= $(TOP_BUILD)/final.gds
 ANTENNA_BUILD ?= $(CHECKS_BUILD)/antenna_strict
+ANTENNA_TOPCELL ?= calendula
 .PHONY: check-antenna-strict test-antenna-strict
 check-antenna-strict:
-	LAYOUT_TOOL=$(LAYOUT_VIEWER) scripts/antenna_strict.sh $(ANTENNA_GDS) calendula $(ANTENNA_BUILD)
+	LAYOUT_TOOL=$(LAYOUT_VIEWER) scripts/antenna_strict.sh $(ANTENNA_GDS) $(ANTENNA_TOPCELL) $(ANTENNA_BUILD)
 
 test-antenna-strict:
 	@mkdir -p $(ANTENNA_BUILD)_test
