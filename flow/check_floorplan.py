@@ -173,15 +173,20 @@ def main():
             if layer and LAYER_ORDER.index(layer) > LAYER_ORDER.index(TOP_SIGNAL_LAYER):
                 failures.append(f"routing layer {layer} in {args.settings} lies above {TOP_SIGNAL_LAYER}")
 
-    # scan flops
+    # scan flops, spares aside, which stay out of the chains
     flops = [c for c in cells if re.match(r"sg13g2_s?df", c["master"])]
+    spares = [c for c in flops if c["name"].startswith("spare_")]
+    flops = [c for c in flops if not c["name"].startswith("spare_")]
     scan = [c for c in flops if c["master"].startswith("sg13g2_sdf")]
     if not flops or len(scan) < len(flops):
         failures.append(f"{len(scan)} scan flops for {len(flops)} flops")
+    if any(c["master"].startswith("sg13g2_sdf") for c in spares):
+        failures.append("a spare flop has scan")
 
     print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, free area {die_area - blocked:.0f} um2, "
           f"cells {cell_area:.0f} um2, utilization {utilization:.1%}")
-    print(f"{len(macros)} macros, {len(pins)} signal pins, {len(scan)} of {len(flops)} flops with scan")
+    print(f"{len(macros)} macros, {len(pins)} signal pins, {len(scan)} of {len(flops)} flops with scan, "
+          f"{len(spares)} spare flops")
     for failure in failures:
         print(f"FAIL: {failure}")
     print("floorplan check " + ("failed" if failures else "passed"))

@@ -87,6 +87,14 @@ handoff:
 	fi
 
 	@python3 scripts/pad_list.py --def $(HANDOFF_TOP_BUILD)/final.def --csv $(HANDOFF)/pads.csv
+
+	@# spare cells of each level, as the final layout holds them
+	@for level in tracker_lane:$(LANE_BUILD) calendula:$(HANDOFF_TOP_BUILD); do \
+		name=$${level%%:*}; folder=$${level#*:}; \
+		python3 scripts/spare_list.py --out $(HANDOFF)/spares $$folder/spares.txt $$folder/final.def \
+			|| { echo "handoff failed: the spare list of $$name"; exit 1; }; \
+		mv $(HANDOFF)/spares/final_spares.txt $(HANDOFF)/$${name}_spares.txt; \
+	done; rmdir $(HANDOFF)/spares
 	@for report in $(HANDOFF_TOP_RUN)/report.json $(HANDOFF_LANE_RUN)/report.json; do \
 		printf '%s ' $$report; grep -m 1 '"verdict"' $$report; \
 	done > $(HANDOFF)/verdicts.txt

@@ -80,6 +80,14 @@ set reset_keepout_cells [lmap macro $memories { get_full_name $macro }]
 set reset_keepout_margin 32.0
 source [file join [file dirname [info script]] .. reset_tree.tcl]
 
+# spares
+set spare_pitch 130.0
+set spare_clock_net clk
+set spare_extra {u_control.*}
+set spare_pairs {}
+set spare_list $build/spares.txt
+source [file join [file dirname [info script]] .. spares.tcl]
+
 foreach flop $read_flops { $flop setPlacementStatus PLACED }
 detailed_placement
 check_placement

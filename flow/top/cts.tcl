@@ -178,5 +178,23 @@ report_checks -path_delay max -corner slow -fields {slew cap fanout} -format ful
 report_checks -path_delay min -corner fast -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# constraints of the function mode behind the tree, spares included
+# No register may go unclocked. The endpoints left unconstrained in this mode are the forwarded
+# clocks' ports, the first stages of the input synchronizers and the lanes' scan inputs, none of
+# them a spare.
+read_sdc $sdc_file
+with_output_to_variable messages { check_setup -no_clock -loops -generated_clocks }
+foreach line [split $messages \n] {
+    if {[regexp {^Warning} $line]} { error "check_setup: $line" }
+}
+with_output_to_variable messages { check_setup -verbose -unconstrained_endpoints }
+foreach line [split $messages \n] {
+    if {[regexp {^\s*spare_} $line]} { error "check_setup: spare endpoint [string trim $line] is unconstrained" }
+    if {[regexp {^Warning: There are (\d+) unconstrained} $line -> count]} { puts "check_setup: $count unconstrained endpoints, no spare" }
+}
+puts "check_setup: every register clocked"
+read_flow_constraints
+set_propagated_clock [all_clocks]
+
 write_db $build/cts.odb
 write_def $build/cts.def

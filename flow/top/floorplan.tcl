@@ -4,6 +4,17 @@ read_verilog $build/synth.v
 link_design calendula
 read_sdc $sdc_file
 
+# metal revision ties
+# Repair would merge the tie cells of the metal revision and drop the open one of each pair, so
+# both cells of every pair and their nets are held from here on.
+set revision_cells [get_cells -quiet u_spi_regs.u_metal_revision.g_bit*]
+set revision_nets [get_nets -quiet {u_spi_regs.u_metal_revision.high* u_spi_regs.u_metal_revision.low*}]
+if {[llength $revision_cells] != 8 || [llength $revision_nets] != 8} {
+    error "metal revision: [llength $revision_cells] tie cells and [llength $revision_nets] nets, 8 of each expected"
+}
+set_dont_touch $revision_cells
+set_dont_touch $revision_nets
+
 # lane outline
 set lane_master [[ord::get_db] findMaster tracker_lane]
 set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
@@ -87,9 +98,14 @@ set west_weight [expr {$west_area * $west_growth}]
 set east_weight [expr {$east_area * $east_growth}]
 set west_column [expr {round(($lane_halo + $rows_width * $west_weight / ($west_weight + $east_weight)) / 0.48) * 0.48}]
 set east_column [expr {ceil(($columns - $west_column) / 0.48) * 0.48}]
-set core_width [expr {$west_column + $lane_width + $east_column}]
 puts [format "logic %.0f um2 west, %.0f um2 east once scanned, core %.0f um2 needed, columns %.2f and %.2f um" \
     $west_area $east_area [expr {$lanes_area + $logic_area}] $west_column $east_column]
+
+# The outline stays as release 1.2's netlist sized it. A later netlist prints above the columns that
+# it would need, and the spares of release 1.3 take part of the room that they leave.
+set west_column 136.32
+set east_column 60.48
+set core_width [expr {$west_column + $lane_width + $east_column}]
 
 # die
 # The ring depth counts seal ring, bond pad, pad cell and the gap for the core ring and the pad wires.

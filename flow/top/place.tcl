@@ -105,6 +105,19 @@ set reset_pin [get_pins u_lane0/rst_n]
 set reset_keepout_cells {u_lane0 u_lane1}
 set reset_keepout_margin 12.0
 source [file join [file dirname [info script]] .. reset_tree.tcl]
+
+# spares, and the metal revision's tie pairs side by side
+set spare_pitch 130.0
+set spare_clock_net [[[[[ord::get_db_block] findInst u_lane0] findITerm clk] getNet] getName]
+set spare_extra {u_spi_regs.* u_result_port.*}
+set spare_pairs {}
+foreach bit {0 1 2 3} {
+    set prefix u_spi_regs.u_metal_revision.g_bit\[$bit\]
+    lappend spare_pairs [list metal_revision_$bit $prefix.u_high $prefix.u_low]
+}
+set spare_list $build/spares.txt
+source [file join [file dirname [info script]] .. spares.tcl]
+
 detailed_placement
 check_placement -verbose
 global_connect

@@ -47,7 +47,8 @@ $(TOP_BUILD)/pdn.hash: $(TOP_BUILD)/floorplan.odb FORCE
 	$(call input_hash,$@,,$(TOP_BUILD)/floorplan.def $(call TOP_STAGE_INPUTS,pdn))
 
 $(TOP_BUILD)/place.hash: $(TOP_BUILD)/pdn.odb FORCE
-	$(call input_hash,$@,,$(TOP_BUILD)/pdn.def $(call TOP_STAGE_INPUTS,place) flow/top/scan_stitch.tcl flow/reset_tree.tcl)
+	$(call input_hash,$@,,$(TOP_BUILD)/pdn.def $(call TOP_STAGE_INPUTS,place) flow/top/scan_stitch.tcl flow/reset_tree.tcl \
+		flow/spares.tcl)
 
 $(TOP_BUILD)/cts.hash: $(TOP_BUILD)/place.odb FORCE
 	$(call input_hash,$@,,$(TOP_BUILD)/place.def $(call TOP_STAGE_INPUTS,cts))
