@@ -11,15 +11,10 @@ set forwarded_ports [get_ports {res_data[*] res_valid res_sof adc_fsync}]
 set_false_path -to $forwarded_ports
 set_false_path -from [get_ports {adc_data[*]}]
 
-# The host outputs drive 5 pF through their pads, and the flow's timing reads them 1.25 ns short at
-# every build, where the sign-off's passes. Repair here cannot close them: it resized the irq flop and
-# left it 560 um from its clock leaf, over the clock slew limit. They are judged at sign-off.
-set_false_path -to [get_ports {spi_miso irq bist_fail}]
-
 # Hold on the extracted wires can come out well below the global-route estimate (a scan path in
 # the sample buffer lost 0.16 ns), so the routed layout gets one more hold repair on them. The
 # parasitics come from the route stage, since extraction here would drop the router's patches.
-read_spef $build/route.spef
+read_corner_parasitics $build/route.spef
 foreach {corner delay} {slow max fast min} {
     puts [format "extracted before repair, %s %s: worst slack %.3f ns, total negative slack %.3f ns" \
         $corner $delay [worst_slack -$delay -corner $corner] [total_negative_slack -$delay -corner $corner]]
@@ -35,8 +30,8 @@ foreach inst [$block getInsts] {
 }
 
 # A gate can also end up over its capacitance limit once its wire is extracted (an inv_1 with 356 fF
-# against 300), so design repair runs again first. Its margins cover the sign-off's slow corner, which
-# scales wire capacitance by about 11% over this extraction.
+# against 300), so design repair runs again first. The slow corner's parasitics carry the sign-off's
+# 12% already, and the margins leave room beyond it.
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
@@ -92,8 +87,11 @@ detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer Metal1 -top_
 write_db $build/eco.odb
 write_def $build/eco.def
 
-# extraction drops the router's patches, so it comes after the database is written
+# Extraction drops the router's patches, so it comes after the database is written. The timer does
+# not take the extraction by itself, so it is written to a SPEF file and read back.
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -allow_connection_faults
+write_spef $build/eco.spef
+read_corner_parasitics $build/eco.spef
 foreach {corner delay} {slow max fast min} {
     puts [format "extracted after repair, %s %s: worst slack %.3f ns, total negative slack %.3f ns" \
         $corner $delay [worst_slack -$delay -corner $corner] [total_negative_slack -$delay -corner $corner]]

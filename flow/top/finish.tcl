@@ -38,8 +38,11 @@ write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_* sg13g2_Filler* sg13g
 
 # extracted timing
 # Each bond pad only abuts its pad cell's pin, which extraction counts as an open on the 40 signal
-# ports, so it is told to keep its result.
+# ports, so it is told to keep its result. The timer does not take the extraction by
+# itself, so it is written to a SPEF file and read back.
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -allow_connection_faults
+write_spef $build/final.spef
+read_corner_parasitics $build/final.spef
 report_design_area
 foreach {corner delay} {slow max fast min} {
     puts [format "extracted, %s %s: worst slack %.3f ns, total negative slack %.3f ns" $corner $delay \

@@ -28,6 +28,58 @@ if {![info exists stage_input]} {
 
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# extracted parasitics
+# Each corner reads the extraction with its capacitance scaled as the sign-off scales it, by 1.12 for
+# maximum RC at the slow corner and 0.88 for minimum RC at the fast one. The nets of the signal ports are
+# left out, so that they are timed by the pad pins and the board load alone, as at sign-off. Extraction
+# counts the bond pad's metal stack as 1.6 pF of wire on each of them. Behind the board's driver on
+# clk_in that added 1.9 ns of clock source delay to every output path, and the host outputs came out
+# 2 ns short of the sign-off.
+set corner_rc_scale [dict create slow 1.12 fast 0.88]
+
+proc read_corner_parasitics {spef} {
+    set source [open $spef]
+    set header {}
+    set nets {}
+    set net {}
+    set port_count 0
+    set started 0
+    while {[gets $source line] >= 0} {
+        if {[string match {\*D_NET *} $line]} {
+            set net [list $line]
+            set port 0
+            set others 0
+            set started 1
+        } elseif {!$started} {
+            lappend header $line
+        } elseif {[llength $net]} {
+            lappend net $line
+            if {[string match {\*P *} $line]} { set port 1 }
+            if {[string match {\*I *} $line] && ![regexp {\*D (sg13g2_IOPad\S+|bondpad_\S+)$} $line]} { set others 1 }
+            if {[string match {\*END*} $line]} {
+                if {$port && $others} { error "$spef: port net [lindex $net 0 1] reaches more than its pad" }
+                if {$port} { incr port_count } else { lappend nets [join $net \n] }
+                set net {}
+            }
+        }
+    }
+    close $source
+    if {![regexp {\*C_UNIT\s+(\S+)\s+(\S+)} [join $header \n] -> unit_value unit]} { error "$spef: no *C_UNIT" }
+    puts "$spef: [llength $nets] nets, $port_count signal port nets left out"
+
+    dict for {corner scale} $::corner_rc_scale {
+        set file [file rootname $spef]_$corner.spef
+        set target [open $file w]
+        foreach line $header {
+            if {[string match {\*C_UNIT*} $line]} { set line "*C_UNIT [expr {$unit_value * $scale}] $unit" }
+            puts $target $line
+        }
+        puts $target [join $nets \n\n]
+        close $target
+        read_spef -corner $corner $file
+    }
+}
+
 # The function mode holds scan_en at 0. The flow frees it, so that its net gets a buffer tree
 # and the shift paths get hold repair.
 proc read_flow_constraints {} {
