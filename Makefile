@@ -2,6 +2,8 @@ include tools/tools.mk
 include flow/top/top.mk
 include tests/ci.mk
 include scripts/checks.mk
+include scripts/spares.mk
+include tests/revision.mk
 include scripts/test.mk
 include flow/handoff.mk
 include scripts/power.mk
@@ -56,7 +58,8 @@ $(LANE_BUILD)/pdn.hash: $(LANE_BUILD)/floorplan.odb FORCE
 	$(call input_hash,$@,,$(LANE_BUILD)/floorplan.def $(call LANE_STAGE_INPUTS,pdn))
 
 $(LANE_BUILD)/place.hash: $(LANE_BUILD)/pdn.odb FORCE
-	$(call input_hash,$@,,$(LANE_BUILD)/pdn.def flow/lane/stitch.tcl flow/reset_tree.tcl $(call LANE_STAGE_INPUTS,place))
+	$(call input_hash,$@,,$(LANE_BUILD)/pdn.def flow/lane/stitch.tcl flow/reset_tree.tcl flow/spares.tcl \
+		$(call LANE_STAGE_INPUTS,place))
 
 $(LANE_BUILD)/cts.hash: $(LANE_BUILD)/place.odb FORCE
 	$(call input_hash,$@,,$(LANE_BUILD)/place.def $(call LANE_STAGE_INPUTS,cts))
@@ -138,6 +141,14 @@ signoff:
 	$(MAKE) check-gating test-gating
 	$(MAKE) bist-test
 	$(MAKE) scan-test
+	$(MAKE) metal-lane
+	$(MAKE) signoff-metal-lane
+	tail -n 1 $(LANE_METAL_BUILD)/signoff.out
+	$(MAKE) metal-top
+	$(MAKE) signoff-metal-top
+	tail -n 1 $(TOP_METAL_BUILD)/signoff.out
+	$(MAKE) check-revision-metal
+	$(MAKE) -j 3 check-antenna-strict check-antenna-strict-lane-metal check-antenna-strict-top-metal
 
 # After a change that moves the figures: both whole sign-offs write theirs to runs/signoff.csv,
 # which is committed with the change.
@@ -147,6 +158,10 @@ record:
 	tail -n 1 $(LANE_BUILD)/signoff.out
 	$(MAKE) finish-top
 	$(MAKE) signoff-top SIGNOFF_FLAGS=--record
+	$(MAKE) metal-lane
+	$(MAKE) signoff-metal-lane SIGNOFF_FLAGS=--record
+	$(MAKE) metal-top
+	$(MAKE) signoff-metal-top SIGNOFF_FLAGS=--record
 
 check-lane: $(LANE_BUILD)/place.odb
 	python3 flow/check_floorplan.py $(LANE_BUILD)/place.def --settings flow/lane/common.tcl
@@ -170,3 +185,5 @@ test-floorplan-check: $(LANE_BUILD)/place.odb
 
 clean-lane:
 	rm -rf $(LANE_BUILD)
+
+include flow/metal/metal.mk

@@ -1,74 +1,7 @@
-include = "signoff/tracker_lane.limits.toml"
+include = ["signoff/tracker_lane.limits.toml", "signoff/tracker_lane.common.toml"]
 design = "designs/tracker_lane.json"
 
 [files]
 synth = "build/tracker_lane/synth.v"
 def = "build/tracker_lane/final.def"
 gds = "build/tracker_lane/final.gds"
-
-
-# lane port budgets, derived in the specification (section Lane port budgets): inputs arrive at 40% of
-# the period and outputs are due at 40%, counted from the mean clock arrival at the lane's registers
-[[timing.port]]
-name = "*"
-modes = ["func", "bist"]
-input_ns = [0.1, 3.478]
-output_ns = [0.0, 5.217]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.1, 16.0]
-output_ns = [0.0, 24.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tracker_lane.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/tracker_lane.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tracker_lane.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan"
-
-# Release 1.2 recovers the lane's wasted power, without spending the setup margin of release 1.1.
-[[goal]]
-figure = "power_mw"
-max = 26.0
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 1.0
