@@ -279,3 +279,43 @@ The plan of release 1.2 was read against the requirements and the project at rel
      - Low
      - None. The register loads as it did in release 1.1, since ``host_rdata`` is a lane output after a write too.
      - ``make check-gating`` counts these edges
+
+Release 1.3: ECO-ready base layers
+==================================
+
+The plan of release 1.3 was read against the requirements and the project at release 1.2 before work began, and gave S1 to S5. Each is fixed in the plan, and each fix has the test or run below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A REV case added as a thirteenth chip bench run breaks the bench's limit of twelve runs, and a REV read added to a locked case changes that case. 0x27 is read by the locked register case, which expects 0 there, as it does at 0x1F, 0x2E, 0x41, 0x45, 0x47, 0x64 and 0x7F.
+     - High
+     - The bench keeps its twelve runs and every locked case stays byte-equal. REV is at 0x30, which no locked case reads or writes. Its case runs as an extra chip bench, and since an extra bench neither counts at a release nor runs on the netlist, an own check reads REV on the final netlist at both corners.
+     - ``signoff run --only lock,design,bench`` and CI's ``ci-model`` (cases regenerated equal to the committed ones); the extra bench in the top's whole sign-off; ``make check-revision`` in ``make checks``
+   * - S2
+     - The top dry run flips REV bit 0, so REV reads 1 while the RTL and the synthesized netlist say 0, and ``rtl``, ``equiv`` and the gate simulation fail by construction. The lane has no REV.
+     - High
+     - The top dry run follows the ECO rule: an RTL and model patch in ``eco/`` (metal revision 1) applied to a copy, with its own sign-off configuration that takes the patched design and its synthesis. The lane dry run wires one spare inverter's input to a functional net and leaves its output open, so the function is unchanged.
+     - Whole sign-offs of ``calendula_metal`` and ``tracker_lane_metal``; ``make check-revision-metal`` reading 0x1301 on the top dry run's netlist
+   * - S3
+     - ``[frozen] layers`` lists layers that must stay unchanged, so listing the rewired metal and via layers fails ``frozen``. The routed repair removes and re-adds fillers and legalizes, which changes the base layers.
+     - High
+     - ``keep`` holds ``base_layers``, ``ports``, ``pins`` and ``outline``. ``layers`` names only TopMetal1, TopMetal2 and their vias. ``start`` is the released final layout. The dry-run stage removes no filler and runs no repair or legalization.
+     - ``frozen`` passing in both dry runs' whole sign-offs
+   * - S4
+     - Spares present before scan insertion are swapped to scan flops, the top's swap stops on a flop with an open output, and the lane's stitch chains every scan flop. ``dont_touch`` on a spare flop stops the tree builder.
+     - Medium
+     - Spares are inserted after the stitch, as plain flops. ``dont_touch`` is set on the combinational spares and ties only, and every spare is fixed in place. A script lists every spare after each stage and fails if one is moved, resized or removed.
+     - ``make check-spares`` on every stage DEF; ``make check-chains`` (chain lengths unchanged, no spare in a chain); the placed-lane floorplan check (every flop but the spares has scan); ``check_setup`` in the lane's placed check and after the top's tree
+   * - S5
+     - A metal-only change that wires a long net into a spare input may break an antenna rule, the flow's only fix is a diode, which is a base-layer cell, and the strict antenna check ran only on the release GDS.
+     - Medium
+     - Every cluster holds two unconnected antenna diodes. The strict antenna check runs on both dry runs' GDS in ``make signoff``.
+     - ``make check-antenna-strict``, ``check-antenna-strict-lane-metal`` and ``check-antenna-strict-top-metal`` in ``make signoff``

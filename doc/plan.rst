@@ -471,9 +471,57 @@ From release 1.3 the host can tell mask sets and metal spins apart by the read-o
 
 Each metal revision bit i has a pair of tie cells, ``u_spi_regs.u_metal_revision.g_bit[i].u_high`` (sg13g2_tiehi) and ``g_bit[i].u_low`` (sg13g2_tielo), placed side by side. Both cells are present whatever the bit's value, and the bit's net is connected to the L_LO pin of the tielo for 0 or to the L_HI pin of the tiehi for 1. A later spin flips a bit by moving that connection from one pin to the other, which touches only metal and via layers. In the RTL the value is the constant ``METAL_REVISION`` in ``spi_regs``, so the matching source change is one line.
 
-One output of every pair is open, and the other is a constant, so synthesis would remove the open cell and could fold the other into the read multiplexer as a constant. The cells' output nets carry a keep attribute in the RTL, and the synthesis script marks the eight cells and their nets dont_touch and stops when it does not find all of them. In the netlist each REV bit then enters the read multiplexer from the net of its tielo, and the four tiehi cells drive nets with no load. The layout must hold the same cells and nets out of repair, because design repair removes a tie cell whose loads a neighbouring tie cell can serve, and it must place each tiehi beside its tielo, because the open tiehi has no connection that pulls it there.
+One output of every pair is open, and the other is a constant, so synthesis would remove the open cell and could fold the other into the read multiplexer as a constant. The cells' output nets carry a keep attribute in the RTL, and the synthesis script marks the eight cells and their nets dont_touch and stops when it does not find all of them. In the netlist each REV bit then enters the read multiplexer from the net of its tielo, and the four tiehi cells drive nets with no load. The top's floorplan stage marks the same cells and nets dont_touch before any repair, because design repair removes a tie cell whose loads a neighbouring tie cell can serve. The placement stage puts each tiehi beside its tielo, at the tielo's place after global placement, and fixes both, because the open tiehi has no connection that pulls it there.
 
 The equivalence checks compare netlists against the RTL that instantiates the same kit cells. Both sides therefore take each bit from the same tie cell rather than from a constant of the source, and a spin that moves a connection and patches ``METAL_REVISION`` keeps the routed netlist and the RTL in step.
+
+Spare cells
+===========
+
+Both levels carry clusters of spare cells, so that a later fix of a register bit and its next-state logic needs new metal and via masks only. A cluster holds the cells below, in two rows of about 25 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Inputs
+   * - ``flop``
+     - sg13g2_dfrbp_1
+     - D and RESET_B low, CLK on the level's clock
+   * - ``mux``
+     - sg13g2_mux2_1
+     - low
+   * - ``xor``
+     - sg13g2_xor2_1
+     - low
+   * - ``aoi``
+     - sg13g2_a21oi_1
+     - high
+   * - ``buffer``
+     - sg13g2_buf_4
+     - high
+   * - ``nand_0``, ``nand_1``
+     - sg13g2_nand2_1
+     - low
+   * - ``nor_0``, ``nor_1``
+     - sg13g2_nor2_1
+     - low
+   * - ``inv_0``, ``inv_1``
+     - sg13g2_inv_1
+     - high
+   * - ``diode_0``, ``diode_1``
+     - sg13g2_antennanp
+     - unconnected
+   * - ``tie_high``, ``tie_low_0``, ``tie_low_1``
+     - sg13g2_tiehi, sg13g2_tielo
+     - none, each driving at most 8 inputs of its own cluster
+
+Instances are named ``spare_NNN_ROLE``, where NNN numbers the clusters of a level. Outputs are left open. The diodes are there because a metal-only change cannot add one, and a new route to a spare input may be long.
+
+The clusters are inserted in the placement stage after the scan stitch (``flow/spares.tcl``), so that neither the scan swap nor the stitch sees them, and the spare flops stay plain flops outside every chain. Each spare flop is a sink of its level's clock tree (the lane's ``clk``, and at the top the net behind the clock root that reaches ``u_lane0/clk``), so the timer sees no unclocked register and a spare flop is ready for use with its clock. Its D and RESET_B are tied low, so it stays reset and toggles nothing but its clock pin. The combinational spares, the ties and the tie nets are dont_touch. The flops are not, because a dont_touch flop stops the tree builder. Every spare is FIRM, so no later stage moves it.
+
+The clusters stand on a regular grid of 130 um over the extent of each level's rows. Each grid point moves to the nearest place where two stacked rows share the cluster's width without a fixed cell or a placement blockage. A point with no such place within one pitch is dropped, and one within half a pitch of a kept cluster merges with it. One more cluster goes to the centre of each group where a fix is likeliest: the lane's control (``u_control``), and the top's SPI registers (``u_spi_regs``) and result port (``u_result_port``). Every placed standard cell must lie within 150 um of a complete cluster, measured Manhattan from the cell's centre to the centre of each cluster cell that completeness needs. ``make check-spares`` checks this on each level's routed DEF and checks after each stage that no spare moved, changed cell or went missing.
 
 Size
 ====
@@ -493,7 +541,7 @@ The lane is sized from its synthesized cell area. At MULT_COUNT 4 the netlist ho
 Chip
 ----
 
-The core outline follows from 53% utilization of the area that the lanes and their 10 um halos leave free. The two lanes take 3,655,496 um2 with their halos. The synthesized top logic with its flops swapped for scan flops is 232,407 um2, of which the result port is 52,536 um2 and the rest 179,871 um2. With 5% for hold cells it needs 460,429 um2 of free area at 53%. The core height is a whole number of 3.78 um rows: 288 for each lane, 11 (41.58 um) for the channel between them, the fewest that give 40 um, and 10 (37.80 um) for the margin above ``u_lane0``, the most that keep the die at 3,070 um. That is 597 rows or 2,256.66 um, so the core width is (3,655,496 + 460,429) / 2,256.66 = 1,823.90 um, which leaves 195.26 um for the columns beside the lanes. The rows of the columns outside the lanes' halos share that width in proportion to the cell area that each column holds once routed. The result port grows far more than the other logic in hold cells, repair and the pad drivers of the result pins: on the first routed layout of this core its cell area was 1.57 times its synthesized area, against 1.15 for the west column's logic. The west column, with the clock root, the ADC receivers, the sample buffer, the SPI registers, BIST and the reset synchronizer, is therefore 135.36 um wide, and the east column, with the result port, 60.00 um. The core is 1,824.00 x 2,256.66 um, 4,116,148 um2, and its lower edge lies on the row grid, 408.24 um above the die's. The floorplan stage computes these figures from the netlist and the lane's LEF.
+The core outline follows from 53% utilization of the area that the lanes and their 10 um halos leave free. The two lanes take 3,655,496 um2 with their halos. The synthesized top logic with its flops swapped for scan flops is 232,407 um2, of which the result port is 52,536 um2 and the rest 179,871 um2. With 5% for hold cells it needs 460,429 um2 of free area at 53%. The core height is a whole number of 3.78 um rows: 288 for each lane, 11 (41.58 um) for the channel between them, the fewest that give 40 um, and 10 (37.80 um) for the margin above ``u_lane0``, the most that keep the die at 3,070 um. That is 597 rows or 2,256.66 um, so the core width is (3,655,496 + 460,429) / 2,256.66 = 1,823.90 um, which leaves 195.26 um for the columns beside the lanes. The rows of the columns outside the lanes' halos share that width in proportion to the cell area that each column holds once routed. The result port grows far more than the other logic in hold cells, repair and the pad drivers of the result pins: on the first routed layout of this core its cell area was 1.57 times its synthesized area, against 1.15 for the west column's logic. The west column, with the clock root, the ADC receivers, the sample buffer, the SPI registers, BIST and the reset synchronizer, is therefore 135.36 um wide, and the east column, with the result port, 60.00 um, which gives a core of 1,824.00 x 2,256.66 um (4,116,148 um2). The floorplan stage computes these figures from the netlist and the lane's LEF. The netlist of release 1.2 gave columns of 136.32 and 60.48 um, and the outline is frozen there: the core is 1,825.44 x 2,256.66 um, 4,119,397 um2, the area of the rows' bounding box, which is the core area that the sign-off reports. Later netlists keep this outline, and the floorplan stage prints the columns that they would need. Its lower edge lies on the row grid, 408.24 um above the die's.
 
 The die is square and follows from the core. Each side outside the core needs 405 um: 70 um of seal ring, 70 um of bond pad, 180 um of pad cell and 85 um for the core ring and the pad wires. The taller core side sets the die at 2,256.66 + 2 x 405 = 3,066.66 um, rounded up to 3,070 um (9,424,900 um2). The pad ring alone would need 2,640 um, set by the 25 east pads at 80 um between two 180 um corners, so the die is limited by the core.
 
