@@ -3,8 +3,8 @@ include flow/top/top.mk
 include tests/ci.mk
 include scripts/checks.mk
 include scripts/spares.mk
-include tests/revision.mk
 include scripts/test.mk
+include tests/revision.mk
 include flow/handoff.mk
 include scripts/power.mk
 include tests/power/gating.mk
