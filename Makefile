@@ -142,9 +142,8 @@ signoff:
 	$(MAKE) bist-test
 	$(MAKE) scan-test
 	$(MAKE) metal-lane
-	$(MAKE) signoff-metal-lane
+	$(MAKE) -j 2 signoff-metal-lane metal-top
 	tail -n 1 $(LANE_METAL_BUILD)/signoff.out
-	$(MAKE) metal-top
 	$(MAKE) signoff-metal-top
 	tail -n 1 $(TOP_METAL_BUILD)/signoff.out
 	$(MAKE) check-revision-metal
