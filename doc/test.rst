@@ -485,6 +485,13 @@ Release 1.2 builds the LOST registers from the RTL and adds clock gates to the l
 
 A full load or unload takes 1,409 cycles (56.4 us at 25 MHz). ``make scan-test`` shifted 3 x 1,409 = 4,227 cycles on every chain and compared 22,561 bits at each corner with routed delays, with no mismatch and no timing violation (127 s of simulation at the slow corner, 124 s at the fast, 4 threads). ``make bist-test`` gave BIST_CYCLES 5,138 at both corners and BIST_FAIL 0x0000 for a good chip, and each of the ten forced read faults set its own BIST_FAIL bit and ``bist_fail`` alone. The read-data flops now sit behind their clock gates, which in BIST take every clock while A_BIST_EN is high.
 
+Release 1.3
+===========
+
+Release 1.3 adds spare cells to both levels and the revision register REV at 0x30 (specification, sections Spare cells and Revision). The spares are inserted after the scan stitch and take no part in scan. Their flops are plain sg13g2_dfrbp_1 cells on the clock tree with D and RESET_B tied low, 63 in each lane and 38 in the top, and they are in no chain. The chains keep the flops and lengths of release 1.2, so the tables and patterns above stand. The spares drive nothing, so neither scan nor BIST tests them, and a metal fix that puts a spare to use must bring its own test of it.
+
+The tester can read REV over SPI to tell mask sets and metal spins apart. Release 1.3 reads 0x1300. ``make check-revision`` reads it on the final netlist with routed delays at the slow and fast corners.
+
 Not covered
 ===========
 
