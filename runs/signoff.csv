@@ -33,6 +33,23 @@ calendula_eco,setup_slack_ns,0.193656
 calendula_eco,synth_cells,7155
 calendula_eco,timed_endpoints,26366
 calendula_eco,wire_length_um,1.74167e+06
+calendula_metal,bench_bist_cycles,5138
+calendula_metal,bench_latency_cycles,69
+calendula_metal,bench_mbins_per_s,26.214
+calendula_metal,cell_area_um2,301548
+calendula_metal,core_area_um2,4.1194e+06
+calendula_metal,die_area_um2,9.4249e+06
+calendula_metal,excepted_endpoints,204
+calendula_metal,exceptions,13
+calendula_metal,hold_slack_ns,0.118395
+calendula_metal,max_delays_ns,8.6956
+calendula_metal,multicycles,15
+calendula_metal,period_ns,8.6956
+calendula_metal,power_mw,59.0627
+calendula_metal,setup_slack_ns,0.226704
+calendula_metal,synth_cells,7161
+calendula_metal,timed_endpoints,26366
+calendula_metal,wire_length_um,1.71535e+06
 tracker_lane,bench_mphasors_per_s,20.162
 tracker_lane,bench_pass_cycles,5182
 tracker_lane,cell_area_um2,512954
