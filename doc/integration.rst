@@ -2,9 +2,9 @@
 Calendula-HPT integration
 =========================
 
-Calendula-HPT is a 3,070 x 3,070 um die in IHP SG13G2 with 60 wire-bonded pads in one ring, a seal ring and metal fill. It runs from one 115 MHz clock on ``clk_in``, receives eight serial ADCs on the west side, streams results on a 16-bit source-synchronous port on the east side and is configured over SPI on the north side. The core is 1,824.00 x 2,256.66 um in 597 rows (Calendula-HPT specification, section Floorplan), where release 1.0 had 1,823.52 x 2,252.88 um in 596 rows. The core holds two hardened ``tracker_lane`` blocks of 1,628.64 x 1,088.64 um, each placed from the same layout. The pins and registers are defined in the interface manual (Calendula-HPT interface), and every pad's number, cell and bond-pad centre is in the Pad list, which is generated from the final layout together with its bonding diagram.
+Calendula-HPT is a 3,070 x 3,070 um die in IHP SG13G2 with 60 wire-bonded pads in one ring, a seal ring and metal fill. It runs from one 115 MHz clock on ``clk_in``, receives eight serial ADCs on the west side, streams results on a 16-bit source-synchronous port on the east side and is configured over SPI on the north side. The core is 1,825.44 x 2,256.66 um in 597 rows, 4,119,397 um2 (``make signoff`` of commit b63803f, top whole sign-off). This is the outline that release 1.2's netlist gave, and it stays frozen (Calendula-HPT specification, section Floorplan, which also relates it to the 1,824.00 um of the sizing). The core holds two hardened ``tracker_lane`` blocks of 1,628.64 x 1,088.64 um, each placed from the same layout. Both levels carry spare cells for fixes in metal alone, and the register REV tells the base-layer and metal revision apart (section Spare cells and metal revision). The pins and registers are defined in the interface manual (Calendula-HPT interface), and every pad's number, cell and bond-pad centre is in the Pad list, which is generated from the final layout together with its bonding diagram.
 
-Figures in this manual come from the whole sign-off runs of both levels and from the reports of those runs, and each figure names its run. Section Power and section Release 1.2 give release 1.2's figures. The other sections come from ``make signoff`` of commit 7039069, which is release 1.0.1, run as one target on a fresh clone with an empty build folder. Its lane and top whole sign-offs passed, and so did the project's own checks (``make checks``) that it runs after them. ``signoff run --release`` then passed at both levels on the same build. Release 1.0 (``make signoff`` of commit c09e0ff) and the runs before it are no longer the source of any figure. The runs are described in section Sign-off. A figure marked as an estimate rests on an abstract view of the lane or on the typical corner alone.
+Every figure in this manual comes from release 1.3's run, ``make signoff`` of commit b63803f, run as one target on a fresh clone with an empty build folder. The figures are taken from its lane and top whole sign-offs and from the project's own checks (``make checks``) that it runs after them, and each names the run it comes from. The target also runs the tests on the routed netlists and the metal-only dry runs with their own whole sign-offs, and ``signoff run --release`` runs at both levels on the same build afterwards. These runs and their verdicts are listed in section Sign-off. Section Earlier releases says what the releases before it changed, and their figures stand in their run records. A figure marked as an estimate rests on an abstract view of the lane or on the typical corner alone.
 
 Supplies
 ========
@@ -45,7 +45,7 @@ The ranges are those of the three sign-off corners: slow at 1.08 V, 3.0 V and 12
 Power
 -----
 
-Power was measured on the testbench's ``workload`` test, which runs the chip for 1.80 ms in the function mode, at the typical corner. Activity comes from a simulation without cell delays, so glitch power is left out. Each lane is counted with the figure of its own whole run, because the top sees it as a black box. The lane's run measures the lane's power on the ``workload`` test of ``lane_tb`` (section Sign-off), which runs for 0.94 ms with a pass every 8,984 cycles, as frames arrive in the chip. The figures are estimates, from ``make signoff`` of commit 9144a79 on a fresh clone (release 1.2), lane and top whole sign-offs.
+Power was measured on the testbench's ``workload`` test, which runs the chip for 1.80 ms in the function mode, at the typical corner. Activity comes from a simulation without cell delays, so glitch power is left out. Each lane is counted with the figure of its own whole run, because the top sees it as a black box. The lane's run measures the lane's power on the ``workload`` test of ``lane_tb`` (section Sign-off), which runs for 0.94 ms with a pass every 8,984 cycles, as frames arrive in the chip. The figures are estimates, from the lane and top whole sign-offs of ``make signoff`` of commit b63803f.
 
 .. list-table::
    :header-rows: 1
@@ -53,23 +53,23 @@ Power was measured on the testbench's ``workload`` test, which runs the chip for
    * - Part
      - Power (mW)
    * - Chip total
-     - 57.84
-   * - Two lanes, 18.85 mW each
-     - 37.69
+     - 59.06
+   * - Two lanes, 19.25 mW each
+     - 38.50
    * - Pad cells
      - 16.22
-   * - Top clock network (tree and gates)
-     - 1.90
-   * - Top registers
-     - 1.92
+   * - Top clock network (tree, clock gates and delay buffers)
+     - 2.07
+   * - Top registers, spare flops included
+     - 2.16
    * - Top combinational logic
      - 0.11
    * - Leakage of the top, of one lane
      - 0.004, 0.008
 
-The workload takes 104.1 uJ. The run does not divide the pad power between VDD and IOVDD. Without the pad cells the chip takes 41.6 mW, about 35 mA from VDD at 1.2 V.
+The workload takes 106.4 uJ. The run does not divide the pad power between VDD and IOVDD. Without the pad cells the chip takes 42.8 mW, about 36 mA from VDD at 1.2 V. The top's 38 spare flops take 0.234 mW of the top's register power (section Spare cells and metal revision).
 
-Since release 1.2 the lanes gate the clocks of their occasional registers (specification, section Clocks, resets and modes). The lane's power splits as follows, by the sums of ``make power-units`` over the lane run's instances. The datapath's multipliers and their pipeline take most of it during passes. A stopped lane with its clock running takes about 2.6 mW (``make power-idle``, a diagnosis outside the sign-off).
+Since release 1.2 the lanes gate the clocks of their occasional registers (specification, section Clocks, resets and modes). The lane's power splits as follows, by the sums of scripts/power_units.py over the lane run's power/instances.tsv, with the spare cells taken out of the units that hold them. The datapath's multipliers and their pipeline take most of it during passes. ``make power-idle`` gives the power of a stopped lane with its clock running, as a diagnosis outside the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -77,29 +77,31 @@ Since release 1.2 the lanes gate the clocks of their occasional registers (speci
    * - Part of one lane
      - Power (mW)
    * - Datapath registers (multipliers, pass pipeline, hold lines)
-     - 6.90
+     - 6.92
    * - Synthesized logic (multipliers, sums, decode)
-     - 4.43
+     - 4.21
    * - Clock tree
-     - 3.36
+     - 3.55
    * - Repair, hold and port buffers
-     - 0.86
+     - 0.89
    * - Input registers (configuration, sample, window fields)
-     - 0.67
+     - 0.66
+   * - Five SRAMs
+     - 0.65
    * - Macro interface registers
      - 0.63
    * - Divider registers
-     - 0.51
+     - 0.52
    * - Control registers, kept values among them
      - 0.50
-   * - Five SRAMs
-     - 0.65
-   * - Clock gates
-     - 0.15
+   * - Spare cells (the clock pins of 63 spare flops)
+     - 0.39
    * - BIST and window registers
      - 0.18
+   * - Clock gates
+     - 0.14
    * - Total
-     - 18.85
+     - 19.25
 
 Static IR drop was analysed with ideal supplies at the pads. The pads' own current is left out, and IOVDD and IOVSS are not analysed.
 
@@ -111,16 +113,16 @@ Static IR drop was analysed with ideal supplies at the pads. The pads' own curre
      - VSS
      - Limit
    * - Top
-     - 0.717%
-     - 1.013% (12.2 mV)
+     - 0.734%
+     - 1.036% (12.4 mV)
      - 1.5%
    * - Lane
-     - 0.028%
-     - 0.031% (0.37 mV)
+     - 0.043%
+     - 0.036% (0.43 mV)
      - 1.5%
    * - Sum of both levels (estimate, as ``make checks`` adds them)
-     - 0.745%
-     - 1.044%
+     - 0.777%
+     - 1.071%
      - 3%
 
 Clocks
@@ -148,25 +150,40 @@ Every register and macro runs on ``clk``, which enters on ``clk_in``. The two ot
      - 17.391 ns, ``clk`` / 2
      - result pins change at its falling edge and are sampled at its rising edge
 
-The constraints reserve 0.3 ns of setup and 0.05 ns of hold uncertainty on every clock for jitter and skew, and derate cell and wire delays by 5% either way. The clock reaches the registers 2.83 ns (slow), 1.79 ns (typical) and 1.20 ns (fast) after ``clk_in`` on average, with at most 0.125 ns spread over the registers that serve the pins (``make signoff`` of commit 7039069, top whole sign-off).
+The constraints reserve 0.3 ns of setup and 0.05 ns of hold uncertainty on every clock for jitter and skew, and derate cell and wire delays by 5% either way. The clock reaches the registers 2.90 ns (slow), 1.84 ns (typical) and 1.24 ns (fast) on average after the edge that the board's driver (sg13g2_buf_4, section Pad cells) launches into ``clk_in``, whose edge reaches the pin after 0.30 ns, 0.19 ns and 0.12 ns on the late path. The registers that serve the pins are clocked within 0.117 ns of that mean, and within 0.144 ns in scan shift (``make signoff`` of commit b63803f, top whole sign-off).
 
-The forwarded clocks leave through their own registers and pad cells. Their delay from ``clk_in`` at the pins, on the late path with the 5% derate, is given below (``make signoff`` of commit 7039069, top whole sign-off). The board timing of both interfaces is referred to these pins, not to ``clk_in``.
+The forwarded clocks leave through their own registers and pad cells. Their delay from the rising edge at the ``clk_in`` pin to the edge at their own pin is given below for the early and the late path, each with the 5% derate (``make signoff`` of commit b63803f, top whole sign-off, path reports of the function mode). The board timing of both interfaces is referred to these pins, not to ``clk_in``.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge at the pin
+     - Path
      - Slow (ns)
      - Typical (ns)
      - Fast (ns)
    * - ``adc_sclk`` rising, after ``clk_in`` rising
+     - early
      - 6.67
      - 4.07
      - 2.76
+   * - ``adc_sclk`` rising, after ``clk_in`` rising
+     - late
+     - 7.43
+     - 4.54
+     - 3.07
    * - ``res_clk`` falling, after ``clk_in`` rising
-     - 6.84
-     - 4.07
-     - 2.73
+     - early
+     - 7.14
+     - 4.25
+     - 2.84
+   * - ``res_clk`` falling, after ``clk_in`` rising
+     - late
+     - 7.90
+     - 4.70
+     - 3.14
+
+Each lane's clock reaches its registers through 55 clock gates. The top delays each lane's clock pin by four buffers (sg13g2_buf_16) after its tree, so that the lane's port registers meet the top's registers at the lanes (specification, section Top clock tree). It delays the clock of the ``res_clk`` flop by one buffer (sg13g2_buf_4) in the same way, so that this flop is clocked no earlier than the latest result flop. These counts are those of the routed netlists of both whole sign-offs. A wrapper that instantiates the lane elsewhere must balance its clock pin in the same way. The lane's Liberty views give its tree's latest insertion delay, and the lane's port registers are clocked 0.19 ns (slow) to 0.05 ns (fast) earlier than that on average (``make checks`` of commit b63803f, clock tree check).
 
 Reset
 =====
@@ -183,13 +200,13 @@ The synchronized reset reaches the reset pins of the top's registers through a b
      - Removal slack (ns)
      - Run
    * - Top registers, worst corner
-     - 3.49 (slow)
-     - 1.11 (fast)
-     - ``make signoff`` of commit 7039069, top whole sign-off
+     - 4.46 (slow)
+     - 0.97 (fast)
+     - ``make signoff`` of commit b63803f, top whole sign-off
    * - Lane registers from the lane's ``rst_n`` pin, worst corner
-     - 1.19 (slow)
-     - 0.24 (fast)
-     - ``make signoff`` of commit 7039069, lane whole sign-off
+     - 2.85 (slow)
+     - 0.50 (fast)
+     - ``make signoff`` of commit b63803f, lane whole sign-off
 
 In scan shift (``test_mode`` = 1) the synchronizer is bypassed and the pin drives the internal reset directly. In function and BIST, ``test_mode`` and ``scan_en`` must be held low.
 
@@ -206,18 +223,18 @@ Each ADC k receives ``adc_sclk`` and ``adc_fsync`` and returns its serial data o
      - Margin at sign-off
    * - ``adc_data`` valid after ``adc_sclk`` rises at its pin, earliest
      - 4.0 ns
-     - 6.18 ns
+     - 5.96 ns
    * - ``adc_data`` valid after ``adc_sclk`` rises at its pin, latest
      - 14.0 ns
-     - 3.66 ns
+     - 3.76 ns
    * - ``adc_fsync`` setup and hold at the ADC, around the ``adc_sclk`` rise
      - 5.0 ns each
-     - 28.7 ns
+     - 28.8 ns
    * - Load on ``adc_sclk`` and ``adc_fsync``
      - 5 pF
      -
 
-The data window includes the ADC's clock-to-output and the board's delay in both directions. ``adc_fsync`` is launched at the ``clk`` edge that lowers ``adc_sclk``, half an ``adc_sclk`` period ahead of the edge that samples it. The margins are the worst over the three corners in the function mode (``make signoff`` of commit 7039069, top whole sign-off). The worst data paths end at the lanes' scan inputs, which the top times by the lane's Liberty view, so the data margins are estimates. The flat timing check across both levels (``make checks`` of commit 7039069) passes in every mode.
+The data window includes the ADC's clock-to-output and the board's delay in both directions. ``adc_fsync`` is launched at the ``clk`` edge that lowers ``adc_sclk``, half an ``adc_sclk`` period ahead of the edge that samples it. The margins are the worst over the three corners in the function mode (``make signoff`` of commit b63803f, top whole sign-off). The worst data paths end at the lanes' scan inputs (``adc_data[4]`` into ``u_lane1`` at the slow corner for the late side, ``adc_data[3]`` into ``u_lane0`` at the fast corner for the early side), which the top times by the lane's Liberty view, so the data margins are estimates. The flat timing check across both levels (``make checks`` of commit b63803f) passes in every mode at the slow and fast corners.
 
 Result port
 ===========
@@ -235,28 +252,28 @@ At the pins every data transition lies within 1.5 ns of the falling edge of ``re
      - Pin and corner
    * - Latest transition after ``res_clk`` falls
      - 1.5 ns
-     - 1.25 ns (0.249 ns margin)
-     - ``res_data[4]``, slow
+     - 1.27 ns (0.227 ns margin)
+     - ``res_data[13]``, slow
    * - Earliest transition before ``res_clk`` falls
      - 1.5 ns
-     - 0.56 ns (0.938 ns margin)
-     - ``res_data[11]``, slow
+     - 1.18 ns (0.315 ns margin)
+     - ``res_data[8]``, slow
 
-These figures are those of the function and BIST modes (``make signoff`` of commit 7039069, top whole sign-off). They rest on the 30 mA pad cells driving 10 pF, which lies above the cells' own Liberty limit (section Pad cells).
+These figures are those of the function and BIST modes (``make signoff`` of commit b63803f, top whole sign-off). They rest on the 30 mA pad cells driving 10 pF, which lies above the cells' own Liberty limit (section Pad cells).
 
 SPI and status pins
 ===================
 
-The SPI slave uses mode 0 at up to 10 MHz, with the transactions and registers of the interface manual. ``spi_sck``, ``spi_cs_n``, ``spi_mosi`` and ``sample_tick`` are asynchronous to ``clk`` and are oversampled through two-stage synchronizers. The path from each of these pins to its first synchronizer stage is bounded by one ``clk`` period, with at least 6.95 ns to spare (``make signoff`` of commit 7039069, top whole sign-off).
+The SPI slave uses mode 0 at up to 10 MHz, with the transactions and registers of the interface manual. ``spi_sck``, ``spi_cs_n``, ``spi_mosi`` and ``sample_tick`` are asynchronous to ``clk`` and are oversampled through two-stage synchronizers. The path from each of these pins to its first synchronizer stage is bounded by one ``clk`` period, with at least 6.97 ns to spare (``make signoff`` of commit b63803f, top whole sign-off).
 
 ``spi_mosi`` passes a synchronizer of the same depth as ``spi_sck`` and is taken at the ``clk`` edge that first sees ``spi_sck`` high. It must therefore be stable from one ``clk`` period before each rising edge of ``spi_sck`` to two periods after it (8.7 ns and 17.4 ns at the pins). ``spi_miso`` changes within three ``clk`` cycles of the falling edge of ``spi_sck``, and reaches its pin within the following cycle, so it is valid at most 34.8 ns after that edge. At 10 MHz the host samples it 50 ns after the edge, which leaves 15.2 ns for the board and the host's setup. A rising edge of ``sample_tick`` is seen when the pin stays high and then low for at least two ``clk`` periods each. These figures follow from the design and are not checked by the sign-off, whose crossing check judges the synchronizers' structure only.
 
-``irq`` and ``bist_fail`` are registered sticky flags. These two pins and ``spi_miso`` settle within the ``clk`` period that launches them, into 5 pF, with at least 0.81 ns to spare (``make signoff`` of commit 7039069, top whole sign-off).
+``irq`` and ``bist_fail`` are registered sticky flags. These two pins and ``spi_miso`` settle within the ``clk`` period that launches them, into 5 pF, with at least 0.86 ns to spare (``irq`` at the slow corner, ``make signoff`` of commit b63803f, top whole sign-off).
 
 Scan test
 =========
 
-With ``test_mode`` and ``scan_en`` high and ``clk_in`` at 25 MHz, the eight scan chains shift from ``adc_data[7:0]`` to ``res_data[7:0]``. The tester must hold each scan input for 4 ns after the rising edge of ``clk_in`` and present it within 16 ns (40% of the cycle) of that edge. The scan outputs, ``adc_fsync`` and the result pins are valid within 24 ns of the edge, which leaves the tester 16 ns, and ``spi_miso``, ``irq`` and ``bist_fail`` within 30 ns. The chains are 1,404 to 1,406 flops long (``make checks`` of commit 7039069, on the netlists of its sign-off runs).
+With ``test_mode`` and ``scan_en`` high and ``clk_in`` at 25 MHz, the eight scan chains shift from ``adc_data[7:0]`` to ``res_data[7:0]``. The tester must hold each scan input for 4 ns after the rising edge of ``clk_in`` and present it within 16 ns (40% of the cycle) of that edge. The scan outputs, ``adc_fsync`` and the result pins are valid within 24 ns of the edge, which leaves the tester 16 ns, and ``spi_miso``, ``irq`` and ``bist_fail`` within 30 ns. The chains are 1,407 to 1,409 flops long, 11,263 scan flops in all (``make checks`` of commit b63803f, on the netlists of its sign-off runs). The spare flops are in no chain (section Spare cells and metal revision).
 
 Pad cells
 =========
@@ -289,10 +306,93 @@ All signal pads are cells of the kit's sg13g2_io library. The supply pads are sg
 
 The board loads lie above the output cells' Liberty capacitance limits at the slow and typical corners (and at every corner for the result group), though inside the range of their delay tables. The sign-off therefore holds the output pins' load to the table range and does not judge their slew. A board design should check the edge rates of these pins with its own model of the pad cells.
 
+Spare cells and metal revision
+==============================
+
+Both levels carry clusters of spare cells, so that a later fix of a register bit and its next-state logic needs new metal and via masks only. Every cluster holds the same 16 cells in two rows about 25 um wide, and the chip holds 2,624 spare cells in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Inputs as built
+   * - ``flop``
+     - sg13g2_dfrbp_1
+     - D and RESET_B low, CLK on the level's clock tree
+   * - ``mux``
+     - sg13g2_mux2_1
+     - low
+   * - ``xor``
+     - sg13g2_xor2_1
+     - low
+   * - ``aoi``
+     - sg13g2_a21oi_1
+     - high
+   * - ``buffer``
+     - sg13g2_buf_4
+     - high
+   * - ``nand_0``, ``nand_1``
+     - sg13g2_nand2_1
+     - low
+   * - ``nor_0``, ``nor_1``
+     - sg13g2_nor2_1
+     - low
+   * - ``inv_0``, ``inv_1``
+     - sg13g2_inv_1
+     - high
+   * - ``diode_0``, ``diode_1``
+     - sg13g2_antennanp
+     - unconnected
+   * - ``tie_high``, ``tie_low_0``, ``tie_low_1``
+     - sg13g2_tiehi, sg13g2_tielo
+     - none, each driving at most eight inputs of its own cluster
+
+The clusters stand on a 130 um grid over each level's rows, with one more at the centre of each group where a fix is likeliest (specification, section Spare cells). Every placed standard cell lies within 150 um of a complete cluster, measured Manhattan from the cell's centre to the centre of each cluster cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Worst distance from a placed cell
+     - Run
+   * - ``tracker_lane``, each of the two
+     - 63
+     - 1,008
+     - 137.22 um
+     - ``make checks`` of commit b63803f, spare coverage on the routed DEF
+   * - ``calendula``
+     - 38
+     - 608
+     - 144.48 um
+     - ``make checks`` of commit b63803f, spare coverage on the routed DEF
+
+Spare instances are named ``spare_NNN_ROLE``, where NNN numbers the clusters of a level, and every spare is placed fixed. The ties, the combinational spares and the tie nets are dont_touch. The spare flops are not, because the clock tree must reach them. They are sinks of the lane's ``clk`` and of the top's clock behind its root, so a spare flop is ready for use with its clock. Each spare flop is held in reset with D and RESET_B tied low and stands outside every scan chain, so neither scan nor BIST tests the spares. Every spare output is left open. The two diodes of a cluster are connected to nothing, because a metal-only change cannot add a diode and a new route to a spare input may be long enough to need one.
+
+The hand-off lists each level's spares as its final layout holds them, in tracker_lane_spares.txt and calendula_spares.txt (section Hand-off views). Each line gives the instance, its master, its placement origin x and y in um, its orientation, its cluster and its role. The lane's list is in the lane's own coordinates. ``u_lane0`` and ``u_lane1`` are placed unrotated with their origins at (758.40, 1,538.46) and (758.40, 408.24) um in the chip (top whole sign-off, layout/final.def).
+
+The spares cost power. In the lane's whole sign-off they take 0.389 mW of each lane, all of it in the clock pins of the 63 spare flops, and in the top's whole sign-off 0.234 mW. The combinational spares draw leakage only.
+
+Metal revision
+--------------
+
+REV (0x30) reads the base-layer revision 0x13 in bits 15:8 and the metal revision in bits 3:0, which is 0 in release 1.3 (interface manual, section Revision). Each metal revision bit i is set by a pair of tie cells placed side by side in the top, ``u_spi_regs.u_metal_revision.g_bit[i].u_low`` (sg13g2_tielo) and ``g_bit[i].u_high`` (sg13g2_tiehi). For 0 the bit's net is driven from the L_LO pin of ``u_low``. A spin sets the bit to 1 by moving that net to the L_HI pin of ``u_high`` beside it, which changes metal and via layers only. The RTL holds the value as ``METAL_REVISION`` in ``spi_regs``, and the spin changes that line with the tie (eco/metal_revision_rtl.patch in the dry run), so that the equivalence checks compare like with like.
+
+Every metal spin raises the metal revision, including a spin that changes only the lane. The tie pairs sit in the top, so such a spin also changes the top's metal. The lane is one layout placed twice, so a metal change to the lane's masks changes ``u_lane0`` and ``u_lane1`` alike, and both lanes get the same fix.
+
+Metal spins
+-----------
+
+A metal spin is built and checked in the metal ECO stage of the flow, which starts from a copy of the released routed database of its level and leaves the release's own build alone. The change itself is a script of the stage (flow/metal/lane.tcl and flow/metal/top.tcl for the dry runs below), which edits the copy and routes the changed nets again (``make metal-lane``, ``make metal-top``). Changes to the RTL and the model are patches in eco/, applied to a copy of the sources, and the patched top is synthesized again with the release's settings for the equivalence checks. Each level's spin has its own sign-off configuration (signoff/tracker_lane_metal.toml, signoff/calendula_metal.toml), whose ``[frozen]`` table compares the spin with the released layout. It keeps the base layers, the ports, the pins and the outline, and the layers TopMetal1, TopMetal2, TopVia1 and TopVia2, and it counts the cells added, removed, resized or moved and the nets routed again. The strict antenna check runs on the spin's GDS (``make check-antenna-strict-lane-metal``, ``make check-antenna-strict-top-metal``).
+
+Release 1.3 tries the stage on two dry runs, which are signed off but not released, since the hand-off takes the base layouts. On a copy of the routed lane the input of the spare inverter nearest ``u_control`` joins the output of a control register nearby, and its own output stays open. On a copy of the routed top bit 0 of the metal revision moves from its tielo to its tiehi, so REV reads 0x1301, which ``make check-revision-metal`` reads on the spin's signed-off netlist. The frozen check of the lane's dry run found the kept layers, ports, pins and outline unchanged, no cell added, removed, resized or moved, and 4 nets routed again (its whole sign-off in ``make signoff`` of commit b63803f). Their verdicts are in section Sign-off.
+
 Sign-off
 ========
 
-Each level has its own whole sign-off run. The top sees each lane as a black box with the lane's LEF, Liberty views and GDS, and reads the lane's run for what lies inside it. Its levels check passes only if the lane's run has passed. The kit's pad cells, bond pads and SRAMs are checked as black boxes. From release 1.0.1 on, the lane's bench is ``lane_tb``, a self-checking testbench of the lane's ports, in every run of the lane, releases included. Its ``workload`` run starts a pass every 8,984 cycles, as frames arrive in the chip, and gives the lane's power. After the whole runs, ``signoff run --release`` was run at both levels on the same build, each in an output folder of its own.
+Each level has its own whole sign-off run. The top sees each lane as a black box with the lane's LEF, Liberty views and GDS, and reads the lane's run for what lies inside it. Its levels check passes only if the lane's run has passed. The kit's pad cells, bond pads and SRAMs are checked as black boxes. From release 1.0.1 on, the lane's bench is ``lane_tb``, a self-checking testbench of the lane's ports, in every run of the lane, releases included. Its ``workload`` run starts a pass every 8,984 cycles, as frames arrive in the chip, and gives the lane's power. After the whole runs, ``signoff run --release`` runs at both levels on the same build, each in an output folder of its own. The dry runs of section Metal spins have whole sign-offs of their own, whose frozen check compares them with the released layouts.
 
 .. list-table::
    :header-rows: 1
@@ -300,61 +400,82 @@ Each level has its own whole sign-off run. The top sees each lane as a black box
    * - Run
      - Verdict
      - Covers
-   * - ``make signoff`` of commit 7039069, lane whole sign-off
+   * - ``make signoff`` of commit b63803f, lane whole sign-off
      - PASS
-     - the lane's bench ``lane_tb``, coverage and mutants, equivalence and gate-level simulation of the routed netlist, timing in three modes at three corners against the lane port budgets, electrical and clock checks, static IR drop, DRC without density, LVS, antennas, power and the comparison of its figures with the recorded ones
-   * - ``make signoff`` of commit 7039069, top whole sign-off
+     - the lane's bench ``lane_tb``, coverage and mutants, equivalence and gate-level simulation of the routed netlist, timing in three modes at three corners against the lane port budgets, electrical and clock checks, static IR drop, DRC without density, LVS, antennas, power and the comparison of its figures with the recorded ones (30 checks)
+   * - ``make signoff`` of commit b63803f, top whole sign-off
      - PASS
      - the chip's bench, coverage and mutants, equivalence and gate-level simulation, timing of every pin in three modes at three corners with the lanes by their Liberty views, electrical and clock checks, static IR drop, DRC of the whole die with fill, seal ring and density, LVS, antennas, power, the levels check and the comparison of its figures with the recorded ones
-   * - ``signoff run --release`` of the lane on the build of ``make signoff`` of commit 7039069
+   * - ``signoff run --release`` of the lane on the build of ``make signoff`` of commit b63803f
      - PASS
-     - the checks of the lane whole sign-off (30 passed), mutants judged on ``lane_tb``, DRC without the kit's extra rules
-   * - ``signoff run --release`` of the top on the build of ``make signoff`` of commit 7039069
+     - the checks of the lane whole sign-off, mutants judged on ``lane_tb``, DRC without the kit's extra rules
+   * - ``signoff run --release`` of the top on the build of ``make signoff`` of commit b63803f
      - PASS
-     - the checks of the top whole sign-off (31 passed), DRC without the kit's extra rules
-   * - project's own checks, ``make checks`` of commit 7039069
+     - the checks of the top whole sign-off, DRC without the kit's extra rules
+   * - ``make signoff`` of commit b63803f, whole sign-off of the lane's dry run (signoff/tracker_lane_metal.toml)
      - PASS
-     - the SRAM pin rule, chain lengths, scan shift of all eight chains, flat timing across both levels (setup 0.242 ns, hold 0.095 ns), the clock trees of both levels at the slow and fast corners (top insertion delay 2.655 ns, boundary offset -0.090 ns at the slow corner), the IR sum and the lane's utilization
+     - the checks of the lane whole sign-off on the changed lane, and the frozen check against the released lane
+   * - ``make signoff`` of commit b63803f, whole sign-off of the top's dry run (signoff/calendula_metal.toml)
+     - PASS
+     - the checks of the top whole sign-off on the changed top against the patched sources, the chip bench's revision case, and the frozen check against the released top
+   * - ``make check-revision-metal`` in ``make signoff`` of commit b63803f
+     - PASS
+     - REV read over SPI as 0x1301 on the netlist of the top dry run's sign-off, with routed delays at the slow and fast corners
+   * - project's own checks, ``make checks`` of commit b63803f
+     - PASS
+     - the SRAM pin rule, chain lengths, scan shift of all eight chains, flat timing across both levels (setup 0.187 ns, hold 0.040 ns), the clock trees of both levels at the slow and fast corners (top insertion delay 2.739 ns, boundary offset 0.072 ns at the slow corner), the IR sum, the lane's utilization, the spare lists of every stage and the spare coverage of both levels, and REV read as 0x1300 on the final top netlist with routed delays at the slow and fast corners
+   * - strict antenna check of the release's chip GDS, ``make check-antenna-strict`` in ``make signoff`` of commit b63803f
+     - PASS
+     - the kit's antenna deck with protection counted only from diffusion joined at or below each layer, over the whole chip with the lanes
+   * - strict antenna check of the lane dry run's GDS, ``make check-antenna-strict-lane-metal``
+     - PASS
+     - the same deck on the changed lane
+   * - strict antenna check of the top dry run's GDS, ``make check-antenna-strict-top-metal``
+     - PASS
+     - the same deck on the changed chip
+   * - ``make signoff`` of commit b63803f as one target from a clean build folder
+     - PASS
+     - the builds and whole sign-offs of both levels, ``make checks``, the clock-gate check, the BIST and scan tests on the routed netlists, both dry runs with their sign-offs, the REV read of the top dry run and the three strict antenna checks, in that order, stopping at the first step that fails
 
-The earlier top whole sign-off (commit 57dbe31) was OPEN on its mutant bar and on the levels check. In ``make signoff`` of commit 7039069 the chip's bench catches 26 of the top's 30 mutants and the lane's run passes, so both checks pass. Release 1.0's lane release run failed its mutant bar because it judged the chip bench alone, which caught 25 of 30. The lane release run of release 1.0.1 passed, with ``lane_tb`` catching 27 of 30 mutants and 17 of 20 in control. The figures of the runs are given below.
+The figures of the whole runs are given below.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Lane, ``make signoff`` of commit 7039069
-     - Top, ``make signoff`` of commit 7039069
+     - Lane, ``make signoff`` of commit b63803f
+     - Top, ``make signoff`` of commit b63803f
    * - Worst setup-type slack at the slow, typical and fast corners, function and BIST (ns)
-     - 1.194, 2.257 and 2.606
-     - 0.249, 0.409 and 0.536
+     - 1.359, 2.306 and 2.626
+     - 0.227, 0.421 and 0.555
    * - Worst hold slack at the slow, typical and fast corners, function and BIST (ns)
-     - 0.326, 0.193 and 0.104
-     - 0.364, 0.215 and 0.125
+     - 0.204, 0.112 and 0.053
+     - 0.315, 0.218 and 0.118
    * - Worst setup and hold slack in scan shift (ns)
-     - 14.153 and 0.104
-     - 6.959 and 0.125
+     - 14.226 and 0.053
+     - 6.978 and 0.118
    * - Power at the typical corner (estimate)
-     - 30.09 mW
-     - 80.16 mW for the chip
+     - 19.25 mW
+     - 59.06 mW for the chip
    * - Static IR drop, VDD and VSS
-     - 0.051% and 0.032%
-     - 1.133% and 1.277%
+     - 0.043% and 0.036%
+     - 0.734% and 1.036%
    * - Mutants caught, all and control (bars 26 of 30 and 14 of 20)
      - 27 of 30 and 17 of 20 by ``lane_tb``
-     - 26 of 30 and 18 of 20 by the chip's bench
+     - 27 of 30 and 19 of 20 by the chip's bench
    * - Line and branch coverage
      - 100% and 100%
      - 100% and 100%
    * - Lane utilization by the sizing rule, on the floorplan
-     - 52.9% (53% with 52 to 54% allowed)
+     - 48.5% (53% with 52 to 54% allowed)
      -
 
-Each release run gave the same figures as the whole run of its level, the RTL simulation time aside. At the slow corner the lane's worst setup-type check is the recovery of its registers from ``rst_n``, and the top's is the late side of the result window. The sizing rule takes the floorplan's cells with their scan flops and 5% for hold cells against the lane's free area (Calendula-HPT specification, section Floorplan). In ``make checks`` of commit 7039069 the utilization check also reports 54.3% once placed and 56.5% once routed, without judging them.
+At the slow corner the lane's worst setup-type check is a register path of the datapath, from a multiplier's product register, and the top's is the late side of the result window. The sizing rule takes the floorplan's cells with their scan flops and 5% for hold cells against the lane's free area (Calendula-HPT specification, section Floorplan). The lane's outline was fixed at RTL freeze for a larger netlist, so the rule now gives less than its window, and the check passes the frozen outline with a note. In ``make checks`` of commit b63803f the utilization check also reports 51.2% once placed and 55.0% once routed, without judging them.
 
 Not signed off
 --------------
 
-The sign-off has no open items, and its list of them (signoff/pending) is empty. The rows below are limits of what the runs check, and the last row gives how far ``make signoff`` ran as one target.
+The sign-off has no open items, and its list of them (signoff/pending) is empty. The rows below are limits of what the runs check.
 
 .. list-table::
    :header-rows: 1
@@ -364,21 +485,21 @@ The sign-off has no open items, and its list of them (signoff/pending) is empty.
      - Limit
      - Run
    * - Lane utilization once placed and routed
-     - 54.3% and 56.5%, reported and not judged
+     - 51.2% and 55.0%, reported and not judged
      - judged on the floorplan only
-     - ``make checks`` of commit 7039069
+     - ``make checks`` of commit b63803f
    * - Output pad load and slew
      - 5 pF and 10 pF, slew not judged
      - 2.10 to 9.69 pF in the Liberty
-     - ``make signoff`` of commit 7039069, top whole sign-off
+     - ``make signoff`` of commit b63803f, top whole sign-off
    * - IR drop on IOVDD and IOVSS, and the pads' own current
      - not analysed
      -
-     - ``make signoff`` of commit 7039069, top whole sign-off
+     - ``make signoff`` of commit b63803f, top whole sign-off
    * - Power (estimate)
-     - 80.16 mW, typical corner, no glitch power
+     - 59.06 mW, typical corner, no glitch power
      -
-     - ``make signoff`` of commit 7039069, top whole sign-off
+     - ``make signoff`` of commit b63803f, top whole sign-off
    * - Slow and fast parasitics
      - the nominal extraction with capacitance scaled by 1.12 and 0.88
      -
@@ -395,17 +516,21 @@ The sign-off has no open items, and its list of them (signoff/pending) is empty.
      - generated from the signed-off DEF
      -
      - none
-   * - ``make signoff`` as one target from a clean build folder
-     - ran to the end on a fresh clone in 1 h 58 min, through the builds and whole sign-offs of both levels, ``make checks`` and the BIST and scan tests on the routed netlists
+   * - Equivalence of the routed lane with the RTL
+     - 294 of 13,756 compare points rest on 64 random runs of 20,000 cycles, not on proof
      -
-     - ``make signoff`` of commit 7039069
+     - ``make signoff`` of commit b63803f, lane whole sign-off
+   * - Spare cells
+     - not tested by scan or BIST, placement judged by the 150 um rule only and not by the routing room beside each cluster
+     -
+     - ``make checks`` of commit b63803f
 
 The multicycle paths of the ADC and result interfaces are covered by the testbench instead. The ADC receiver asserts the capture phase of every bit, and the pad checker fails when a result pin or ``adc_fsync`` moves at any edge but a falling one of its clock.
 
 Hand-off views
 ==============
 
-``make handoff`` collects the views below into build/handoff/. It copies what the flow and the sign-off runs left and writes only the chip abstract, the pad list and the per-mode SDC. It stops when an input is missing, or when a view's hash does not stand in the report of the run that signed it off, which happens after any layout change until both runs are repeated. The folder also holds SHA256SUMS and the verdicts of both runs. ``HANDOFF_UNSIGNED=1`` hands off a changed layout for a trial and lists what differs in NOT_SIGNED_OFF.
+``make handoff`` collects the views below into build/handoff/. It copies what the flow and the sign-off runs left and writes only the chip abstract, the pad list, the spare lists and the per-mode SDC. It stops when an input is missing, or when a view's hash does not stand in the report of the run that signed it off, which happens after any layout change until both runs are repeated. The folder also holds SHA256SUMS and the verdicts of both runs. ``HANDOFF_UNSIGNED=1`` hands off a changed layout for a trial and lists what differs in NOT_SIGNED_OFF. The views are those of the release's own layouts, never those of a dry run.
 
 .. list-table::
    :header-rows: 1
@@ -458,90 +583,18 @@ Hand-off views
      - pads.csv
      - scripts/pad_list.py on the top's final DEF
      - no run
+   * - Spare lists
+     - tracker_lane_spares.txt, calendula_spares.txt
+     - scripts/spare_list.py on each level's final DEF, in ``make handoff``
+     - ``make check-spares``
 
 The lane's constraints take their port budgets from the sign-off command's SDC library (/opt/signoff/sdc.tcl), which must be present where they are read. The chip's constraints model every input as driven by sg13g2_buf_4 and load the outputs as given above.
 
-Release 1.1
-===========
+Earlier releases
+================
 
-Release 1.1 adds the LOST register at address 0x26. It is read-only and counts the events that set overrun (STATUS[0]), saturating at 0xFFFF. A write of 1 to STATUS[0] clears it together with overrun. Its behaviour is specified in the interface manual (Calendula-HPT interface, section Lost frames).
+Release 1.1 (commit e23d4b6) added the read-only LOST register at 0x26, which counts the events that set overrun and saturates at 0xFFFF (interface manual, section Lost frames). It was made by an ECO on the routed top of release 1.0.1, with the lane, the pins, the die, the pad ring and the pad list unchanged. Release 1.0.1 reads 0 at 0x26, and it does not set overrun for a frame that ends while run is 0. The hand-off views of release 1.1 come from ``make handoff-eco`` on its own commit, since main no longer holds its ECO stage.
 
-Release 1.1 is the chip of release 1.0.1 changed by an ECO on its routed database. The lane is unchanged, and the pins, the die, the pad ring and the pad list stay the same. Release 1.0.1 reads 0 at 0x26, and it does not set overrun for a frame that ends while run is 0.
+Release 1.2 (commit 9144a79) was a full-layer revision with the function of release 1.1. It builds LOST from the RTL, and the lanes gate the clocks of their registers that load only now and then, which took the lane's workload power from 30.09 to 18.85 mW. Its pins, pad ring, pad list, die, lane outline and registers are those of release 1.1. Release 1.2 stays buildable from commit 9144a79.
 
-The other sections give release 1.0.1's figures. Release 1.1 is ``make signoff`` of commit e23d4b6 on a fresh clone, whose ECO top passed its whole sign-off and its release run, and where it differs the figures are these:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.1
-     - Release 1.0.1
-     - Run
-   * - setup slack, worst mode and corner
-     - 0.194 ns (slow corner, SPI read path through the LOST read multiplexer)
-     - 0.249 ns
-     - ECO top whole sign-off
-   * - hold slack, worst mode and corner
-     - 0.124 ns
-     - 0.125 ns
-     - ECO top whole sign-off
-   * - static IR drop of the top
-     - 1.133% VDD, 1.278% VSS
-     - 1.133%, 1.277%
-     - ECO top whole sign-off
-   * - power, workload, typical corner (estimate)
-     - 80.27 mW
-     - 80.16 mW
-     - ECO top whole sign-off
-   * - flat setup and hold across both levels
-     - 0.103 ns and 0.095 ns
-     - 0.242 ns and 0.095 ns
-     - scripts/flat_timing.tcl (``make checks-eco``)
-   * - top clock insertion and boundary offset, slow corner
-     - 2.673 ns and -0.099 ns
-     - 2.655 ns and -0.090 ns
-     - scripts/clock_tree.tcl (``make checks-eco``)
-   * - scan chains
-     - 1,406 to 1,408 flops, 11,253 scan flops
-     - 1,404 to 1,406, 11,237
-     - scripts/chain_lengths.py (``make checks-eco``)
-
-The hand-off views of release 1.1 came from ``make handoff-eco`` on its commit e23d4b6 (main no longer holds the ECO stage), which takes the top's GDS, database, netlists and parasitics from the ECO top's sign-off run and the lane's from the lane's run.
-
-Release 1.2
-===========
-
-Release 1.2 is a full-layer revision with the function of release 1.1. LOST is built from the RTL, and the lanes gate the clocks of their registers that load only now and then, which takes the lane's workload power from 30.09 to 18.85 mW. The pins, the pad ring, the pad list, the die, the lane outline and the registers are those of release 1.1, and the lanes behave the same at their ports. Section Power gives release 1.2's power. Where other figures differ from release 1.1, they are these, from ``make signoff`` of commit 9144a79 on a fresh clone and its ``make checks``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.2
-     - Release 1.1
-   * - lane setup and hold slack, worst mode and corner
-     - 1.377 ns and 0.085 ns
-     - 1.194 ns and 0.104 ns
-   * - top setup and hold slack, worst mode and corner
-     - 0.214 ns (result window, late side) and 0.071 ns
-     - 0.194 ns and 0.124 ns
-   * - result pins against ``res_clk``, slow corner
-     - 0.214 ns late side, 0.797 ns early side
-     - 0.249 ns and 0.938 ns (release 1.0.1)
-   * - static IR drop of the top
-     - 0.717% VDD, 1.013% VSS
-     - 1.133% VDD, 1.278% VSS
-   * - flat setup and hold across both levels
-     - 0.199 ns and 0.051 ns
-     - 0.103 ns and 0.095 ns
-   * - top clock insertion and boundary offset, slow corner
-     - 2.563 ns and 0.041 ns
-     - 2.673 ns and -0.099 ns
-   * - scan chains
-     - 1,407 to 1,409 flops, 11,263 scan flops (4,106 a lane)
-     - 1,406 to 1,408, 11,253
-   * - lane cells after synthesis
-     - 21,738
-     - 26,112
-
-The lane's clock now reaches its registers through 55 clock gates in place of one, and the top delays each lane's clock pin by three buffers after its tree, so that the lanes' port registers meet the top's registers at the lanes (specification, section Top clock tree). A wrapper that instantiates the lane elsewhere must do the same: the lane's Liberty views give the tree's latest insertion delay, and the lane's port registers are clocked about 0.1 ns earlier than that.
+The figures of both releases are in their records, runs/2026-12-23-release-1.1.rst and runs/2026-12-24-release-1.2.rst. Release 1.3 keeps the function, the pins, the pad ring, the pad list, the die, the lane outline and the core outline of release 1.2, and adds the spare cells and the register REV.

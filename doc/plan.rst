@@ -555,7 +555,7 @@ The SRAMs are clocked about 0.5 ns ahead of their interface flops (0.47 to 0.70 
 Top clock tree
 --------------
 
-The top's tree balances each lane's clock pin against the lane view's insertion delay, which is the lane tree's latest arrival. The port budgets of both levels count from the mean arrival at the port registers instead, and since release 1.2 the lane's clock gates put its port registers about 0.1 ns ahead of its latest registers. The lane's view session therefore writes the mean arrival at its 662 port registers for each corner, and after the tree is built each lane's clock pin gets delay buffers (sg13g2_buf_16), one at a time, until the port registers at that mean are clocked no earlier than the top's registers at the lanes, within 0.05 ns. The first layout with release 1.2's lanes had them 0.27 ns early, over the 0.26 ns limit of the boundary offset, and three buffers a lane brought that to 0.04 ns.
+The top's tree balances each lane's clock pin against the lane view's insertion delay, which is the lane tree's latest arrival. The port budgets of both levels count from the mean arrival at the port registers instead, and since release 1.2 the lane's clock gates put its port registers about 0.1 ns ahead of its latest registers. The lane's view session therefore writes the mean arrival at its 662 port registers for each corner, and after the tree is built each lane's clock pin gets delay buffers (sg13g2_buf_16), one at a time, until the port registers at that mean are clocked no earlier than the top's registers at the lanes, within 0.05 ns. The first layout with release 1.2's lanes had them 0.27 ns early, over the 0.26 ns limit of the boundary offset, and three buffers a lane brought that to 0.04 ns. Release 1.3's layout takes four a lane, for a boundary offset of 0.072 ns.
 
 The result pins are timed against ``res_clk``, which the res_clk flop drives from a leaf of its own. That flop's clock pin gets delay buffers (sg13g2_buf_4) in the same way until it is clocked no earlier than the latest of the 18 result flops, so that the late side of the window keeps its margin. Without it the late side kept 0.02 ns at the slow corner and the early side 0.90 ns.
 

@@ -511,3 +511,75 @@ One row per run that reached a stage worth recording. WNS, TNS and hold are in n
      - -
      - 0
      - 296,322
+   * - 2026-12-24-spares (working build of release 1.3)
+     - tracker_lane
+     - whole sign-off, PASS
+     - 1.359
+     - 0
+     - 0.053
+     - -
+     - 0
+     - 512,954
+   * - 2026-12-24-spares (working build of release 1.3)
+     - calendula
+     - whole sign-off, every check passed but levels and record (stale lane report, power moved), then recorded
+     - 0.227
+     - 0
+     - 0.118
+     - -
+     - 0
+     - 301,548
+   * - 2026-12-24-host-outputs (release 1.2 layout, eco and finish stages again)
+     - calendula
+     - timing and electrical
+     - 0.214
+     - 0
+     - 0.071
+     - -
+     - -
+     - -
+   * - 2026-12-24-metal-dry-runs (working build of release 1.3)
+     - tracker_lane_metal
+     - whole sign-off, every check passed but record (no row yet), then recorded
+     - 1.359
+     - 0
+     - 0.053
+     - -
+     - 0
+     - 512,954
+   * - 2026-12-24-release-1.3 (make signoff, fresh clone of b63803f)
+     - tracker_lane
+     - whole sign-off and release run, PASS
+     - 1.359
+     - 0
+     - 0.053
+     - -
+     - 0
+     - 512,954
+   * - 2026-12-24-release-1.3 (make signoff, fresh clone of b63803f)
+     - calendula
+     - whole sign-off and release run, PASS
+     - 0.227
+     - 0
+     - 0.118
+     - -
+     - 0
+     - 301,548
+   * - 2026-12-24-metal-dry-runs (make signoff, fresh clone of b63803f)
+     - tracker_lane_metal
+     - whole sign-off with frozen, PASS
+     - 1.359
+     - 0
+     - 0.053
+     - -
+     - 0
+     - 512,954
+   * - 2026-12-24-metal-dry-runs (make signoff, fresh clone of b63803f)
+     - calendula_metal
+     - whole sign-off with frozen, PASS
+     - 0.227
+     - 0
+     - 0.118
+     - -
+     - 0
+     - 301,548
