@@ -13,10 +13,12 @@ proc read_physical {} {
     foreach cell $::sram_cells { read_lef $::kit/sg13g2_sram/lef/$cell.lef }
 }
 
+# The standard cells' Liberty is the platform's, which the sign-off reads. The kit's newer release
+# gives pin capacitances as ranges that the timer takes low on early paths.
 proc read_timing {} {
     define_corners slow fast
-    read_liberty -corner slow $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    read_liberty -corner fast $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    read_liberty -corner slow $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -corner fast $::platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
     foreach cell $::sram_cells {
         read_liberty -corner slow $::kit/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
         read_liberty -corner fast $::kit/sg13g2_sram/lib/${cell}_fast_1p32V_m55C.lib
@@ -34,6 +36,8 @@ proc save_stage {name} {
 }
 
 # wire estimates: max RC at the slow corner, min RC at the fast one, about 11% either side of nominal
+# Vias take the technology LEF's resistance (20 ohm a cut), which the sign-off extracts with. The
+# platform's settings give a tenth of it.
 set layer_rc {
     Metal1 8.54576e-03 1e-10
     Metal2 2.53519e-03 1.69121e-04
@@ -48,7 +52,7 @@ proc set_corner_rc {} {
                 -capacitance [expr {$capacitance * $scale}]
         }
         foreach via {Via1 Via2 Via3 Via4} {
-            set_layer_rc -corner $corner -via $via -resistance [expr {2.0e-3 * $scale}]
+            set_layer_rc -corner $corner -via $via -resistance [expr {20.0e-3 * $scale}]
         }
         set_wire_rc -corner $corner -signal -resistance [expr {2.07259e-03 * $scale}] \
             -capacitance [expr {1.73072e-04 * $scale}]

@@ -10,7 +10,7 @@ set stdcell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 set rc_scale {slow 1.11 typ 1.0 fast 0.89}
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $stdcell_corner $corner].lib
+read_liberty $platform/lib/sg13g2_stdcell_[dict get $stdcell_corner $corner].lib
 foreach cell $sram_cells {
     read_liberty $kit/sg13g2_sram/lib/${cell}_[dict get $sram_corner $corner].lib
 }
@@ -26,7 +26,7 @@ foreach {layer resistance capacitance} $layer_rc {
     set_layer_rc -layer $layer -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
 }
 foreach via {Via1 Via2 Via3 Via4} {
-    set_layer_rc -via $via -resistance [expr {2.0e-3 * $scale}]
+    set_layer_rc -via $via -resistance [expr {20.0e-3 * $scale}]
 }
 set_wire_rc -signal -resistance [expr {2.07259e-03 * $scale}] -capacitance [expr {1.73072e-04 * $scale}]
 set_wire_rc -clock -resistance [expr {2.48603e-03 * $scale}] -capacitance [expr {1.44812e-04 * $scale}]

@@ -36,12 +36,6 @@ write_verilog $build/final.v
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_* sg13g2_Filler* sg13g2_Corner bondpad_70x70} \
     $build/final_power.v
 
-# The platform's RC settings, sourced by the earlier stages, leave the cut layers in the database at a
-# tenth of the technology LEF's via resistance, which the sign-off extracts with. The database is
-# already written, so the LEF's values are set back for extraction alone.
-foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
 
 # extracted timing
 # Each bond pad only abuts its pad cell's pin, which extraction counts as an open on the 40 signal

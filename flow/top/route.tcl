@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+set_flow_rc
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 
 # forwarded clock pins, left to sign-off as in the tree stage

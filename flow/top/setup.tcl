@@ -4,10 +4,11 @@ set build $::env(TOP_BUILD)
 set sdc_file $::env(TOP_SDC)
 
 # corners
+# The standard cells' Liberty is the platform's, which the sign-off reads.
 set corner_libs [dict create \
-    slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $::env(LANE_LIB_SLOW)] \
-    fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
               $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $::env(LANE_LIB_FAST)]]
 define_corners slow fast
 dict for {corner files} $corner_libs {
@@ -103,5 +104,16 @@ proc report_reset_slack {} {
         if {[llength $paths] == 0} { error "no $check path to the reset pins at the $corner corner" }
         puts [format "reset %s at the %s corner: worst slack %.3f ns" $check $corner \
             [get_property [lindex $paths 0] slack]]
+    }
+}
+
+# wire estimates
+# The platform's layer and wire values stand, but its vias are a tenth of the technology LEF's
+# resistance, which the sign-off extracts with. set_layer_rc also writes the database's cut
+# layers, so every later extraction takes the LEF's values too.
+proc set_flow_rc {} {
+    source $::platform/setRC.tcl
+    foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        set_layer_rc -via $via -resistance [expr {$ohms * 1e-3}]
     }
 }
