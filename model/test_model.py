@@ -184,19 +184,60 @@ def test_lost():
 def test_revision():
     chip = tm.Chip()
     value = chip.read_register(tm.REG_REV)
-    check("REV holds base 0x13, zeros and the metal revision", value >> 8 == 0x13 and (value >> 4) & 0xF == 0
+    check("REV holds base 0x14, zeros and the metal revision", value >> 8 == 0x14 and (value >> 4) & 0xF == 0
           and value & 0xF == tm.METAL_REVISION and 0 <= tm.METAL_REVISION <= 0xF, "%04x" % value)
     check("REV writes are ignored", chip.host_write(tm.REG_REV, value ^ 0xFFFF) is True
           and chip.read_register(tm.REG_REV) == value)
     chip.reset()
     check("REV is constant over reset", chip.read_register(tm.REG_REV) == value)
-    check("addresses beside REV read 0", chip.read_register(tm.REG_REV - 1) == 0 and chip.read_register(tm.REG_REV + 1) == 0)
+    check("addresses beside REV and IRQ_CFG read 0", chip.read_register(tm.REG_REV - 1) == 0
+          and chip.read_register(tm.REG_IRQ_CFG + 1) == 0)
+
+
+def test_irq_config():
+    chip = tm.Chip()
+    check("IRQ_CFG resets to 0 with irq low", chip.read_register(tm.REG_IRQ_CFG) == 0 and chip.irq() == 0)
+    chip.host_write(tm.REG_IRQ_CFG, 0xFFFF)
+    check("IRQ_CFG keeps bit 0 alone", chip.read_register(tm.REG_IRQ_CFG) == 1)
+    check("active low irq is high with nothing pending", chip.irq() == 1)
+    chip.host_write(tm.REG_IRQ_CFG, 0xFFFE)
+    check("IRQ_CFG bit 0 cleared", chip.read_register(tm.REG_IRQ_CFG) == 0 and chip.irq() == 0)
+
+    levels = []
+    for bit in range(8):
+        chip.sticky = 1 << bit
+        for enable in (0, 1 << bit, 0xFF ^ (1 << bit)):
+            chip.host_write(tm.REG_IRQ_EN, enable)
+            for polarity in (0, 1):
+                chip.host_write(tm.REG_IRQ_CFG, polarity)
+                levels.append(chip.irq() == (int(enable == 1 << bit) ^ polarity))
+    check("irq is the pending interrupt XOR IRQ_CFG[0]", all(levels) and len(levels) == 48)
+
+    chip.sticky = 0
+    chip.host_write(tm.REG_IRQ_EN, tm.ST_RUN_REFUSED)
+    chip.host_write(tm.REG_IRQ_CFG, 1)
+    chip.host_write(tm.REG_CTRL, 1)
+    low = chip.irq()
+    chip.host_write(tm.REG_IRQ_CFG, 0)
+    check("a polarity change keeps the interrupt asserted", (low, chip.irq()) == (0, 1)
+          and chip.sticky == tm.ST_RUN_REFUSED)
+    chip.host_write(tm.REG_IRQ_CFG, 1)
+    chip.host_write(tm.REG_STATUS, tm.ST_RUN_REFUSED)
+    check("clearing the sticky bit deasserts the active low irq", chip.irq() == 1)
+
+    check("IRQ_CFG changes no other register", chip.read_register(tm.REG_REV) == tm.REV_VALUE
+          and chip.read_register(tm.REG_IRQ_EN) == tm.ST_RUN_REFUSED and chip.read_register(tm.REG_IRQ_CFG + 1) == 0)
+    chip.host_write(tm.REG_REV, 0)
+    chip.host_write(tm.REG_IRQ_CFG + 1, 0)
+    check("writes beside IRQ_CFG leave it", chip.read_register(tm.REG_IRQ_CFG) == 1)
+    chip.reset()
+    check("reset clears IRQ_CFG and irq", chip.read_register(tm.REG_IRQ_CFG) == 0 and chip.irq() == 0)
 
 
 def main():
     for test in (test_rounding, test_reciprocal, test_bin_by_hand, test_words,
                  test_invariants, test_priming, test_registers, test_decimation, test_window_modes,
-                 test_lost, test_revision):
+                 test_lost, test_revision, test_irq_config):
         test()
     passed = sum(1 for _, ok in results if ok)
     failed = len(results) - passed

@@ -8,7 +8,7 @@ BINS = 64
 WORDS_PER_SET = CHANNELS * BINS * 3
 
 ID_VALUE = 0xCA1D
-BASE_REVISION = 0x13
+BASE_REVISION = 0x14
 METAL_REVISION = 0
 REV_VALUE = (BASE_REVISION << 8) | METAL_REVISION
 
@@ -35,6 +35,7 @@ REG_SAMPLES = 0x24
 REG_QN = 0x25
 REG_LOST = 0x26
 REG_REV = 0x30
+REG_IRQ_CFG = 0x31
 
 LOST_MAX = 0xFFFF
 
@@ -199,6 +200,7 @@ class Chip:
         self.bist_fail = 0
         self.bist_running = False
         self.lost = 0
+        self.irq_cfg = 0
 
     # state of the control
 
@@ -217,8 +219,12 @@ class Chip:
         value |= self.ctrl_run << 14
         return value
 
-    def irq(self):
+    def irq_pending(self):
         return int((self.sticky & self.irq_en & 0xFF) != 0)
+
+    def irq(self):
+        """Level of the irq pin, where IRQ_CFG[0] makes the interrupt active low."""
+        return self.irq_pending() ^ self.irq_cfg
 
     def valid_bits(self, lane):
         bits = 0
@@ -268,6 +274,8 @@ class Chip:
             return self.lost
         if addr == REG_REV:
             return REV_VALUE
+        if addr == REG_IRQ_CFG:
+            return self.irq_cfg
         return 0
 
     def host_write(self, addr, data):
@@ -305,6 +313,8 @@ class Chip:
             self.noise[addr - REG_R0] = data
         elif addr == REG_QN:
             self.qn = data
+        elif addr == REG_IRQ_CFG:
+            self.irq_cfg = data & 1
         elif addr == REG_WIN_ADDR:
             self.win_addr = data & 0x7FFF
             return self._window_read()
