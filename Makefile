@@ -8,13 +8,14 @@ include scripts/test.mk
 include tests/revision.mk
 include tests/irq_config.mk
 include flow/handoff.mk
+include flow/correlate.mk
 include scripts/power.mk
 include tests/power/gating.mk
 
 .DEFAULT_GOAL := all
 
 .PHONY: all lane synth-lane floorplan-lane pdn-lane place-lane cts-lane route-lane finish-lane views-lane \
-	signoff-lane check-lane picture-lane test-floorplan-check clean-lane FORCE
+	signoff-lane signoff-lane-130 check-lane picture-lane test-floorplan-check clean-lane FORCE
 .DELETE_ON_ERROR:
 
 all: lane
@@ -39,11 +40,14 @@ route-lane: $(LANE_BUILD)/route.odb
 finish-lane: $(LANE_BUILD)/final.gds
 	$(MAKE) views-lane LANE_VIEW_STAGE=final
 
+# The flow builds the 130 MHz grade, and the 115 MHz part is signed off on the same layout.
+export CLK_PERIOD ?= 7.6923
+
 # A stage reruns when the hash of its inputs changes. The hash file is rewritten
 # only then, so its date moves with the content and make can compare it.
 define input_hash
 	@mkdir -p $(dir $(1))
-	@{ echo '$(2)'; sha256sum $(3); } | sha256sum > $(1).new
+	@{ echo '$(2) CLK_PERIOD=$(CLK_PERIOD)'; sha256sum $(3); } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -123,47 +127,51 @@ $(LANE_VIEWS)/tracker_lane_%.lib: $(LANE_VIEWS)/views.hash $(LANE_VIEWS)/views.s
 $(LANE_VIEWS)/tracker_lane.lef: $(LANE_VIEWS)/tracker_lane_slow.lib
 $(LANE_VIEWS)/tracker_lane_%.port_latency: $(LANE_VIEWS)/tracker_lane_%.lib
 
-# whole sign-off of the lane, one run at a time
-LANE_SIGNOFF ?= build/signoff/tracker_lane
+# whole sign-off of the lane as the 115 MHz and as the 130 MHz part
 signoff-lane: $(LANE_BUILD)/final.gds
-	signoff run signoff/tracker_lane.toml --out $(LANE_SIGNOFF) $(SIGNOFF_FLAGS) > $(LANE_BUILD)/signoff.out 2>&1
+	signoff run signoff/tracker_lane.toml --out build/signoff/tracker_lane $(SIGNOFF_FLAGS) \
+		> $(LANE_BUILD)/signoff.out 2>&1
 
-# Every level from its sources to GDS and through the whole sign-off, lane first, since the top's
-# run reads the lane's report, then the project's own checks on the final netlists and the
-# test-engineering BIST and scan shift runs on them. Each step stops the target when it fails.
-# The sign-off compares each level's main figures with runs/signoff.csv.
-.PHONY: signoff record
+signoff-lane-130: $(LANE_BUILD)/final.gds
+	signoff run signoff/tracker_lane_130.toml --out build/signoff/tracker_lane_130 $(SIGNOFF_FLAGS) \
+		> $(LANE_BUILD)/signoff_130.out 2>&1
+
+# Both levels from their sources to GDS, once, and each signed off as the 115 MHz and the 130 MHz
+# part, the lane's two runs first, since each top run reads its own lane run. Then the project's own
+# checks on the final netlists at each part's period and the test-engineering BIST and scan shift
+# runs at 130 MHz. Each step stops the target when it fails. The sign-off compares each level's main
+# figures with runs/signoff.csv.
+.PHONY: signoff record checks-115 checks-130
 signoff:
 	$(MAKE) finish-lane
-	$(MAKE) signoff-lane
-	tail -n 1 $(LANE_BUILD)/signoff.out
+	$(MAKE) -j 2 signoff-lane signoff-lane-130
+	tail -n 1 $(LANE_BUILD)/signoff.out $(LANE_BUILD)/signoff_130.out
 	$(MAKE) finish-top
-	$(MAKE) signoff-top
-	$(MAKE) checks
+	$(MAKE) -j 2 signoff-top signoff-top-130
+	tail -n 1 $(TOP_BUILD)/signoff.out $(TOP_BUILD)/signoff_130.out
+	$(MAKE) checks-115
+	$(MAKE) checks-130
 	$(MAKE) check-gating test-gating
 	$(MAKE) bist-test
 	$(MAKE) scan-test
-	$(MAKE) metal-lane
-	$(MAKE) -j 2 signoff-metal-lane spin-top
-	tail -n 1 $(LANE_METAL_BUILD)/signoff.out
-	$(MAKE) signoff-spin
-	tail -n 1 $(SPIN_BUILD)/signoff.out
-	$(MAKE) checks-spin
-	$(MAKE) mask-list
-	$(MAKE) -j 3 check-antenna-strict check-antenna-strict-lane-metal check-antenna-strict-spin
+	$(MAKE) check-antenna-strict
 
-# After a change that moves the figures: both whole sign-offs write theirs to runs/signoff.csv,
+checks-115:
+	$(MAKE) checks CHECK_PERIOD=8.6956
+
+checks-130:
+	$(MAKE) checks CHECK_PERIOD=7.6923 CHECK_LANE_RUN=build/signoff/tracker_lane_130 \
+		CHECK_TOP_RUN=build/signoff/calendula_130 CHECKS_BUILD=build/checks_130
+
+# After a change that moves the figures: the four whole sign-offs write theirs to runs/signoff.csv,
 # which is committed with the change.
 record:
 	$(MAKE) finish-lane
-	$(MAKE) signoff-lane SIGNOFF_FLAGS=--record
-	tail -n 1 $(LANE_BUILD)/signoff.out
+	$(MAKE) -j 2 signoff-lane signoff-lane-130 SIGNOFF_FLAGS=--record
+	tail -n 1 $(LANE_BUILD)/signoff.out $(LANE_BUILD)/signoff_130.out
 	$(MAKE) finish-top
-	$(MAKE) signoff-top SIGNOFF_FLAGS=--record
-	$(MAKE) metal-lane
-	$(MAKE) signoff-metal-lane SIGNOFF_FLAGS=--record
-	$(MAKE) spin-top
-	$(MAKE) signoff-spin SIGNOFF_FLAGS=--record
+	$(MAKE) -j 2 signoff-top signoff-top-130 SIGNOFF_FLAGS=--record
+	tail -n 1 $(TOP_BUILD)/signoff.out $(TOP_BUILD)/signoff_130.out
 
 check-lane: $(LANE_BUILD)/place.odb
 	python3 flow/check_floorplan.py $(LANE_BUILD)/place.def --settings flow/lane/common.tcl
@@ -188,4 +196,3 @@ test-floorplan-check: $(LANE_BUILD)/place.odb
 clean-lane:
 	rm -rf $(LANE_BUILD)
 
-include flow/metal/metal.mk

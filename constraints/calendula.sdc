@@ -7,10 +7,15 @@ if {$mode ni {func bist shift}} {
 }
 
 # core clock
+# The functional period is the grade's, which each sign-off configuration and the flow set.
+if {![info exists ::env(CLK_PERIOD)]} {
+    error "calendula.sdc: CLK_PERIOD is not set"
+}
+set function_period $::env(CLK_PERIOD)
 if {$mode eq "shift"} {
     set clk_period 40.0
 } else {
-    set clk_period 8.6956
+    set clk_period $function_period
 }
 create_clock -name clk -period $clk_period [get_ports clk_in]
 
@@ -52,7 +57,7 @@ if {$mode ne "shift"} {
 }
 # Each of these pins enters through a two-stage synchronizer (rst_n through the reset synchronizer),
 # so only the path to the first stage is bounded, by one functional period in every mode.
-set_max_delay 8.6956 -ignore_clock_latency -from $async_inputs
+set_max_delay $function_period -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # host outputs

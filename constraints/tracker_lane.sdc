@@ -4,10 +4,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::lane_mode]} { set mode $::lane_mode }
 
 # clk
+# The functional period is the grade's, which each sign-off configuration and the flow set.
+if {![info exists ::env(CLK_PERIOD)]} {
+    error "tracker_lane.sdc: CLK_PERIOD is not set"
+}
 if {$mode eq "shift"} {
     set period 40.0
 } else {
-    set period 8.6956
+    set period $::env(CLK_PERIOD)
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]

@@ -6,6 +6,8 @@ HANDOFF_TOP_RUN ?= build/signoff/calendula
 HANDOFF_LANE_RUN ?= build/signoff/tracker_lane
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func bist shift
+# part name:functional clock period in ns
+HANDOFF_PARTS := 115mhz:8.6956 130mhz:7.6923
 HANDOFF_UNSIGNED ?=
 # a top spare list already checked and marked, in place of the one written here, and more source:copy pairs
 HANDOFF_TOP_SPARES_MARKED ?=
@@ -70,16 +72,20 @@ handoff:
 		fi; \
 	done
 
-	@# one SDC a mode, with the mode set in the file in place of the variables that select it
-	@for sdc in $(HANDOFF_SDC); do for mode in $(HANDOFF_MODES); do \
-		copy=$(HANDOFF)/$$(basename $$sdc .sdc)_$$mode.sdc; \
-		awk -v mode=$$mode '/SIGNOFF_MODE|lane_mode/ { if ($$0 ~ /\{$$/) skip = 1; next } \
+	@# one SDC a part and mode, with the period and the mode set in the file in place of the variables
+	@for sdc in $(HANDOFF_SDC); do for part in $(HANDOFF_PARTS); do for mode in $(HANDOFF_MODES); do \
+		name=$${part%%:*}; period=$${part#*:}; \
+		copy=$(HANDOFF)/$$(basename $$sdc .sdc)_$${name}_$$mode.sdc; \
+		awk -v mode=$$mode -v period=$$period \
+			'/\$$::env\(CLK_PERIOD\)/ && !/\{$$/ { gsub(/\$$::env\(CLK_PERIOD\)/, period); print; next } \
+			/SIGNOFF_MODE|lane_mode|CLK_PERIOD/ { if ($$0 ~ /\{$$/) skip = 1; next } \
 			skip { if ($$0 ~ /^\}/) skip = 0; next } \
 			/^set mode / { print "set mode " mode; next } { print }' $$sdc > $$copy; \
-		if [ "$$(grep -c "^set mode $$mode$$" $$copy)" != 1 ] || grep -q 'SIGNOFF_MODE\|lane_mode' $$copy; then \
-			echo "handoff failed: $$copy does not select mode $$mode"; rm -f $$copy; exit 1; \
+		if [ "$$(grep -c "^set mode $$mode$$" $$copy)" != 1 ] || grep -q 'SIGNOFF_MODE\|lane_mode\|CLK_PERIOD' $$copy \
+				|| ! grep -q -F "$$period" $$copy; then \
+			echo "handoff failed: $$copy does not set mode $$mode and period $$period"; rm -f $$copy; exit 1; \
 		fi; \
-	done; done
+	done; done; done
 
 	@# chip abstract, from the DEF that the sign-off database was read from
 	@if [ ! -f $(HANDOFF)/calendula.lef ] || [ $(HANDOFF_TOP_BUILD)/final.def -nt $(HANDOFF)/calendula.lef ] \
@@ -114,10 +120,3 @@ handoff:
 doc-pads:
 	python3 scripts/pad_list.py --def $(HANDOFF_TOP_BUILD)/final.def --rst doc/pads.rst
 	python3 scripts/bonding_diagram.py --def $(HANDOFF_TOP_BUILD)/final.def --png doc/bonding.png
-
-# Release 1.3.1: the spin's views, its spare list with the used cells marked and its mask list
-.PHONY: handoff-spin
-handoff-spin:
-	$(MAKE) handoff HANDOFF=build/handoff_rev1301 HANDOFF_TOP_BUILD=$(SPIN_BUILD) HANDOFF_TOP_RUN=$(SPIN_SIGNOFF) \
-		HANDOFF_TOP_SPARES_MARKED=$(SPIN_BUILD)/spares_marked.txt \
-		HANDOFF_EXTRA="$(SPIN_BUILD)/mask_list.txt:mask_list.txt $(SPIN_BUILD)/mask_list.csv:mask_list.csv"

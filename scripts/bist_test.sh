@@ -44,10 +44,14 @@ for file in test_bist_sequence.rst test_bist_faults.rst; do
     || fail "$tables/$file differs from the table that scripts/bist_sequence.py writes"
 done
 
+clock_period=${CLK_PERIOD:-}
+[[ $clock_period =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "CLK_PERIOD is '$clock_period', not a period in ns"
+
 # file list
 {
   echo "--top-module bist_tb"
   echo "--timescale 1ns/1ps"
+  echo "+define+CLK_PERIOD_NS=$clock_period"
   if [ -z "$delays" ]; then
     echo "+nospecify"
     echo "+define+FUNCTIONAL"

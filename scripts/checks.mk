@@ -1,7 +1,7 @@
 # SIM_RUN, PNR and run_pnr come from the tool layer's make include, and LANE_SDC, TOP_SDC and LANE_VIEWS
 # from the flow, so this file is read after both.
 
-CHECKS_BUILD := build/checks
+CHECKS_BUILD ?= build/checks
 CHECK_LANE_RUN ?= build/signoff/tracker_lane
 CHECK_TOP_RUN ?= build/signoff/calendula
 CHECK_LANE_NETLIST ?= $(CHECK_LANE_RUN)/layout/final.v
@@ -16,8 +16,11 @@ CHECK_MODES := func bist shift
 spef_corner_slow := slow_1p08V_125C
 spef_corner_fast := fast_1p32V_m40C
 
+# the functional period of the grade under check, for the constraints
+CHECK_PERIOD ?= $(CLK_PERIOD)
+
 # CHECK_ENV(corner): the inputs of the timing sessions
-CHECK_ENV = LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+CHECK_ENV = CLK_PERIOD=$(CHECK_PERIOD) LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	LANE_SPEF=$(CHECK_LANE_RUN)/parasitics/$(spef_corner_$(1)).spef \
 	TOP_SPEF=$(CHECK_TOP_RUN)/parasitics/$(spef_corner_$(1)).spef \
 	LANE_LIB=$(LANE_VIEWS)/tracker_lane_$(1).lib LANE_SDC=$(LANE_SDC) TOP_SDC=$(TOP_SDC) CHECK_CORNER=$(1)
@@ -26,7 +29,7 @@ CHECK_ENV = LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) 
 	check-utilization test-checks
 
 checks: check-macro-pins check-chains check-scan-shift check-flat-timing check-clock-tree check-ir \
-	check-utilization check-spares check-revision
+	check-utilization check-spares check-revision check-irq-config
 
 check-macro-pins:
 	python3 scripts/macro_pins.py $(CHECK_LANE_NETLIST)
@@ -109,8 +112,7 @@ test-checks: test-spares test-check-revision test-check-irq-config test-mask-lis
 			$(CHECK_BAD)/top_lane_reset.v $(CHECK_LANE_NETLIST); fi; \
 	name=flat_timing; \
 	original $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) && { \
-		sed 's/set clk_period 8.6956/set clk_period 2.0/' $(TOP_SDC) > $(CHECK_BAD)/fast_clock.sdc; \
-		expect_failure 'setup WNS -' env $(call CHECK_ENV,slow) TOP_SDC=$(CHECK_BAD)/fast_clock.sdc CHECK_MODE=func \
+		expect_failure 'setup WNS -' env $(call CHECK_ENV,slow) CLK_PERIOD=2.0 CHECK_MODE=func \
 			$(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl; }; \
 	name=flat_timing_goal; \
 	original $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) && { \

@@ -1,12 +1,12 @@
 # CHECKS_BUILD comes from checks.mk, so this file is read after it.
 
 MASK_BASE ?= build/calendula/final.gds
-MASK_SPIN ?= build/calendula_rev1301/final.gds
-MASK_OUT ?= build/calendula_rev1301/mask_list
+MASK_SPIN ?=
+MASK_OUT ?= build/mask_list
 MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 MASK_TEST_BUILD ?= $(CHECKS_BUILD)/mask_list
 
-# The test rectangle lies outside the pad ring near the lower left corner, where release 1.3 has
+# The test rectangle lies outside the pad ring near the lower left corner, where the top has
 # Metal3 fill but no drawn Metal3, so its XOR area is its own area. The second box lies outside the die.
 MASK_TEST_BOX ?= 100 100 110 104
 MASK_OUTSIDE_BOX ?= -20 -20 -10 -10
@@ -20,7 +20,9 @@ MASK_RENAME_TOP = $(MASK_PYTHON) -c 'import sys, klayout.db as db; \
 
 .PHONY: mask-list test-mask-list
 
+# a metal revision's GDS (MASK_SPIN) against the base layer release's
 mask-list:
+	@test -n "$(MASK_SPIN)" || { echo "FAIL: MASK_SPIN names no GDS"; exit 1; }
 	$(MASK_PYTHON) scripts/mask_list.py $(MASK_BASE) $(MASK_SPIN) --out $(MASK_OUT)
 
 # The list must fail on a missing, a cut short, a renamed and a widened GDS. The base against

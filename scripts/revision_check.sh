@@ -37,10 +37,14 @@ done
 mkdir -p "$work"
 rm -f "$work/files.f" "$work/sim.log"
 
+clock_period=${CLK_PERIOD:-}
+[[ $clock_period =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "CLK_PERIOD is '$clock_period', not a period in ns"
+
 # file list
 {
   echo "--top-module revision_tb"
   echo "--timescale 1ns/1ps"
+  echo "+define+CLK_PERIOD_NS=$clock_period"
   if [ -z "$delays" ]; then
     echo "+nospecify"
     echo "+define+FUNCTIONAL"

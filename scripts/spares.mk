@@ -15,18 +15,7 @@ SPARE_LANE_LEF := --lef $(SPARE_SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 	--lef $(SPARE_SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 SPARE_TOP_LEF = --lef $(SPARE_KIT_LEF)/sg13g2_io.lef --lef $(SPARE_KIT_LEF)/bondpad_70x70.lef --lef $(SPARE_LANE_VIEW)
 
-# metal spin of the top, against the release's spare list
-SPARE_SPIN_DIR ?= build/calendula_rev1301
-SPARE_SPIN_REFERENCE ?= $(SPARE_TOP_DIR)/spares.txt
-SPARE_SPIN_USED ?= $(SPARE_SPIN_DIR)/spares_used.txt
-SPARE_SPIN_MARKED ?= $(SPARE_SPIN_DIR)/spares_marked.txt
-SPARE_SPIN_LEF ?= $(SPARE_TOP_LEF)
-
-# the lane dry run reconnects one spare inverter
-SPARE_LANE_SPIN_DIR ?= build/tracker_lane_metal
-SPARE_LANE_SPIN_USED ?= spare_062_inv_0
-
-.PHONY: check-spares check-spares-spin test-spares
+.PHONY: check-spares test-spares
 
 # Every check runs, then the target fails if any did. The logs keep every FAIL line.
 SPARE_RUN = run() { \
@@ -49,18 +38,6 @@ check-spares:
 	run calendula_coverage python3 scripts/spare_coverage.py $(SPARE_TOP_LEF) --max-distance $(SPARE_DISTANCE) \
 		$(SPARE_TOP_DIR)/spares.txt $(SPARE_TOP_DIR)/final.def; \
 	if [ $$failed -ne 0 ]; then echo "spare checks failed"; exit 1; fi; echo "spare checks passed"
-
-# The spin's used spares must be exactly those listed. The coverage left by the clusters that are
-# still whole is reported and does not fail, since the spin already has its own spares.
-check-spares-spin:
-	@mkdir -p $(SPARES_BUILD)
-	@failed=0; \
-	$(SPARE_RUN); \
-	run spin_list python3 scripts/spare_list.py --out $(SPARES_BUILD)/spin --used $(SPARE_SPIN_USED) \
-		--marked $(SPARE_SPIN_MARKED) $(SPARE_SPIN_REFERENCE) $(SPARE_SPIN_DIR)/final.def; \
-	run spin_coverage python3 scripts/spare_coverage.py $(SPARE_SPIN_LEF) --max-distance $(SPARE_DISTANCE) \
-		--used $(SPARE_SPIN_USED) --report-only $(SPARE_SPIN_REFERENCE) $(SPARE_SPIN_DIR)/final.def; \
-	if [ $$failed -ne 0 ]; then echo "spin spare checks failed"; exit 1; fi; echo "spin spare checks passed"
 
 # Each check must fail on a copy of the lane's layout spoiled on purpose: the routed DEF without
 # the first cluster of the list, and the placed DEF with the first spare one site (0.48 um) to the
@@ -112,20 +89,4 @@ test-spares:
 			{ print }' $(SPARE_LANE_DIR)/place.def > $(SPARES_BAD)/lane_spare_moved.def; \
 		expect_failure "$$spare moved" $(SPARE_LANE_DIR)/place.def $(SPARES_BAD)/lane_spare_moved.def \
 			python3 scripts/spare_list.py --out $(SPARES_BAD)/spare_list $(SPARE_LANE_DIR)/spares.txt; }; \
-	name=spare_use_unlisted; \
-	original $(SPARE_LANE_SPIN_DIR)/final.def $(SPARE_LANE_DIR)/spares.txt && { \
-		used=$(SPARE_LANE_SPIN_USED); \
-		free=$$(awk -v used=$$used '!/^#/ && NF == 7 && $$1 != used { print $$1; exit }' $(SPARE_LANE_DIR)/spares.txt); \
-		echo $$used > $(SPARES_BAD)/lane_used.txt; \
-		echo "# $$used left out" > $(SPARES_BAD)/lane_used_unlisted.txt; \
-		printf '%s\n' $$used $$free > $(SPARES_BAD)/lane_used_free.txt; \
-		expect_failure "$$used is used but not listed" $(SPARES_BAD)/lane_used.txt $(SPARES_BAD)/lane_used_unlisted.txt \
-			python3 scripts/spare_list.py --out $(SPARES_BAD)/spare_use $(SPARE_LANE_DIR)/spares.txt \
-			$(SPARE_LANE_SPIN_DIR)/final.def --used; \
-		grep -q "^spare list check passed" $(SPARES_BAD)/$$name.original.log || { \
-			echo "$$name: the lane dry run fails with the used list that names $$used"; failed=1; }; \
-		name=spare_use_free; \
-		expect_failure "$$free is listed as used but is not" $(SPARES_BAD)/lane_used.txt $(SPARES_BAD)/lane_used_free.txt \
-			python3 scripts/spare_list.py --out $(SPARES_BAD)/spare_use $(SPARE_LANE_DIR)/spares.txt \
-			$(SPARE_LANE_SPIN_DIR)/final.def --used; }; \
 	if [ $$failed -ne 0 ]; then echo "spare check tests failed"; exit 1; fi; echo "every spare check failed on its spoiled input"

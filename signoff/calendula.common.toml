@@ -53,30 +53,11 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/calendula.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/calendula.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/calendula.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "tracker_lane"
-lef = "build/tracker_lane/views/tracker_lane.lef"
-gds = "build/tracker_lane/final.gds"
-report = "build/signoff/tracker_lane/report.json"
-lib = { slow = "build/tracker_lane/views/tracker_lane_slow.lib", typical = "build/tracker_lane/views/tracker_lane_typ.lib", fast = "build/tracker_lane/views/tracker_lane_fast.lib" }
 
 [[crossing]]
 scheme = "synchroniser"
@@ -119,13 +100,3 @@ reason = "a frame can only end while the other bank is full if a pass start is h
 name = ["u_pad_res_data*/pad", "u_pad_res_valid/pad", "u_pad_res_sof/pad", "u_pad_res_clk/pad",
     "u_pad_adc_sclk/pad", "u_pad_adc_fsync/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_bist_fail/pad"]
 reason = "the board loads of 10 pF (result group) and 5 pF (other outputs) lie above the output pads' own Liberty limits of 1.2 ns and 2.6 to 9.7 pF, though inside the range of their delay tables"
-
-# Release 1.2: two lanes at their goal and the top's own share of release 1.1 (20.10 mW), and the
-# top's setup margin kept.
-[[goal]]
-figure = "power_mw"
-max = 72.5
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.15

@@ -1,13 +1,3 @@
-# lane port budgets, derived in the specification (section Lane port budgets): inputs arrive at 40% of
-# the period and outputs are due at 40%, counted from the mean clock arrival at the lane's registers
-[[timing.port]]
-name = "*"
-modes = ["func", "bist"]
-input_ns = [0.1, 3.478]
-output_ns = [0.0, 5.217]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -31,18 +21,6 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/tracker_lane.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/tracker_lane.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tracker_lane.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -54,12 +32,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
-
-# Release 1.2 recovers the lane's wasted power, without spending the setup margin of release 1.1.
-[[goal]]
-figure = "power_mw"
-max = 26.0
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 1.0

@@ -2,7 +2,7 @@
 
 module bist_tb;
   localparam int MAX_STEPS = 64;
-  localparam real PERIOD = 8.6956;
+  localparam real PERIOD = `CLK_PERIOD_NS;
   localparam real DRIVE = 0.5 * PERIOD;
   localparam real STROBE = 0.9 * PERIOD;
   localparam int SPI_HALF = 6;

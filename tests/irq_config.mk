@@ -1,9 +1,9 @@
 # Read after scripts/test.mk, for test-delays and test_extreme_*, and after the simulator's sim_delays
 # and SIM_RUN.
 
-IRQ_CONFIG_NETLIST ?= build/signoff/calendula_rev1301/layout/final.v
+IRQ_CONFIG_NETLIST ?= build/signoff/calendula/layout/final.v
 IRQ_CONFIG_LANE_NETLIST ?= build/signoff/tracker_lane/layout/final.v
-IRQ_CONFIG_REVISION ?= 16'h1301
+IRQ_CONFIG_REVISION ?= 16'h1400
 IRQ_CONFIG_BUILD ?= build/irq_config_check
 IRQ_CONFIG_TIMEOUT ?= 900
 # slow and fast annotate the routed delays, and functional runs a netlist without them
@@ -37,16 +37,19 @@ check-irq-config:
 	if [ $$failed -ne 0 ]; then echo "FAIL: IRQ_CFG check failed"; exit 1; fi; \
 	echo "IRQ_CFG check passed at $(IRQ_CONFIG_CORNERS)"
 
-# The check must fail at every corner on release 1.3's routed top, which has no IRQ_CFG and reads
-# REV as 0x1300, and its log must show the readback, the active-low pin and REV failing. It must
-# also fail on a missing netlist.
-IRQ_CONFIG_OLD_NETLIST ?= build/signoff/calendula/layout/final.v
+# The check must fail at every corner on the routed top with the polarity register's D pin tied low,
+# and its log must show the readback and the active-low pin failing. It must also fail on a missing
+# netlist.
 IRQ_CONFIG_BAD := $(IRQ_CONFIG_BUILD)/bad
+IRQ_CONFIG_STUCK_NETLIST := $(IRQ_CONFIG_BAD)/polarity_stuck.v
 
 test-check-irq-config:
-	@test -f $(IRQ_CONFIG_OLD_NETLIST) || { echo "FAIL: no $(IRQ_CONFIG_OLD_NETLIST) to check"; exit 1; }
-	$(call irq_config_delays,$(IRQ_CONFIG_BAD),$(IRQ_CONFIG_OLD_NETLIST))
+	@test -f $(IRQ_CONFIG_NETLIST) || { echo "FAIL: no $(IRQ_CONFIG_NETLIST) to spoil"; exit 1; }
 	@mkdir -p $(IRQ_CONFIG_BAD)
+	awk '/u_spi_regs\.irq_active_low\$$_DFF/ { inside = 1 } inside && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(1'"'"'b0)"); \
+		inside = 0; tied++ } { print } END { if (tied != 1) exit 1 }' $(IRQ_CONFIG_NETLIST) > $(IRQ_CONFIG_STUCK_NETLIST) \
+		|| { echo "FAIL: no polarity register in $(IRQ_CONFIG_NETLIST)"; exit 1; }
+	$(call irq_config_delays,$(IRQ_CONFIG_BAD),$(IRQ_CONFIG_STUCK_NETLIST))
 	@failed=0; \
 	$(if $(strip $(IRQ_CONFIG_CORNERS)),,echo "FAIL: IRQ_CONFIG_CORNERS names no corner"; exit 1;) \
 	$(if $(irq_config_unknown_corners),echo "FAIL: no corner $(irq_config_unknown_corners)"; exit 1;) \
@@ -66,13 +69,13 @@ test-check-irq-config:
 		fi; \
 	}; \
 	$(foreach corner,$(IRQ_CONFIG_CORNERS), \
-	name=release_1.3_$(corner); \
-	expect_failure "IRQ_CFG read 0x0000, expected 0x0001 under 0xffff: FAIL|irq is 0, expected 1 (IRQ_CFG 1, no interrupt): FAIL|REV read 0x1300, expected 0x$$revision under 0xffff: FAIL" \
+	name=polarity_stuck_$(corner); \
+	expect_failure "IRQ_CFG read 0x0000, expected 0x0001 under 0xffff: FAIL|irq is 0, expected 1 (IRQ_CFG 1, no interrupt): FAIL" \
 		$(call IRQ_CONFIG_RUN,$(corner),$(IRQ_CONFIG_BAD)/$(corner),$(IRQ_CONFIG_BAD)/delays) \
-		scripts/irq_config_check.sh $(IRQ_CONFIG_OLD_NETLIST) $(IRQ_CONFIG_LANE_NETLIST);) \
+		scripts/irq_config_check.sh $(IRQ_CONFIG_STUCK_NETLIST) $(IRQ_CONFIG_LANE_NETLIST);) \
 	name=missing_netlist; \
 	expect_failure "$(IRQ_CONFIG_BAD)/missing.v does not exist" \
 		$(call IRQ_CONFIG_RUN,functional,$(IRQ_CONFIG_BAD)/missing_netlist) \
 		scripts/irq_config_check.sh $(IRQ_CONFIG_BAD)/missing.v $(IRQ_CONFIG_LANE_NETLIST); \
 	if [ $$failed -ne 0 ]; then echo "FAIL: IRQ_CFG check tests failed"; exit 1; fi; \
-	echo "the IRQ_CFG check failed on release 1.3 and on a missing netlist"
+	echo "the IRQ_CFG check failed on a stuck polarity register and on a missing netlist"

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 module revision_tb;
-  localparam real PERIOD = 8.6956;
+  localparam real PERIOD = `CLK_PERIOD_NS;
   localparam real DRIVE = 0.5 * PERIOD;
   localparam real STROBE = 0.9 * PERIOD;
   localparam int SPI_HALF = 6;

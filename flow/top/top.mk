@@ -18,7 +18,7 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) KLAYOUT_HOME=$(KLAYOUT_TECH)
 
-.PHONY: top synth-top floorplan-top pdn-top place-top cts-top route-top eco-top finish-top signoff-top \
+.PHONY: top synth-top floorplan-top pdn-top place-top cts-top route-top eco-top finish-top signoff-top signoff-top-130 \
 	picture-top doc-picture-top clean-top
 
 top: finish-top picture-top
@@ -94,12 +94,21 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.hash
 		-rd height=$$(sed -n 's/^DIEAREA ( 0 0 ) ( [0-9]* \([0-9]*\) ).*/\1/p' $(TOP_BUILD)/final.def | awk '{print $$1 / 1000}') \
 		> $(TOP_BUILD)/sealring.log 2>&1
 
-# sign-off: the whole run, or a part of it between layouts (SIGNOFF_ONLY=slack,electrical,clocks)
+# sign-off of the 115 MHz and the 130 MHz part: the whole run, or a part of it between layouts
+# (SIGNOFF_ONLY=slack,electrical,clocks)
 signoff-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.odb
 ifeq ($(SIGNOFF_ONLY),)
-	signoff run $(TOP_SIGNOFF) --out build/signoff/calendula $(SIGNOFF_FLAGS)
+	signoff run $(TOP_SIGNOFF) --out build/signoff/calendula $(SIGNOFF_FLAGS) > $(TOP_BUILD)/signoff.out 2>&1
 else
 	signoff run $(TOP_SIGNOFF) --only $(SIGNOFF_ONLY) --out build/signoff/top_timing
+endif
+
+signoff-top-130: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.odb
+ifeq ($(SIGNOFF_ONLY),)
+	signoff run signoff/calendula_130.toml --out build/signoff/calendula_130 $(SIGNOFF_FLAGS) \
+		> $(TOP_BUILD)/signoff_130.out 2>&1
+else
+	signoff run signoff/calendula_130.toml --only $(SIGNOFF_ONLY) --out build/signoff/top_timing_130
 endif
 
 # pictures

@@ -1,0 +1,49 @@
+include = ["signoff/calendula_130.limits.toml", "signoff/calendula.common.toml"]
+design = "designs/calendula_130.json"
+patience = 3
+
+[files]
+synth = "build/calendula/synth.v"
+def = "build/calendula/final.def"
+odb = "build/calendula/final.odb"
+gds = "build/calendula/final.gds"
+
+# the 130 MHz part
+[[mode]]
+name = "func"
+sdc = ["constraints/calendula.sdc"]
+vars = { CLK_PERIOD = "7.6923" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/calendula.sdc"]
+vars = { CLK_PERIOD = "7.6923" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/calendula.sdc"]
+vars = { CLK_PERIOD = "7.6923" }
+
+[[macro]]
+name = "tracker_lane"
+lef = "build/tracker_lane/views/tracker_lane.lef"
+gds = "build/tracker_lane/final.gds"
+report = "build/signoff/tracker_lane_130/report.json"
+lib = { slow = "build/tracker_lane/views/tracker_lane_slow.lib", typical = "build/tracker_lane/views/tracker_lane_typ.lib", fast = "build/tracker_lane/views/tracker_lane_fast.lib" }
+
+# REV and IRQ_CFG read by the chip bench, outside its twelve locked runs
+[[extra_bench]]
+top = "calendula_tb"
+files = ["tb/adc_model.sv", "tb/spi_host.sv", "tb/result_receiver.sv", "tb/pad_checker.sv", "tb/calendula_tb.sv"]
+timescale = "1ns/1ps"
+defines = ["FUNCTIONAL"]
+plusargs = ["+test=revision", "+test=irq_config"]
+
+# two lanes at their goal and the top's own share
+[[goal]]
+figure = "power_mw"
+max = 72.5
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.15
