@@ -33,6 +33,27 @@ foreach bterm [$block getBTerms] {
     incr diode_count
 }
 puts "lane: $diode_count diodes beside the input pins"
+
+# The BIST address and strobes run from the BIST block along the whole SRAM strip on Metal3. The
+# router checks each layer's ratio alone, while the sign-off sums them over the layers, and one such
+# net into an SRAM read 201.9 against the limit of 200 with every check of the router passing. Each
+# of these SRAM pins gets a diode beside it.
+set sram_diode_count 0
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^A_BIST_(ADDR\[[0-9]+\]|MEN|WEN|REN)$} [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set box [$iterm getBBox]
+        set diode [odb::dbInst_create $block $diode_master sram_diode_$sram_diode_count]
+        $diode setLocation [$box xMin] [$box yMin]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr sram_diode_count
+    }
+}
+puts "lane: $sram_diode_count diodes beside the SRAMs' BIST address and strobe pins"
 global_connect
 detailed_placement
 check_placement

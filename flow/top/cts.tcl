@@ -1,7 +1,7 @@
 set stage_input place
 source [file join [file dirname [info script]] setup.tcl]
 read_flow_constraints
-source $platform/setRC.tcl
+set_flow_rc
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 
 # lane clock pins
@@ -42,7 +42,8 @@ estimate_parasitics -placement
 # flop, which the tree reaches on a leaf of its own. The late side is set by the latest result flop
 # against the earliest res_clk edge, with the derates of both branches, and with release 1.2's lanes
 # it kept 0.02 ns at the slow corner while the early side kept 0.90 ns. The flop's clock pin therefore
-# gets delay buffers, one at a time, until it is clocked no earlier than the latest result flop.
+# gets delay buffers, one at a time, until it is clocked 0.25 ns after the latest result flop. Clocked
+# level with it, the first 130 MHz layout kept 0.0 ns on the late side and 1.2 ns on the early side.
 proc latest_arrival {pin} {
     set latest 0.0
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -60,7 +61,7 @@ set result_arrival 0.0
 foreach pin $result_clocks { set result_arrival [expr {max($result_arrival, [latest_arrival $pin])}] }
 set res_clk_clock [get_pins -of_objects [get_cells u_result_port.res_clk*] -filter "name == CLK"]
 set delay_count 0
-while {[latest_arrival $res_clk_clock] < $result_arrival - 0.05 && $delay_count < 6} {
+while {[latest_arrival $res_clk_clock] < $result_arrival + 0.25 && $delay_count < 6} {
     set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $res_clk_clock] \
         -buffer_name res_clk_delay_$delay_count -net_name res_clk_delay_$delay_count]
     set_dont_touch $buffer
@@ -108,6 +109,55 @@ foreach lane {u_lane0 u_lane1} {
     }
     puts [format "%s: %d delay buffers, port registers at %.3f ns against %.3f ns at the top's registers" $lane \
         $delay_count [expr {[latest_arrival $lane_clock] + $lane_port_latency}] $top_arrival]
+}
+
+# host output flops
+# spi_miso, irq and bist_fail must settle at their pads within the period that launches them, and
+# each pad takes 3.8 ns into its 5 pF at the slow corner, which leaves no room for the tree's 3 ns of
+# insertion at 130 MHz. Their flops are therefore clocked from the root buffer's net through one
+# buffer of their own, about 2 ns ahead of the other registers. Their inputs come from nearby logic
+# and keep the period less that lead, and hold repair below covers the flops they feed.
+set host_flops {}
+foreach pad {u_pad_spi_miso u_pad_irq u_pad_bist_fail} {
+    set flop [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pad/c2p]] \
+        -filter "direction == output"]]
+    while {[string match sg13g2_buf_* [get_property $flop ref_name]]} {
+        set flop [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $flop \
+            -filter "direction == input"]] -filter "direction == output"]]
+    }
+    if {![string match sg13g2_sdfrbpq_* [get_property $flop ref_name]]} {
+        error "$pad is driven by [get_full_name $flop] ([get_property $flop ref_name]), not by its flop"
+    }
+    lappend host_flops $flop
+}
+set root_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins u_pad_clk_in/p2c]] \
+    -filter "direction == input"]]
+if {[llength $root_buffer] != 1} { error "the clock pad drives [llength $root_buffer] cells, not the root buffer alone" }
+set root_net [get_nets -of_objects [get_pins -of_objects $root_buffer -filter "direction == output"]]
+set host_clock_pins [get_pins -of_objects $host_flops -filter "name == CLK"]
+set x 0
+set y 0
+foreach flop $host_flops {
+    lassign [[$block findInst [get_full_name $flop]] getLocation] flop_x flop_y
+    set x [expr {$x + $flop_x / 3}]
+    set y [expr {$y + $flop_y / 3}]
+}
+set host_buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lindex $host_clock_pins 0] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name host_output_clock \
+    -net_name host_output_clock]
+set host_clock_net [get_nets -of_objects [get_pins -of_objects $host_buffer -filter "direction == output"]]
+foreach pin [lrange $host_clock_pins 1 end] {
+    disconnect_pin [get_nets -of_objects $pin] $pin
+    connect_pin $host_clock_net $pin
+}
+set buffer_input [get_pins -of_objects $host_buffer -filter "direction == input"]
+disconnect_pin [get_nets -of_objects $buffer_input] $buffer_input
+connect_pin $root_net $buffer_input
+set_dont_touch $host_buffer
+detailed_placement
+estimate_parasitics -placement
+foreach pin $host_clock_pins {
+    puts [format "host output flop %s: clocked at %.3f ns" [get_full_name $pin] [latest_arrival $pin]]
 }
 
 # The forwarded clocks res_clk and adc_sclk take the latency of one corner only when that corner

@@ -1,7 +1,7 @@
 set stage_input pdn
 source [file join [file dirname [info script]] setup.tcl]
 read_flow_constraints
-source $platform/setRC.tcl
+set_flow_rc
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 
 # result pins
@@ -29,6 +29,12 @@ foreach pad [get_cells u_pad_res_*] {
         set_dont_touch $driver_net
     }
 }
+
+# Before the tree the forwarded clocks carry no latency, so their pins miss by the whole pad delay.
+# Timing-driven placement then strung inverter pairs between a result flop and its pad's buffer, so
+# these pins are left out of placement's timing and judged once the tree is built.
+set forwarded_ports [get_ports {res_data[*] res_valid res_sof adc_fsync}]
+set_false_path -to $forwarded_ports
 
 # global placement
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
@@ -80,6 +86,32 @@ foreach mux $result_muxes {
     set_dont_touch $mux
 }
 
+# The result flop behind a test-mode multiplexer is placed beside it, and its other loads get a buffer
+# of their own, as above. Left to placement, such a flop once sat far enough away to put its pin
+# 1.2 ns late.
+set result_flops {}
+foreach mux $result_muxes {
+    set data_pin [get_pins -of_objects $mux -filter "name == A0"]
+    set flop_net [get_nets -of_objects $data_pin]
+    set flop [get_cells -of_objects [get_pins -of_objects $flop_net -filter "direction == output"]]
+    if {![string match sg13g2_sdfrbpq_* [get_property $flop ref_name]]} {
+        error "[get_full_name $mux] takes [get_full_name $flop] ([get_property $flop ref_name]), not a result flop"
+    }
+    lappend result_flops $flop
+    set other_loads [lmap pin [get_pins -of_objects $flop_net -filter "direction == input"] {
+        if {[get_full_name $pin] eq [get_full_name $data_pin]} continue
+        set pin
+    }]
+    lassign [[[ord::get_db_block] findInst [get_full_name $mux]] getLocation] x y
+    [[ord::get_db_block] findInst [get_full_name $flop]] setLocation [expr {$x - [ord::microns_to_dbu 15.0]}] $y
+    if {[llength $other_loads] > 0} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $other_loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name [get_name $mux]_loads -net_name [get_name $mux]_loads
+    }
+    set_dont_touch $flop_net
+}
+
 # The east column is nearly full, and later legalization moved these cells hundreds of microns from
 # their pads, so once legal they are fixed in place.
 detailed_placement
@@ -89,13 +121,14 @@ foreach buffer [get_cells u_pad_res_*_drive*] {
         [[ord::get_db_block] findInst [get_full_name $cell]] setPlacementStatus FIRM
     }
 }
+foreach flop $result_flops {
+    [[ord::get_db_block] findInst [get_full_name $flop]] setPlacementStatus FIRM
+}
 
 # repair
 estimate_parasitics -placement
 repair_design_with_test_mode
 detailed_placement
-# Before the tree the forwarded clocks carry no latency, so their pins miss by the whole pad delay.
-# Repair leaves such far misses alone, and they are judged once the tree is built.
 repair_timing -setup -setup_margin 0.1 -within_reach
 detailed_placement
 improve_placement
