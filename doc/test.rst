@@ -510,6 +510,8 @@ BIST covers the macros through their BIST ports with a solid background, so the 
 
 The forced faults sit on the macros' read data nets, outside the macros. They test the compare, the fail flags, BIST_FAIL and ``bist_fail``, not the March algorithm's coverage of faults inside the array.
 
+The sign-off's benches run the RTL with the kit's SRAM models, which hold what BIST writes, so no run of the chip bench can fail a compare. At the chip level the fail flags are tested only by the forced-fault runs, and the lane bench tests them by presenting an expected bit that a macro does not hold. Two mutants that survived the chip bench of release 1.3.1 for this reason are described in runs/2026-12-25-mutant-tests.rst. A lane that clears its flags in every BIST cycle fails all ten fault runs when they are run on the RTL. A start that leaves BIST_FAIL uncleared passes them, because it changes BIST_FAIL only while BIST runs after a failing run, where the interface manual leaves the register undefined.
+
 Scripts
 =======
 
