@@ -510,7 +510,7 @@ BIST covers the macros through their BIST ports with a solid background, so the 
 
 The forced faults sit on the macros' read data nets, outside the macros. They test the compare, the fail flags, BIST_FAIL and ``bist_fail``, not the March algorithm's coverage of faults inside the array.
 
-The sign-off's benches run the RTL with the kit's SRAM models, which hold what BIST writes, so no run of the chip bench can fail a compare. The lane bench tests the fail flags by presenting an expected bit that a macro does not hold. At the chip level the extra bench tests/bist_fault_tb.sv runs BIST over SPI with one read data bit of one macro held by a force (bit 33 of lane 1's ``u_cov1`` at 1 in the sign-off's run), then runs BIST again without the fault. It checks BIST done, exactly that macro's bit in BIST_FAIL, ``bist_fail`` low before done, high once done and low after the next start, and BIST_FAIL 0x0000 in the good run. The force is bound into the kit's SRAM model, because the mutants check runs the bench on a flat netlist in which the macros have no hierarchical path. Two mutants that survived the chip bench of release 1.3.1 because no compare could fail are described in runs/2026-12-25-mutant-tests.rst. A lane that clears its flags in every BIST cycle fails the extra bench and all ten fault runs. A start that leaves BIST_FAIL uncleared passes both, because it changes BIST_FAIL only while BIST runs after a failing run, where the interface manual leaves the register undefined.
+The sign-off's benches run the RTL with the kit's SRAM models, which hold what BIST writes, so no run of the chip bench can fail a compare. The lane bench tests the fail flags by presenting an expected bit that a macro does not hold. At the chip level the extra bench tests/bist_fault_tb.sv runs BIST over SPI with one read data bit of one macro held by a force (bit 33 of lane 1's ``u_cov1`` at 1 in the sign-off's run), then runs BIST again without the fault. It checks BIST done, exactly that macro's bit in BIST_FAIL, ``bist_fail`` low before done, high once done and low after the next start, and BIST_FAIL 0x0000 in the good run. The force is bound into the kit's SRAM model, because the mutants check runs the bench on a flat netlist in which the macros have no hierarchical path. Two mutants that survived the chip bench of release 1.3.1 because no compare could fail are described in runs/2026-12-24-mutant-tests.rst. A lane that clears its flags in every BIST cycle fails the extra bench and all ten fault runs. A start that leaves BIST_FAIL uncleared passes both, because it changes BIST_FAIL only while BIST runs after a failing run, where the interface manual leaves the register undefined.
 
 Scripts
 =======

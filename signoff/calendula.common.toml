@@ -100,3 +100,7 @@ reason = "a frame can only end while the other bank is full if a pass start is h
 name = ["u_pad_res_data*/pad", "u_pad_res_valid/pad", "u_pad_res_sof/pad", "u_pad_res_clk/pad",
     "u_pad_adc_sclk/pad", "u_pad_adc_fsync/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_bist_fail/pad"]
 reason = "the board loads of 10 pF (result group) and 5 pF (other outputs) lie above the output pads' own Liberty limits of 1.2 ns and 2.6 to 9.7 pF, though inside the range of their delay tables"
+
+[[timing.offset]]
+name = ["u_spi_regs.spi_miso$_DFFE_PP0P_", "u_spi_regs.irq$_DFF_PP0_", "u_bist_ctrl.bist_fail$_DFF_PP0_"]
+reason = "the flops of spi_miso, irq and bist_fail are clocked from the clock root's net, about 2 ns ahead of the other registers, because each output pad takes 3.8 ns into its 5 pF and the pin must settle within the period that launches it"

@@ -39,6 +39,14 @@ timescale = "1ns/1ps"
 defines = ["FUNCTIONAL"]
 plusargs = ["+test=revision", "+test=irq_config"]
 
+# memory BIST with one read data bit of lane 1's u_cov1 held at 1, then a good run
+[[extra_bench]]
+top = "bist_fault_tb"
+files = ["tb/spi_host.sv", "tests/bist_fault_tb.sv"]
+timescale = "1ns/1ps"
+defines = ["FUNCTIONAL"]
+plusargs = ["+fault=u_lane1.u_cov1 +fault_bit=33 +stuck=1"]
+
 # two lanes at their goal and the top's own share
 [[goal]]
 figure = "power_mw"
