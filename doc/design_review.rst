@@ -359,3 +359,38 @@ The plan of release 1.3.1 was read against the requirements and the project at r
      - Medium
      - The locked runs alone were judged on the patched RTL before any netlist work. No locked file changes. A survivor in IRQ_CFG's logic at the release would be named in the README.
      - The mutants check on the patched RTL with the locked runs only; ``signoff run --release`` of the spin
+
+Release 1.4: the 130 MHz grade
+==============================
+
+The plan of release 1.4 was read against the requirements and the project at release 1.3.1 before work began. The budgets were recomputed at 130 MHz from release 1.3's sign-off, less 1.0033 ns for each period in a path, and gave U1 to U4. Each is fixed in the plan, and each fix has the test or run below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The lane's port budgets stood in nanoseconds in the settings that both parts include (input at least 3.478 ns, output at least 5.217 ns, 40% and 60% of 8.6956 ns). An SDC that takes its period from a variable writes 3.077 and 4.615 ns at 130 MHz, so the ``sdc`` check of the 130 MHz lane fails on every port in ``func`` and ``bist``.
+     - High
+     - The budgets stand in each lane configuration: 3.478 and 5.217 ns in ``tracker_lane``, 3.0769 and 4.6153 ns in ``tracker_lane_130``. The shift mode's budgets stay shared.
+     - ``sdc`` in the whole runs of ``tracker_lane`` and ``tracker_lane_130``
+   * - U2
+     - The lane's setup goal of 1.0 ns stood in the shared settings. The lane's SRAM reads bound its slack near 1.09 ns less a flop's setup and wire at 130 MHz, so ``tracker_lane_130`` could never meet it.
+     - High
+     - The goals leave the shared settings. ``tracker_lane`` keeps 1.0 ns and 26.0 mW, ``tracker_lane_130`` has 0.15 ns and 26.0 mW, both tops 0.15 ns and 72.5 mW.
+     - ``goals`` in all four whole runs
+   * - U3
+     - Several single-cycle paths fell under the top's 0.15 ns goal at 130 MHz: the flat path across the lane boundary (0.085 ns by the plan's estimate), ``irq`` -0.138, ``spi_miso`` -0.052, ``bist_fail`` 0.073 and ``read_shift[0]`` D 0.139 ns. Moving budget between the levels leaves the flat figure as it is.
+     - High
+     - Each path is fixed in the layout (specification, section The 130 MHz grade). The host-output flops are clocked from the root buffer's net, and the path behind release 1.3's worst flat slack (the late side of the result window at ``res_data[13]``) is named and fixed. The measured flat slack across the boundary at 115 MHz was 2.383 ns, not the estimate, and the other paths close by placement.
+     - ``calendula_130`` whole run, the flat timing check at 7.6923 ns (``make checks-130``) and the host outputs in the run record
+   * - U4
+     - The lane's macro entry in the top's shared settings named ``tracker_lane``'s report, so ``calendula_130`` would pass ``levels`` on the 115 MHz lane's verdict and count each lane at its 115 MHz power.
+     - Medium
+     - Each top configuration names its own lane run, and ``make signoff`` runs both lane parts before the tops.
+     - ``levels`` and ``power`` in the ``calendula_130`` whole run

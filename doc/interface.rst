@@ -2,7 +2,7 @@
 Calendula-HPT interface
 ==========================
 
-This manual gives what is seen at the pads, at the lane ports and in the registers of Calendula-HPT, with every rule that a testbench needs. Times are in core cycles of ``clk`` (8.6956 ns) unless a unit is given. The arithmetic that produces the phasors is defined in the specification (doc/plan.rst, section Arithmetic).
+This manual gives what is seen at the pads, at the lane ports and in the registers of Calendula-HPT, with every rule that a testbench needs. Times are in core cycles of ``clk`` unless a unit is given. The chip is sold in two parts from one layout, one for a 115 MHz ``clk`` (8.6956 ns) and one for 130 MHz (7.6923 ns), and every rule in cycles holds for both (section Clocks). The arithmetic that produces the phasors is defined in the specification (doc/plan.rst, section Arithmetic).
 
 Pads
 ====
@@ -19,7 +19,7 @@ All pads are sg13g2_io cells. Inputs use sg13g2_IOPadIn, outputs use sg13g2_IOPa
    * - ``clk_in``
      - north
      - in
-     - core clock, 115 MHz (25 MHz in scan shift)
+     - core clock, 115 MHz or 130 MHz by part (25 MHz in scan shift)
    * - ``rst_n``
      - north
      - in
@@ -82,6 +82,32 @@ All pads are sg13g2_io cells. Inputs use sg13g2_IOPadIn, outputs use sg13g2_IOPa
      - result clock, ``clk`` / 2, free running
 
 The supply pads are five VDD/VSS pairs (north, west, east and two south) and five IOVDD/IOVSS pairs (north, west, two east around the result group, south).
+
+Clocks
+======
+
+The two parts differ only in the frequency of ``clk`` at which they are specified. Both forwarded clocks are divided from ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - 115 MHz part
+     - 130 MHz part
+   * - ``clk`` (functional and BIST)
+     - 115 MHz, 8.6956 ns
+     - 130 MHz, 7.6923 ns
+   * - ``adc_sclk`` (``clk`` / 8)
+     - 14.375 MHz
+     - 16.25 MHz
+   * - ``res_clk`` (``clk`` / 2)
+     - 57.5 MHz
+     - 65 MHz
+   * - ``clk`` in scan shift
+     - 25 MHz
+     - 25 MHz
+
+A frame takes the same number of cycles in both parts, so at a 12.8 kHz sample rate the 130 MHz part has 10,156 cycles a sample instead of 8,984, and its result port is less busy. The ADCs must accept the faster ``adc_sclk`` of the 130 MHz part.
 
 Reset
 =====
@@ -259,13 +285,13 @@ Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Reserved bit
    * - 0x30
      - REV
      - r
-     - 0x1300
+     - 0x1400
      - [15:8] base-layer revision, [3:0] metal revision (section Revision); release 1.3 and later
    * - 0x31
      - IRQ_CFG
      - rw
      - 0
-     - [0] ``irq`` active low (section Interrupt); release 1.3.1 and later
+     - [0] ``irq`` active low (section Interrupt); release 1.3.1, 1.4 and later
 
 STATUS bits:
 
@@ -426,18 +452,22 @@ REV tells the host which mask set and which metal spin it talks to. It is read-o
      - Field
      - Release 1.3
      - Release 1.3.1
+     - Release 1.4
    * - 15:8
      - base-layer revision
      - 0x13
      - 0x13
+     - 0x14
    * - 7:4
      - reserved
+     - 0
      - 0
      - 0
    * - 3:0
      - metal revision
      - 0
      - 1
+     - 0
 
 The base-layer revision is fixed in the RTL and changes only with a new full mask set. Each bit of the metal revision is set by a pair of tie cells, and a change of the metal and via layers alone can flip it (specification, section Revision). Every metal spin raises the metal revision, including a spin that changes only the masks of the lanes. Releases before 1.3 read 0 at 0x30.
 
@@ -466,9 +496,9 @@ Where IRQ_CFG meets other events, the outcome is as follows.
 * Reset. ``rst_n`` low clears IRQ_CFG to 0 and the ``irq`` register to 0, so the pin is 0 during reset and stays 0 afterwards until a write of IRQ_CFG. A chip reset with IRQ_CFG[0] at 1 does the same. An active-low host reads this 0 as an asserted interrupt, so it must ignore or mask ``irq`` from the start of a reset until it has written IRQ_CFG with bit 0 set and has seen the pin rise (or has waited two ``clk`` cycles after that write).
 * A write of IRQ_CFG at the same edge at which a sticky bit is set. Both take effect together, so ``irq`` one edge later is the new pending state XOR the new polarity, with no cycle of the old polarity in between. A sticky bit is cleared only by a write of STATUS, and two writes never take effect at the same edge.
 * A change of polarity with an enabled sticky bit set. The pin changes level and still shows the interrupt as asserted.
-* Test mode. The IRQ_CFG bit is not on a scan chain. During scan shift the ``irq`` register is shifted with its chain, so the pin carries chain data, and IRQ_CFG can take any value because the registers that decode its writes are shifted too. After a scan test the chip must be reset, and IRQ_CFG written again, before ``irq`` is used.
+* Test mode. From release 1.4 the IRQ_CFG bit is on a scan chain (in release 1.3.1 it is a spare flop outside the chains). During scan shift the ``irq`` register and IRQ_CFG are shifted with their chains, so the pin carries chain data and IRQ_CFG holds whatever was shifted in. After a scan test the chip must be reset, and IRQ_CFG written again, before ``irq`` is used.
 
-A host can tell whether IRQ_CFG exists from REV (0x1301 or a later metal revision of base-layer revision 0x13). Release 1.3 and earlier read 0 at 0x31 and ignore writes there, so their ``irq`` is always active high.
+A host can tell whether IRQ_CFG exists from REV: 0x1301 or a later metal revision of base-layer revision 0x13, and every revision from 0x1400 on. Release 1.3 and earlier read 0 at 0x31 and ignore writes there, so their ``irq`` is always active high.
 
 Lane ports
 ==========

@@ -376,15 +376,15 @@ Clocks, resets and modes
      - Use
    * - ``clk``
      - port ``clk_in``
-     - 8.6956 ns (func, bist), 40 ns (shift)
+     - 8.6956 ns (115 MHz part) or 7.6923 ns (130 MHz part) in func and bist, 40 ns in shift
      - every register and macro
    * - ``adc_sclk``
      - generated on port ``adc_sclk``, ``clk`` / 8
-     - 69.565 ns
+     - 69.565 ns or 61.538 ns
      - timing of the ADC pins
    * - ``res_clk``
      - generated on port ``res_clk``, ``clk`` / 2
-     - 17.391 ns
+     - 17.391 ns or 15.385 ns
      - timing of the result pins
 
 All logic runs on ``clk``. The divided clocks leave the chip only, and the registers that serve them use phase enables. The SPI pins, ``sample_tick`` and ``rst_n`` are asynchronous and enter through ``sync_2ff`` or ``reset_sync``, so the design has one clock domain. Each lane gates its datapath clock (multipliers, pass pipeline, sums) with one ``clock_gate`` (sg13g2_slgcp_1), enabled while a pass or a clear runs, with ``test_mode`` as its test enable. Since release 1.2 the lane's wide registers that load only now and then have clock gates of their own, in place of load enables, so that a register takes a clock edge only in a cycle that loads it. Every gate has ``test_mode`` as its test enable, so scan shifts and captures through all of them. The enables are:
@@ -695,6 +695,59 @@ The IRQ_CFG flop takes its reset from ``reset_tree_1_334398``, an upper net of t
 
 The stage joins and leaves 35 nets: 14 new nets, 13 existing signal nets, the reset net, the two REV bit 0 tie nets and the tie nets ``spare_036_low_0``, ``spare_036_low_1``, ``spare_036_high``, ``spare_018_low_0`` and ``spare_018_low_1``, whose spare inputs leave them. Each of these loses its wire and is routed again. The router may also move neighbours to make way. In the lane's dry run two such neighbours moved for two planned nets, and none in the top's dry run, so the spin's bound on rerouted nets is the planned 35 and one neighbour for each: 70. While the router works, every other wire is held as fixed, except the wires that cross a used spare, which are let go so that the spares' pins can be reached. Clock nets, the reset tree and the host outputs are never let go, and the stage stops if any of them moved, if a pin of a release 1.3 cell other than the four above changed net, or if a joined net drives more than 8 loads.
 
+The 130 MHz grade
+=================
+
+Release 1.4 closes the chip at 130 MHz (7.6923 ns) in the function and BIST modes, with the function, pinout, die, both outlines, the macros, MULT_COUNT and the schedule of release 1.3.1. One layout is built with the flow's constraints at 7.6923 ns and signed off twice, as the 115 MHz part (``tracker_lane``, ``calendula``) and as the 130 MHz part (``tracker_lane_130``, ``calendula_130``), whose limits are the 115 MHz ones with every clock 13% faster. Each SDC takes the functional period from the variable ``CLK_PERIOD``, which each sign-off configuration and the flow set. Figures that depend on the period stand in each configuration: the lane's port budgets (40% and 60% of the period), the setup goals and the lane run that each top reads.
+
+Margins
+-------
+
+The period is 1.0033 ns shorter. Release 1.3's sign-off figures, less that much for each period in a path, give the budget before any change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack at 115 MHz
+     - At 130 MHz
+   * - lane, worst (a multiplier product register)
+     - 1.359 ns
+     - 0.355 ns
+   * - SRAM clock to A_DOUT, 6.45 ns at the slow corner (6.77 ns with the late derate), into its first flop
+     - at least 1.359 ns
+     - at least 0.355 ns, and the macros alone bound the chip near 136 MHz
+   * - ``spi_miso``, ``irq``, ``bist_fail`` within the launching period, into 5 pF
+     - 0.86 ns
+     - -0.14 ns
+   * - ADC data, late side
+     - 3.76 ns
+     - 0.75 ns
+   * - ``adc_fsync`` at the ADC
+     - 28.8 ns
+     - about 24.8 ns
+   * - ``u_spi_regs.read_shift[0]`` D
+     - 1.142 ns
+     - 0.139 ns
+   * - result window (same edge)
+     - 0.227 ns
+     - 0.227 ns
+
+The goals of the 130 MHz part are a setup slack of at least 0.15 ns in the lane, at the top and in flat timing, in every mode. A single-cycle path at 130 MHz that meets 0.15 ns has 1.153 ns at 115 MHz, so the 115 MHz goals (1.0 ns in the lane, 0.15 ns at the top and flat) hold on the same layout. The lane's SRAM read path sits about 0.6 ns above the lane's goal. Latency, BIST and the result port's load are counted in cycles and keep their figures (69 of 400, 5,138 of 6,000 cycles), and a sample takes 10,156 cycles instead of 8,984. Power scales with the clock, to about 21.8 mW a lane and 66.8 mW for the chip against goals of 26.0 and 72.5 mW, and the top's IR drop to about 1.17%.
+
+Paths fixed by design
+---------------------
+
+* Host outputs. Each of the three pads takes 3.8 ns into its 5 pF at the slow corner, and the tree's insertion is 3.1 ns, so no placement closes these pins within 7.39 ns. Their flops are clocked from the root buffer's net through one buffer of their own, about 1.7 ns ahead of the other registers, and are listed as clocked apart in the sign-off configuration. Their inputs come from nearby logic of ``spi_regs`` and ``bist_ctrl``, which keeps several nanoseconds after losing that lead, and hold repair pads the scan paths that leave them.
+* Result window. Release 1.3's worst flat slack, 0.187 ns, was the late side of the result window at ``res_data[13]``, where placement had put an inverter pair between the result flop and its pin's drive buffer. It is a same-edge path whose slack does not depend on the period. Placement now leaves the forwarded pins out of its timing, since before the tree they miss by the whole pad delay and it chased them with such pairs, the result flops sit beside their multiplexers, and the res_clk flop lags the latest result flop by 0.25 ns (section Top clock tree).
+* ``read_shift[0]`` and the paths across the lane boundary are ordinary register paths. They close by placement and repair at 7.6923 ns and need no change.
+* The ADC capture phase stays at three ``clk`` cycles after the edge that raises ``adc_sclk``, so one RTL serves both parts and the receiver's assertion is unchanged.
+
+Correlation
+-----------
+
+Every stage reads the platform's standard-cell Liberty, which the sign-off reads, and times vias at the technology LEF's resistance. On release 1.3's layouts the flow's top then agrees with the sign-off within 0.013 ns at every mode and corner and within 0.042 ns at the host outputs. The lane reads 0.055 to 0.111 ns pessimistic, from the router's extraction, which gives 2.0% more wire capacitance than the sign-off's on the same layout.
+
 Size
 ====
 
@@ -729,7 +782,9 @@ Top clock tree
 
 The top's tree balances each lane's clock pin against the lane view's insertion delay, which is the lane tree's latest arrival. The port budgets of both levels count from the mean arrival at the port registers instead, and since release 1.2 the lane's clock gates put its port registers about 0.1 ns ahead of its latest registers. The lane's view session therefore writes the mean arrival at its 662 port registers for each corner, and after the tree is built each lane's clock pin gets delay buffers (sg13g2_buf_16), one at a time, until the port registers at that mean are clocked no earlier than the top's registers at the lanes, within 0.05 ns. The first layout with release 1.2's lanes had them 0.27 ns early, over the 0.26 ns limit of the boundary offset, and three buffers a lane brought that to 0.04 ns. Release 1.3's layout takes four a lane, for a boundary offset of 0.072 ns.
 
-The result pins are timed against ``res_clk``, which the res_clk flop drives from a leaf of its own. That flop's clock pin gets delay buffers (sg13g2_buf_4) in the same way until it is clocked no earlier than the latest of the 18 result flops, so that the late side of the window keeps its margin. Without it the late side kept 0.02 ns at the slow corner and the early side 0.90 ns.
+The result pins are timed against ``res_clk``, which the res_clk flop drives from a leaf of its own. That flop's clock pin gets delay buffers (sg13g2_buf_4) in the same way until it is clocked 0.25 ns after the latest of the 18 result flops, so that the late side of the window keeps its margin. Without them the late side kept 0.02 ns at the slow corner and the early side 0.90 ns, and clocked level with the latest result flop the first 130 MHz layout kept 0.0 and 1.2 ns. Each result flop behind a test-mode multiplexer (``res_data[7:0]``) is placed beside that multiplexer, and each result flop's other loads get a buffer of their own, so that the flop drives only the short wire to its pin's drive buffer.
+
+The flops of ``spi_miso``, ``irq`` and ``bist_fail`` are clocked from the net of the tree's root buffer through one buffer of their own (sg13g2_buf_8), about 1.7 ns ahead of the other registers (section The 130 MHz grade).
 
 Lane port budgets
 -----------------
