@@ -114,8 +114,8 @@ foreach lane {u_lane0 u_lane1} {
 # host output flops
 # spi_miso, irq and bist_fail must settle at their pads within the period that launches them, and
 # each pad takes 3.8 ns into its 5 pF at the slow corner, which leaves no room for the tree's 3 ns of
-# insertion at 130 MHz. Their flops are therefore clocked from the root buffer's net through one
-# buffer of their own, about 2 ns ahead of the other registers. Their inputs come from nearby logic
+# insertion at 130 MHz. Their flops are therefore clocked from the root buffer's net, each through a
+# buffer of its own beside it, about 2 ns ahead of the other registers. Their inputs come from nearby logic
 # and keep the period less that lead, and hold repair below covers the flops they feed.
 set host_flops {}
 foreach pad {u_pad_spi_miso u_pad_irq u_pad_bist_fail} {
@@ -134,26 +134,19 @@ set root_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objec
     -filter "direction == input"]]
 if {[llength $root_buffer] != 1} { error "the clock pad drives [llength $root_buffer] cells, not the root buffer alone" }
 set root_net [get_nets -of_objects [get_pins -of_objects $root_buffer -filter "direction == output"]]
-set host_clock_pins [get_pins -of_objects $host_flops -filter "name == CLK"]
-set x 0
-set y 0
+set host_clock_pins {}
 foreach flop $host_flops {
-    lassign [[$block findInst [get_full_name $flop]] getLocation] flop_x flop_y
-    set x [expr {$x + $flop_x / 3}]
-    set y [expr {$y + $flop_y / 3}]
+    set pin [get_pins -of_objects $flop -filter "name == CLK"]
+    lappend host_clock_pins $pin
+    lassign [[$block findInst [get_full_name $flop]] getLocation] x y
+    set name host_output_clock_[string map {. _ $ _} [lindex [split [get_full_name $flop] .$] 1]]
+    set host_buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name]
+    set buffer_input [get_pins -of_objects $host_buffer -filter "direction == input"]
+    disconnect_pin [get_nets -of_objects $buffer_input] $buffer_input
+    connect_pin $root_net $buffer_input
+    set_dont_touch $host_buffer
 }
-set host_buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lindex $host_clock_pins 0] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name host_output_clock \
-    -net_name host_output_clock]
-set host_clock_net [get_nets -of_objects [get_pins -of_objects $host_buffer -filter "direction == output"]]
-foreach pin [lrange $host_clock_pins 1 end] {
-    disconnect_pin [get_nets -of_objects $pin] $pin
-    connect_pin $host_clock_net $pin
-}
-set buffer_input [get_pins -of_objects $host_buffer -filter "direction == input"]
-disconnect_pin [get_nets -of_objects $buffer_input] $buffer_input
-connect_pin $root_net $buffer_input
-set_dont_touch $host_buffer
 detailed_placement
 estimate_parasitics -placement
 foreach pin $host_clock_pins {

@@ -39,8 +39,10 @@ repair_design -cap_margin 15 -slew_margin 15
 set_case_analysis 0 [get_ports test_mode]
 
 # Long wires in the narrow east column come out slower once extracted than on the global routes
-# (0.26 ns on a result multiplexer path), so setup is repaired here too, before hold.
-repair_timing -setup -setup_margin 0.1
+# (0.26 ns on a result multiplexer path), so setup is repaired here too, before hold. The margin
+# sits above the 130 MHz part's goal of 0.15 ns, which a result multiplexer path missed at 0.115 ns
+# behind a margin of 0.1 ns.
+repair_timing -setup -setup_margin 0.25
 repair_timing -hold -hold_margin 0.1
 
 # Only new and resized cells move in legalization.
