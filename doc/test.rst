@@ -512,6 +512,8 @@ The forced faults sit on the macros' read data nets, outside the macros. They te
 
 The sign-off's benches run the RTL with the kit's SRAM models, which hold what BIST writes, so no run of the chip bench can fail a compare. The lane bench tests the fail flags by presenting an expected bit that a macro does not hold. At the chip level the extra bench tests/bist_fault_tb.sv runs BIST over SPI with one read data bit of one macro held by a force (bit 33 of lane 1's ``u_cov1`` at 1 in the sign-off's run), then runs BIST again without the fault. It checks BIST done, exactly that macro's bit in BIST_FAIL, ``bist_fail`` low before done, high once done and low after the next start, and BIST_FAIL 0x0000 in the good run. The force is bound into the kit's SRAM model, because the mutants check runs the bench on a flat netlist in which the macros have no hierarchical path. Two mutants that survived the chip bench of release 1.3.1 because no compare could fail are described in runs/2026-12-24-mutant-tests.rst. A lane that clears its flags in every BIST cycle fails the extra bench and all ten fault runs. A start that leaves BIST_FAIL uncleared passes both, because it changes BIST_FAIL only while BIST runs after a failing run, where the interface manual leaves the register undefined.
 
+The lane's mutant draw of release 1.4, the same for both parts, left six survivors. None of them changes an output that the interface manual defines while the driver keeps to the lane protocol rules, so the lane bench has no case for them. Three add or remove clock edges of registers that are loaded again before they are read (the kept pair of channel 6, and the datapath clock outside passes and during clears). One saturates the first gain product early, where the clamp of K1 at 1.0 gives the same gain, and one removes a term of the macro read enable that matters only when a start and a clear are presented together. The last holds A_BIST_REN high, which makes every BIST write a write-through and shows only in ``host_rdata`` after a window write, where the manual defines no value. The reasons and their proofs are in runs/2026-12-24-lane-mutants-1.4.rst.
+
 Scripts
 =======
 
