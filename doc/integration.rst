@@ -2,7 +2,7 @@
 Calendula-HPT integration
 =========================
 
-Calendula-HPT is a 3,070 x 3,070 um die in IHP SG13G2 with 60 wire-bonded pads in one ring, a seal ring and metal fill. It runs from one 115 MHz clock on ``clk_in``, receives eight serial ADCs on the west side, streams results on a 16-bit source-synchronous port on the east side and is configured over SPI on the north side. The core is 1,825.44 x 2,256.66 um in 597 rows, 4,119,397 um2 (``make signoff`` of commit b63803f, top whole sign-off). This is the outline that release 1.2's netlist gave, and it stays frozen (Calendula-HPT specification, section Floorplan, which also relates it to the 1,824.00 um of the sizing). The core holds two hardened ``tracker_lane`` blocks of 1,628.64 x 1,088.64 um, each placed from the same layout. Both levels carry spare cells for fixes in metal alone, and the register REV tells the base-layer and metal revision apart (section Spare cells and metal revision). The pins and registers are defined in the interface manual (Calendula-HPT interface), and every pad's number, cell and bond-pad centre is in the Pad list, which is generated from the final layout together with its bonding diagram.
+Calendula-HPT is a 3,070 x 3,070 um die in IHP SG13G2 with 60 wire-bonded pads in one ring, a seal ring and metal fill. It runs from one clock on ``clk_in``, 115 MHz or 130 MHz by part, receives eight serial ADCs on the west side, streams results on a 16-bit source-synchronous port on the east side and is configured over SPI on the north side. The core is 1,825.44 x 2,256.66 um in 597 rows, 4,119,397 um2 (``make signoff`` of commit b63803f, top whole sign-off). This is the outline that release 1.2's netlist gave, and it stays frozen (Calendula-HPT specification, section Floorplan, which also relates it to the 1,824.00 um of the sizing). The core holds two hardened ``tracker_lane`` blocks of 1,628.64 x 1,088.64 um, each placed from the same layout. Both levels carry spare cells for fixes in metal alone, and the register REV tells the base-layer and metal revision apart (section Spare cells and metal revision). The pins and registers are defined in the interface manual (Calendula-HPT interface), and every pad's number, cell and bond-pad centre is in the Pad list, which is generated from the final layout together with its bonding diagram.
 
 Every figure in this manual comes from release 1.3's run, ``make signoff`` of commit b63803f, run as one target on a fresh clone with an empty build folder. The figures are taken from its lane and top whole sign-offs and from the project's own checks (``make checks``) that it runs after them, and each names the run it comes from. The target also runs the tests on the routed netlists and the metal-only dry runs with their own whole sign-offs, and ``signoff run --release`` runs at both levels on the same build afterwards. These runs and their verdicts are listed in section Sign-off. Section Earlier releases says what the releases before it changed, and their figures stand in their run records. A figure marked as an estimate rests on an abstract view of the lane or on the typical corner alone.
 
@@ -141,15 +141,15 @@ Every register and macro runs on ``clk``, which enters on ``clk_in``. The two ot
      - Edges
    * - ``clk``
      - ``clk_in``, input
-     - 8.6956 ns (115 MHz) in function and BIST, 40 ns (25 MHz) in scan shift
+     - 8.6956 ns (115 MHz part) or 7.6923 ns (130 MHz part) in function and BIST, 40 ns (25 MHz) in scan shift
      - rising edges clock the design (50% duty cycle assumed)
    * - ``adc_sclk``
      - ``adc_sclk``, output
-     - 69.565 ns, ``clk`` / 8
+     - 69.565 ns (14.375 MHz) or 61.538 ns (16.25 MHz), ``clk`` / 8
      - high for four ``clk`` cycles and low for four, free running from eight cycles after reset
    * - ``res_clk``
      - ``res_clk``, output
-     - 17.391 ns, ``clk`` / 2
+     - 17.391 ns (57.5 MHz) or 15.385 ns (65 MHz), ``clk`` / 2
      - result pins change at its falling edge and are sampled at its rising edge
 
 The constraints reserve 0.3 ns of setup and 0.05 ns of hold uncertainty on every clock for jitter and skew, and derate cell and wire delays by 5% either way. The clock reaches the registers 2.90 ns (slow), 1.84 ns (typical) and 1.24 ns (fast) on average after the edge that the board's driver (sg13g2_buf_4, section Pad cells) launches into ``clk_in``, whose edge reaches the pin after 0.30 ns, 0.19 ns and 0.12 ns on the late path. The registers that serve the pins are clocked within 0.117 ns of that mean, and within 0.144 ns in scan shift (``make signoff`` of commit b63803f, top whole sign-off).
@@ -215,7 +215,7 @@ In scan shift (``test_mode`` = 1) the synchronizer is bypassed and the pin drive
 ADC interface
 =============
 
-Each ADC k receives ``adc_sclk`` and ``adc_fsync`` and returns its serial data on ``adc_data[k]``. The ADC samples ``adc_fsync`` at the rising edge of ``adc_sclk`` and launches each frame bit after a rising edge. The chip captures each bit three ``clk`` cycles (26.1 ns) after the ``clk`` edge that raised ``adc_sclk``. The frame format is given in the interface manual (section ADC interface).
+Each ADC k receives ``adc_sclk`` and ``adc_fsync`` and returns its serial data on ``adc_data[k]``. The ADC samples ``adc_fsync`` at the rising edge of ``adc_sclk`` and launches each frame bit after a rising edge. The chip captures each bit three ``clk`` cycles (26.1 ns in the 115 MHz part, 23.1 ns in the 130 MHz part) after the ``clk`` edge that raised ``adc_sclk``. The frame format is given in the interface manual (section ADC interface).
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +243,7 @@ Result port
 
 ``res_data[15:0]``, ``res_valid`` and ``res_sof`` change only at the ``clk`` edge that makes ``res_clk`` fall, and the receiver samples them at the rising edge of ``res_clk``. Each of the 19 pins, ``res_clk`` included, drives 10 pF.
 
-At the pins every data transition lies within 1.5 ns of the falling edge of ``res_clk``. The receiver therefore sees data stable for at least 7.2 ns before and after each rising edge of ``res_clk`` (half the period less the window), from which the board's skew between ``res_clk`` and the data traces must be taken.
+At the pins every data transition lies within 1.5 ns of the falling edge of ``res_clk``. The receiver therefore sees data stable for at least 7.2 ns (115 MHz part) or 6.2 ns (130 MHz part) before and after each rising edge of ``res_clk`` (half the period less the window), from which the board's skew between ``res_clk`` and the data traces must be taken.
 
 .. list-table::
    :header-rows: 1
@@ -268,11 +268,11 @@ SPI and status pins
 
 The SPI slave uses mode 0 at up to 10 MHz, with the transactions and registers of the interface manual. ``spi_sck``, ``spi_cs_n``, ``spi_mosi`` and ``sample_tick`` are asynchronous to ``clk`` and are oversampled through two-stage synchronizers. The path from each of these pins to its first synchronizer stage is bounded by one ``clk`` period, with at least 6.97 ns to spare (``make signoff`` of commit b63803f, top whole sign-off).
 
-``spi_mosi`` passes a synchronizer of the same depth as ``spi_sck`` and is taken at the ``clk`` edge that first sees ``spi_sck`` high. It must therefore be stable from one ``clk`` period before each rising edge of ``spi_sck`` to two periods after it (8.7 ns and 17.4 ns at the pins). ``spi_miso`` changes within three ``clk`` cycles of the falling edge of ``spi_sck``, and reaches its pin within the following cycle, so it is valid at most 34.8 ns after that edge. At 10 MHz the host samples it 50 ns after the edge, which leaves 15.2 ns for the board and the host's setup. A rising edge of ``sample_tick`` is seen when the pin stays high and then low for at least two ``clk`` periods each. These figures follow from the design and are not checked by the sign-off, whose crossing check judges the synchronizers' structure only.
+``spi_mosi`` passes a synchronizer of the same depth as ``spi_sck`` and is taken at the ``clk`` edge that first sees ``spi_sck`` high. It must therefore be stable from one ``clk`` period before each rising edge of ``spi_sck`` to two periods after it (8.7 ns and 17.4 ns at the pins in the 115 MHz part, 7.7 ns and 15.4 ns in the 130 MHz part). ``spi_miso`` changes within three ``clk`` cycles of the falling edge of ``spi_sck``, and reaches its pin within the following cycle, so it is valid at most 34.8 ns (115 MHz) or 30.8 ns (130 MHz) after that edge. At 10 MHz the host samples it 50 ns after the edge, which leaves 15.2 ns or 19.2 ns for the board and the host's setup. A rising edge of ``sample_tick`` is seen when the pin stays high and then low for at least two ``clk`` periods each. These figures follow from the design and are not checked by the sign-off, whose crossing check judges the synchronizers' structure only.
 
 ``irq`` and ``bist_fail`` are registered sticky flags. These two pins and ``spi_miso`` settle within the ``clk`` period that launches them, into 5 pF, with at least 0.86 ns to spare (``irq`` at the slow corner, ``make signoff`` of commit b63803f, top whole sign-off, and 0.86 ns again on release 1.3.1's spin, ``make signoff`` of commit 266ab13).
 
-From release 1.3.1 the host chooses the level of ``irq`` that means asserted by IRQ_CFG[0] at 0x31 (interface manual, section Interrupt). At 0, after every reset, ``irq`` is active high as in earlier releases. A host that wants an active-low line, such as a wired-OR interrupt with a pull-up, writes IRQ_CFG with 0x0001 after each reset and before it unmasks the interrupt, because the pin is low from the start of reset until that write takes effect and one ``clk`` cycle more. The host can check for the register by reading REV (0x1301 in release 1.3.1) or by reading IRQ_CFG back, since release 1.3 reads 0 there. After scan test the chip must be reset before IRQ_CFG is used, since the shift leaves it at any value. The pin's timing is unchanged by IRQ_CFG, because ``irq`` is still taken from the same register.
+From release 1.3.1 the host chooses the level of ``irq`` that means asserted by IRQ_CFG[0] at 0x31 (interface manual, section Interrupt). At 0, after every reset, ``irq`` is active high as in earlier releases. A host that wants an active-low line, such as a wired-OR interrupt with a pull-up, writes IRQ_CFG with 0x0001 after each reset and before it unmasks the interrupt, because the pin is low from the start of reset until that write takes effect and one ``clk`` cycle more. The host can check for the register by reading REV (0x1301 in release 1.3.1, 0x1400 in release 1.4) or by reading IRQ_CFG back, since release 1.3 reads 0 there. After scan test the chip must be reset before IRQ_CFG is used, since the shift leaves it at any value. The pin's timing is unchanged by IRQ_CFG, because ``irq`` is still taken from the same register.
 
 Scan test
 =========
