@@ -4,7 +4,7 @@ Calendula-HPT integration
 
 Calendula-HPT is a 3,070 x 3,070 um die in IHP SG13G2 with 60 wire-bonded pads in one ring, a seal ring and metal fill. It runs from one clock on ``clk_in``, 115 MHz or 130 MHz by part, receives eight serial ADCs on the west side, streams results on a 16-bit source-synchronous port on the east side and is configured over SPI on the north side. The core is 1,825.44 x 2,256.66 um in 597 rows, 4,119,397 um2 (``make signoff`` of commit b63803f, top whole sign-off). This is the outline that release 1.2's netlist gave, and it stays frozen (Calendula-HPT specification, section Floorplan, which also relates it to the 1,824.00 um of the sizing). The core holds two hardened ``tracker_lane`` blocks of 1,628.64 x 1,088.64 um, each placed from the same layout. Both levels carry spare cells for fixes in metal alone, and the register REV tells the base-layer and metal revision apart (section Spare cells and metal revision). The pins and registers are defined in the interface manual (Calendula-HPT interface), and every pad's number, cell and bond-pad centre is in the Pad list, which is generated from the final layout together with its bonding diagram.
 
-Every figure in this manual comes from release 1.3's run, ``make signoff`` of commit b63803f, run as one target on a fresh clone with an empty build folder. The figures are taken from its lane and top whole sign-offs and from the project's own checks (``make checks``) that it runs after them, and each names the run it comes from. The target also runs the tests on the routed netlists and the metal-only dry runs with their own whole sign-offs, and ``signoff run --release`` runs at both levels on the same build afterwards. These runs and their verdicts are listed in section Sign-off. Section Earlier releases says what the releases before it changed, and their figures stand in their run records. A figure marked as an estimate rests on an abstract view of the lane or on the typical corner alone.
+Release 1.4 is one layout sold as a 115 MHz and a 130 MHz part. Its figures in this manual come from the four whole sign-offs of the working build at commit 88f4cda (``tracker_lane``, ``tracker_lane_130``, ``calendula``, ``calendula_130``) and from ``make checks-115`` and ``make checks-130`` on them, and each names its part where the two differ. Sections that still give release 1.3's figures say so: they come from ``make signoff`` of commit b63803f, whose lane and top differ from release 1.4's in placement and routing but not in floorplan, pads or function. A figure marked as an estimate rests on an abstract view of the lane or on the typical corner alone.
 
 Release 1.3.1 is release 1.3 with one metal spin of the top: the register IRQ_CFG, which sets the level of ``irq`` that means asserted, built from spare cells with changes of Metal1 to Metal5 and their vias alone, and REV raised to 0x1301 (section Metal spins). Its lane, base layers, pins and pad ring are release 1.3's. Its own figures come from ``make signoff`` of commit 266ab13 on a fresh clone, which rebuilt release 1.3's layouts with final DEFs byte-equal to release 1.3's and then the spin, and each of them says so.
 
@@ -225,18 +225,18 @@ Each ADC k receives ``adc_sclk`` and ``adc_fsync`` and returns its serial data o
      - Margin at sign-off
    * - ``adc_data`` valid after ``adc_sclk`` rises at its pin, earliest
      - 4.0 ns
-     - 5.96 ns
+     - 5.87 ns (both parts)
    * - ``adc_data`` valid after ``adc_sclk`` rises at its pin, latest
      - 14.0 ns
-     - 3.76 ns
+     - 4.13 ns (115 MHz part), 1.12 ns (130 MHz part)
    * - ``adc_fsync`` setup and hold at the ADC, around the ``adc_sclk`` rise
      - 5.0 ns each
-     - 28.8 ns
+     - 28.0 ns (115 MHz part), 24.0 ns (130 MHz part)
    * - Load on ``adc_sclk`` and ``adc_fsync``
      - 5 pF
      -
 
-The data window includes the ADC's clock-to-output and the board's delay in both directions. ``adc_fsync`` is launched at the ``clk`` edge that lowers ``adc_sclk``, half an ``adc_sclk`` period ahead of the edge that samples it. The margins are the worst over the three corners in the function mode (``make signoff`` of commit b63803f, top whole sign-off). The worst data paths end at the lanes' scan inputs (``adc_data[4]`` into ``u_lane1`` at the slow corner for the late side, ``adc_data[3]`` into ``u_lane0`` at the fast corner for the early side), which the top times by the lane's Liberty view, so the data margins are estimates. The flat timing check across both levels (``make checks`` of commit b63803f) passes in every mode at the slow and fast corners.
+The data window includes the ADC's clock-to-output and the board's delay in both directions. ``adc_fsync`` is launched at the ``clk`` edge that lowers ``adc_sclk``, half an ``adc_sclk`` period ahead of the edge that samples it. The margins are the worst over the three corners in the function mode (working build of 88f4cda, whole sign-offs of ``calendula`` and ``calendula_130``). The capture stays three ``clk`` cycles after the edge that raises ``adc_sclk`` in both parts, so the late side shrinks by three times the shorter period. The worst data paths end at the lanes' scan inputs, which the top times by the lane's Liberty view, so the data margins are estimates. The flat timing check across both levels passes in every mode at the slow and fast corners at both periods (``make checks-115`` and ``make checks-130``, setup 0.450 and 0.375 ns).
 
 Result port
 ===========
@@ -254,14 +254,14 @@ At the pins every data transition lies within 1.5 ns of the falling edge of ``re
      - Pin and corner
    * - Latest transition after ``res_clk`` falls
      - 1.5 ns
-     - 1.27 ns (0.227 ns margin)
-     - ``res_data[13]``, slow
+     - 1.03 ns (0.473 ns margin)
+     - slow
    * - Earliest transition before ``res_clk`` falls
      - 1.5 ns
-     - 1.18 ns (0.315 ns margin)
-     - ``res_data[8]``, slow
+     - 1.35 ns (0.152 ns margin)
+     - slow
 
-These figures are those of the function and BIST modes (``make signoff`` of commit b63803f, top whole sign-off). They rest on the 30 mA pad cells driving 10 pF, which lies above the cells' own Liberty limit (section Pad cells).
+The window is set on one ``clk`` edge, so both parts have the same figures. These are those of the function and BIST modes (working build of 88f4cda, whole sign-offs of both top parts). They rest on the 30 mA pad cells driving 10 pF, which lies above the cells' own Liberty limit (section Pad cells).
 
 SPI and status pins
 ===================
@@ -270,7 +270,27 @@ The SPI slave uses mode 0 at up to 10 MHz, with the transactions and registers o
 
 ``spi_mosi`` passes a synchronizer of the same depth as ``spi_sck`` and is taken at the ``clk`` edge that first sees ``spi_sck`` high. It must therefore be stable from one ``clk`` period before each rising edge of ``spi_sck`` to two periods after it (8.7 ns and 17.4 ns at the pins in the 115 MHz part, 7.7 ns and 15.4 ns in the 130 MHz part). ``spi_miso`` changes within three ``clk`` cycles of the falling edge of ``spi_sck``, and reaches its pin within the following cycle, so it is valid at most 34.8 ns (115 MHz) or 30.8 ns (130 MHz) after that edge. At 10 MHz the host samples it 50 ns after the edge, which leaves 15.2 ns or 19.2 ns for the board and the host's setup. A rising edge of ``sample_tick`` is seen when the pin stays high and then low for at least two ``clk`` periods each. These figures follow from the design and are not checked by the sign-off, whose crossing check judges the synchronizers' structure only.
 
-``irq`` and ``bist_fail`` are registered sticky flags. These two pins and ``spi_miso`` settle within the ``clk`` period that launches them, into 5 pF, with at least 0.86 ns to spare (``irq`` at the slow corner, ``make signoff`` of commit b63803f, top whole sign-off, and 0.86 ns again on release 1.3.1's spin, ``make signoff`` of commit 266ab13).
+``irq`` and ``bist_fail`` are registered sticky flags. These two pins and ``spi_miso`` settle within the ``clk`` period that launches them, into 5 pF. Since release 1.4 their flops are clocked from the clock tree's root, about 1.7 ns ahead of the other registers, because each pad takes 3.8 ns into 5 pF at the slow corner. The table gives the margins of the function mode (working build of 88f4cda, whole sign-offs of both top parts).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Settles within the period, 115 MHz part
+     - Settles within the period, 130 MHz part
+     - Hold, fast corner
+   * - ``spi_miso``
+     - 2.62 ns to spare
+     - 1.61 ns
+     - 1.82 ns
+   * - ``irq``
+     - 2.68 ns
+     - 1.67 ns
+     - 1.76 ns
+   * - ``bist_fail``
+     - 2.55 ns
+     - 1.54 ns
+     - 1.81 ns
 
 From release 1.3.1 the host chooses the level of ``irq`` that means asserted by IRQ_CFG[0] at 0x31 (interface manual, section Interrupt). At 0, after every reset, ``irq`` is active high as in earlier releases. A host that wants an active-low line, such as a wired-OR interrupt with a pull-up, writes IRQ_CFG with 0x0001 after each reset and before it unmasks the interrupt, because the pin is low from the start of reset until that write takes effect and one ``clk`` cycle more. The host can check for the register by reading REV (0x1301 in release 1.3.1, 0x1400 in release 1.4) or by reading IRQ_CFG back, since release 1.3 reads 0 there. After scan test the chip must be reset before IRQ_CFG is used, since the shift leaves it at any value. The pin's timing is unchanged by IRQ_CFG, because ``irq`` is still taken from the same register.
 

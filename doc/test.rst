@@ -499,12 +499,19 @@ Release 1.3.1 builds IRQ_CFG from spare cells of the top (specification, section
 
 The read shift register's bit 0 and the scan input of ``read_live`` now come through spare cells, and the chains keep their flops, order and lengths, so the tables above stand. During a shift IRQ_CFG takes any value, because its write decode sees shifted data, so the chip must be reset after scan before IRQ_CFG is used.
 
+Release 1.4
+-----------
+
+Release 1.4 is one layout for a 115 MHz and a 130 MHz part (specification, section The 130 MHz grade). IRQ_CFG is part of the RTL, so its flop is a scan flop on a chain like every other top register, and the scan shift tests it. The spare clusters are as in release 1.3 and stay out of the chains. The chains are 1,407 to 1,409 flops long, and ``make scan-test`` compares 22,560 bits at each corner. The flops of ``spi_miso``, ``irq`` and ``bist_fail`` are clocked from the clock tree's root, about 1.7 ns ahead of the others, and the shift paths that leave them carry hold buffers. Nothing of this changes the shift sequence.
+
+The BIST script runs its tester cycle at the part's ``clk`` period, 7.6923 ns in ``make signoff``, with the sequence and cycle counts of the tables above (``CLK_PERIOD`` sets it). With 12 tester cycles a bit its SPI then runs at 10.8 MHz, above the interface's 10 MHz. The slave oversamples in ``clk`` cycles, so the sequence is the one that the 115 MHz part runs at 9.6 MHz, but a tester of the 130 MHz part that keeps to the interface must stretch each SPI bit to 14 cycles. REV reads 0x1400. @@BIST_SCAN_TEST@@
+
 Not covered
 ===========
 
 Capture cycles and ATPG patterns are not covered. The scripts shift with ``scan_en`` held at 1 and never capture, and no ATPG pattern set has been generated, because the flow has no ATPG step. The stuck-at coverage of the scan logic is therefore not known. The shift proves only that every chain loads and unloads.
 
-At-speed faults are not covered. Scan shifts at 25 MHz and ``scan_en`` is timed only in the shift mode at 40 ns, so transition and path-delay patterns would need launch and capture pulses at 115 MHz and an at-speed ``scan_en``, neither of which has been constrained or simulated.
+At-speed faults are not covered. Scan shifts at 25 MHz and ``scan_en`` is timed only in the shift mode at 40 ns, so transition and path-delay patterns would need launch and capture pulses at 115 MHz or 130 MHz and an at-speed ``scan_en``, neither of which has been constrained or simulated.
 
 BIST covers the macros through their BIST ports with a solid background, so the functional address, data and mask pins of the macros and their port multiplexers are not tested by it, and neither are coupling faults between bits of one word. The macros are outside the scan chains. Their functional ports can be tested through the host window (WIN_ADDR to WIN_RDATA) with patterns that the host writes and reads back.
 

@@ -298,3 +298,13 @@ What stays apart
 The lane's setup reads 0.055 ns (slow) and 0.066 ns (fast) below the sign-off in ``func`` and ``bist``, and 0.111 ns in ``shift``, the flow being the more pessimistic. The session was repeated from the DEF instead of the database, with the sign-off's LEF files, and gave the same figures, so the layouts read alike. The difference is the extraction: on the same DEF the router's extraction gives 2.0% more wire capacitance in total than the sign-off's (334.55 against 327.93 pF, summed over the 29,382 nets at nominal), and 4.8% more on the median net. The lane's worst path (a multiplier product register into ``p22p_q``) carries that as 1% more delay in each of about 30 cells. The shift figure is a port path, whose budget counts from the mean clock arrival: the sign-off's helper picks a reference register 0.096 ns later on its lighter wires. The difference is left as it stands, on the safe side, and listed in the README. The hold figures agree within 0.021 ns.
 
 The lane's own stages still time routed wires with the router's extraction command (flow/lane/finish.tcl, flow/lane/views.tcl); the correlation sessions use the same rules file through ``extract_parasitics -ext_model_file``, as the top's stages do.
+
+On release 1.4's layout
+=======================
+
+The same sessions on the working build of 88f4cda at 7.6923 ns, against the whole sign-offs of ``tracker_lane_130`` and ``calendula_130`` (``make correlate CORRELATE_SIGNOFF_LANE=build/signoff/tracker_lane_130/report.json CORRELATE_SIGNOFF_TOP=build/signoff/calendula_130``), put 30 of the 33 figures within 0.05 ns, the nine host-output figures within 0.016 ns. Three stay apart, each with the flow the more pessimistic:
+
+* The lane's ``shift`` setup at the slow corner reads 0.144 ns low, a port path whose budget counts from the mean clock arrival, as on release 1.3's layout.
+* The top's setup at the slow corner in ``func`` and ``bist`` reads 0.370 ns against 0.473 ns. The flow's worst path ends at ``u_result_port.res_data[13]`` D, which the sign-off times at 0.478 ns. On it a nand4_1 drives 66 fF with a slew of 1.2 ns at its output. The path was not traced further, so which term differs is not known. The sign-off's own worst path is the late side of the result window, 0.473 ns.
+
+Both are left, on the safe side, and listed in the README.
