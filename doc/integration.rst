@@ -402,14 +402,14 @@ The spares cost power. In the lane's whole sign-off they take 0.389 mW of each l
 Metal revision
 --------------
 
-REV (0x30) reads the base-layer revision 0x13 in bits 15:8 and the metal revision in bits 3:0, which is 0 in release 1.3 and 1 in release 1.3.1 (interface manual, section Revision). Each metal revision bit i is set by a pair of tie cells placed side by side in the top, ``u_spi_regs.u_metal_revision.g_bit[i].u_low`` (sg13g2_tielo) and ``g_bit[i].u_high`` (sg13g2_tiehi). For 0 the bit's net is driven from the L_LO pin of ``u_low``. A spin sets the bit to 1 by moving that net to the L_HI pin of ``u_high`` beside it, which changes metal and via layers only. The RTL holds the value as ``METAL_REVISION`` in ``spi_regs``, and the spin changes that line with the tie (eco/metal_revision_rtl.patch), so that the equivalence checks compare like with like.
+REV (0x30) reads the base-layer revision 0x13 in bits 15:8 and the metal revision in bits 3:0, which is 0 in release 1.3 and 1 in release 1.3.1; release 1.4 reads base-layer revision 0x14 and metal revision 0 (interface manual, section Revision). Each metal revision bit i is set by a pair of tie cells placed side by side in the top, ``u_spi_regs.u_metal_revision.g_bit[i].u_low`` (sg13g2_tielo) and ``g_bit[i].u_high`` (sg13g2_tiehi). For 0 the bit's net is driven from the L_LO pin of ``u_low``. A spin sets the bit to 1 by moving that net to the L_HI pin of ``u_high`` beside it, which changes metal and via layers only. The RTL holds the value as ``METAL_REVISION`` in ``spi_regs``, and the spin changes that line with the tie (eco/metal_revision_rtl.patch), so that the equivalence checks compare like with like.
 
 Every metal spin raises the metal revision, including a spin that changes only the lane. The tie pairs sit in the top, so such a spin also changes the top's metal. The lane is one layout placed twice, so a metal change to the lane's masks changes ``u_lane0`` and ``u_lane1`` alike, and both lanes get the same fix.
 
 Metal spins
 -----------
 
-A metal spin is built and checked in the metal ECO stage of the flow, which starts from a copy of the released routed database of its level and leaves the release's own build alone. The change itself is a script of the stage (flow/metal/spin.tcl for release 1.3.1, flow/metal/lane.tcl for the lane's dry run), which edits the copy and routes the changed nets again (``make spin-top``, ``make metal-lane``). Changes to the RTL, the model and the cases are patches in eco/, applied to a copy of the sources, and the patched top is synthesized again with the release's settings for the equivalence checks. Each spin has its own sign-off configuration (signoff/calendula_rev1301.toml, signoff/tracker_lane_metal.toml), whose ``[frozen]`` table compares the spin with the released layout. It keeps the base layers, the ports, the pins and the outline, and the layers TopMetal1, TopMetal2, TopVia1 and TopVia2, and it counts the cells added, removed, resized or moved and the nets routed again. The strict antenna check runs on the spin's GDS (``make check-antenna-strict-spin``, ``make check-antenna-strict-lane-metal``).
+A metal spin is built and checked in the metal ECO stage of the flow, which starts from a copy of the released routed database of its level and leaves the release's own build alone. The stage, its patches and its configurations of release 1.3.1 stand on that release's commit 266ab13, since they are bound to release 1.3's databases. A spin of release 1.4 needs its own stage on release 1.4's databases. The change itself is a script of the stage (flow/metal/spin.tcl for release 1.3.1, flow/metal/lane.tcl for the lane's dry run), which edits the copy and routes the changed nets again (``make spin-top``, ``make metal-lane``). Changes to the RTL, the model and the cases are patches in eco/, applied to a copy of the sources, and the patched top is synthesized again with the release's settings for the equivalence checks. Each spin has its own sign-off configuration (signoff/calendula_rev1301.toml, signoff/tracker_lane_metal.toml), whose ``[frozen]`` table compares the spin with the released layout. It keeps the base layers, the ports, the pins and the outline, and the layers TopMetal1, TopMetal2, TopVia1 and TopVia2, and it counts the cells added, removed, resized or moved and the nets routed again. The strict antenna check runs on the spin's GDS (``make check-antenna-strict-spin``, ``make check-antenna-strict-lane-metal``).
 
 Release 1.3.1 is the first metal spin of the top. It uses 14 spare cells of two clusters: cluster 036, the extra cluster at the SPI registers, for the write decode, the hold multiplexer and the IRQ_CFG flop, and cluster 018 for the read decode, the read multiplexer of bit 0 and the XOR that sets the polarity of ``irq``. REV bit 0 moves from its tielo to its tiehi. Four pins of release 1.3's cells change net, the rest of the netlist is as released, and no cell is added, removed, resized or moved (specification, section Metal spin 1.3.1). 45 nets were routed again, 35 of them planned and 10 neighbours that the router moved to make way, against a bound of 70, and no clock, reset-tree or host-output net moved (whole sign-off of the spin in ``make signoff`` of commit 266ab13). The masks that change are those of Metal1 to Metal5 and Via1 to Via4, and the metal fill of Metal2 to Metal4 near the new wires. Every front-end layer, Metal1 and Metal5 fill, TopMetal1, TopMetal2, TopVia1 and TopVia2 are unchanged (mask_list.txt of the hand-off). The spin's timing, power and IR drop are those of release 1.3 within 0.01 mW and a few ps, and every path into the spin's new connections has at least 1.14 ns of setup slack at the slow corner and 0.22 ns of hold slack at the fast corner (the spin's whole sign-off).
 
@@ -428,6 +428,15 @@ Each level has its own whole sign-off run. The top sees each lane as a black box
    * - Run
      - Verdict
      - Covers
+   * - ``make signoff`` of commit 88f4cda (release 1.4), ``tracker_lane`` and ``tracker_lane_130``
+     - PASS, 30 checks each
+     - the lane as the 115 MHz and the 130 MHz part on one layout, each with its period, port budgets and goals
+   * - ``make signoff`` of commit 88f4cda, ``calendula`` and ``calendula_130``
+     - PASS, 31 checks each
+     - the chip as either part, each reading its own lane run and the lane's views
+   * - ``signoff run --release`` of all four on that build
+     - PASS
+     - the release bars of each; mutants by the locked runs 27 of 30 at both levels, 17 and 18 of 20 in control
    * - ``make signoff`` of commit b63803f, lane whole sign-off
      - PASS
      - the lane's bench ``lane_tb``, coverage and mutants, equivalence and gate-level simulation of the routed netlist, timing in three modes at three corners against the lane port budgets, electrical and clock checks, static IR drop, DRC without density, LVS, antennas, power and the comparison of its figures with the recorded ones (30 checks)

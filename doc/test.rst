@@ -504,7 +504,7 @@ Release 1.4
 
 Release 1.4 is one layout for a 115 MHz and a 130 MHz part (specification, section The 130 MHz grade). IRQ_CFG is part of the RTL, so its flop is a scan flop on a chain like every other top register, and the scan shift tests it. The spare clusters are as in release 1.3 and stay out of the chains. The chains are 1,407 to 1,409 flops long, and ``make scan-test`` compares 22,560 bits at each corner. The flops of ``spi_miso``, ``irq`` and ``bist_fail`` are clocked from the clock tree's root, about 1.7 ns ahead of the others, and the shift paths that leave them carry hold buffers. Nothing of this changes the shift sequence.
 
-The BIST script runs its tester cycle at the part's ``clk`` period, 7.6923 ns in ``make signoff``, with the sequence and cycle counts of the tables above (``CLK_PERIOD`` sets it). With 12 tester cycles a bit its SPI then runs at 10.8 MHz, above the interface's 10 MHz. The slave oversamples in ``clk`` cycles, so the sequence is the one that the 115 MHz part runs at 9.6 MHz, but a tester of the 130 MHz part that keeps to the interface must stretch each SPI bit to 14 cycles. REV reads 0x1400. @@BIST_SCAN_TEST@@
+The BIST script runs its tester cycle at the part's ``clk`` period, 7.6923 ns in ``make signoff``, with the sequence and cycle counts of the tables above (``CLK_PERIOD`` sets it). With 12 tester cycles a bit its SPI then runs at 10.8 MHz, above the interface's 10 MHz. The slave oversamples in ``clk`` cycles, so the sequence is the one that the 115 MHz part runs at 9.6 MHz, but a tester of the 130 MHz part that keeps to the interface must stretch each SPI bit to 14 cycles. REV reads 0x1400. In ``make signoff`` of commit 88f4cda (release 1.4) ``make bist-test`` at 7.6923 ns gave BIST_CYCLES 5,138 at both corners and BIST_FAIL 0x0000 for a good chip, and each of the ten forced read faults at the slow corner set its own BIST_FAIL bit and ``bist_fail`` alone. ``make scan-test`` shifted 4,227 cycles on every chain and compared 22,560 bits at each corner with no error.
 
 Not covered
 ===========

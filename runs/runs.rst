@@ -619,3 +619,57 @@ One row per run that reached a stage worth recording. WNS, TNS and hold are in n
      - -
      - 0
      - 301,548
+   * - 2026-12-24-correlation (release 1.3's layouts, aligned)
+     - tracker_lane, calendula
+     - router sessions against release 1.3's whole sign-offs; top within 0.013 ns, lane 0.055 to 0.111 ns pessimistic
+     - 1.305 (lane), 0.229 (top)
+     - 0
+     - 0.060 (lane), 0.118 (top)
+     - -
+     - -
+     - -
+   * - 2026-12-24-130mhz-closure (lane, first build)
+     - tracker_lane_130
+     - whole sign-off, FAIL on antenna (1 net at 201.93) and goals
+     - 0.628
+     - 0
+     - 0.064
+     - -
+     - 0
+     - 513,480
+   * - 2026-12-24-130mhz-closure (lane, SRAM BIST diodes)
+     - tracker_lane_130, tracker_lane
+     - whole sign-offs PASS
+     - 0.637 (130 MHz), 1.489 (115 MHz)
+     - 0
+     - 0.054
+     - -
+     - 0
+     - 513,263
+   * - 2026-12-24-130mhz-closure (top runs 1 to 4)
+     - calendula
+     - finish stage at 7.6923 ns
+     - -0.588, -1.233, -0.036, 0.509
+     - -
+     - 0.101 to 0.120
+     - -
+     - -
+     - -
+   * - 2026-12-24-130mhz-closure (top run 4, whole sign-off)
+     - calendula_130
+     - stopped after clocks failed (clock slew 524.6 ps at spi_miso's flop)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 2026-12-24-130mhz-closure (top run 6, whole sign-offs, working build)
+     - calendula_130, calendula
+     - whole sign-offs PASS, 30 checks each
+     - 0.473
+     - 0
+     - 0.113
+     - -
+     - 0
+     - 301,553
