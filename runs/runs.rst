@@ -673,3 +673,12 @@ One row per run that reached a stage worth recording. WNS, TNS and hold are in n
      - -
      - 0
      - 301,553
+   * - 2026-12-24-release-1.4 (make signoff, fresh clone of 88f4cda)
+     - tracker_lane, tracker_lane_130, calendula, calendula_130
+     - four whole sign-offs PASS; release runs PASS
+     - 1.489, 0.637, 0.473, 0.473
+     - 0
+     - 0.054 (lane), 0.113 (top)
+     - -
+     - 0
+     - 513,263 (lane), 301,553 (top)
