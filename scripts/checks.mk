@@ -116,9 +116,13 @@ test-checks: test-spares test-check-revision test-check-irq-config test-mask-lis
 			$(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl; }; \
 	name=flat_timing_goal; \
 	original $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) && { \
-		{ cat $(TOP_SDC); echo 'set_clock_uncertainty -setup 0.4 [all_clocks]'; } > $(CHECK_BAD)/more_uncertainty.sdc; \
-		expect_failure 'below 0.15 ns' env $(call CHECK_ENV,slow) TOP_SDC=$(CHECK_BAD)/more_uncertainty.sdc CHECK_MODE=func \
-			$(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl; }; \
+		wns=$$(env $(call CHECK_ENV,slow) CHECK_MODE=func $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl 2>&1 \
+			| sed -n 's/^func *slow *setup WNS *\([-0-9.]*\) ns.*/\1/p' | head -n 1); \
+		if [ -z "$$wns" ]; then echo "$$name: the unspoiled run gave no setup WNS"; failed=1; else \
+		uncertainty=$$(awk -v wns=$$wns 'BEGIN { printf "%.3f", 0.3 + wns - 0.075 }'); \
+		{ cat $(TOP_SDC); echo "set_clock_uncertainty -setup $$uncertainty [all_clocks]"; } > $(CHECK_BAD)/more_uncertainty.sdc; \
+		expect_failure 'setup WNS 0\.(0|1[0-4])[0-9]* ns, below 0\.15 ns' env $(call CHECK_ENV,slow) TOP_SDC=$(CHECK_BAD)/more_uncertainty.sdc CHECK_MODE=func \
+			$(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl; fi; }; \
 	name=clock_tree; \
 	original $(CHECK_LANE_NETLIST) && { \
 		{ cat $(LANE_SDC); echo 'set_clock_latency -source 5.0 [get_clocks clk]'; } > $(CHECK_BAD)/late_clock.sdc; \

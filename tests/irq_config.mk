@@ -20,9 +20,10 @@ IRQ_CONFIG_RUN = SIMULATOR="$(SIM_RUN)" IRQ_CONFIG_CORNER=$(1) IRQ_CONFIG_BUILD=
 	SIM_DELAYS="$(call sim_delays,$(3)/calendula_$(1).sdf,irq_config_tb.dut,$(test_extreme_$(1)))")
 
 # irq_config_delays(build folder,top netlist): delay files in build folder/delays, written from
-# the netlist's own parasitics
+# the parasitics of the sign-off run of IRQ_CONFIG_NETLIST, which a spoiled copy shares
 irq_config_delays = $(if $(filter slow fast,$(IRQ_CONFIG_CORNERS)),$(MAKE) -f Makefile test-delays \
-	TEST_BUILD=$(1) TEST_TOP_NETLIST=$(2) TEST_LANE_NETLIST=$(IRQ_CONFIG_LANE_NETLIST))
+	TEST_BUILD=$(1) TEST_TOP_NETLIST=$(2) TEST_LANE_NETLIST=$(IRQ_CONFIG_LANE_NETLIST) \
+	TEST_TOP_PARASITICS=$(patsubst %/layout/final.v,%/parasitics,$(IRQ_CONFIG_NETLIST)))
 
 # every corner runs, then the check fails if any did
 check-irq-config:
