@@ -72,6 +72,18 @@ Each ``signoff run --release`` ran on the same build with its own ``--out`` unde
 
 ``make handoff`` on the same build collected 33 files in build/handoff: the GDS, DEF, abstract LEF, netlists and SPEF of both levels, the lane's Liberty views, the pad list, both spare lists and an SDC for each level, part and mode (``calendula_130mhz_func.sdc`` and so on). Its verdict file names the 115 MHz runs, whose hashes of the views the target checks; the 130 MHz runs read the same files.
 
+Tests of the checks
+===================
+
+``make test-test-scripts`` on the release build saw both test-engineering scripts fail on every spoiled input. ``make test-checks`` failed twice at first, on faults of the tests, not of the checks:
+
+::
+
+    FAIL: TOP_SPEF: build/irq_config_check/bad/polarity_stuck.v/slow_1p08V_125C.spef does not exist
+    flat_timing_goal: passed a spoiled input
+
+The IRQ_CFG test's spoiled netlist (the polarity register's D pin tied low) now takes the parasitics of the sign-off run it was copied from. The flat timing goal test raised the setup uncertainty by a fixed 0.1 ns, which took release 1.3's 0.187 ns under the goal but leaves release 1.4's 0.375 ns above it; it now raises it by the unspoiled slack less 0.075 ns, and the check fails with ``setup WNS 0.075 ns, below 0.15 ns``. With both corrected (commit fda7376), ``make test-checks`` on the release build at 7.6923 ns with the 130 MHz runs and at 8.6956 ns with the 115 MHz runs saw every check fail on its spoiled input.
+
 Not run or not judged
 =====================
 
