@@ -75,7 +75,10 @@ module bist_ctrl (
       bist_ren <= 1'b0;
       bist_cmp <= 1'b0;
       bist_fail <= finished && (|fail_flags);
-      if (running) begin
+      // cycles counts the edges after the one at which the start write takes effect, up to and including the
+      // one at which the register interface sets BIST done: the start reaches this block one edge after that
+      // write (counted by the 1 loaded below) and done one edge before the interface sets its status bit
+      if (running || done) begin
         cycles <= cycles + 16'd1;
       end
 
@@ -87,7 +90,7 @@ module bist_ctrl (
             running <= 1'b1;
             finished <= 1'b0;
             fail_flags <= 10'd0;
-            cycles <= 16'd0;
+            cycles <= 16'd1;
           end
         end
 

@@ -5,6 +5,7 @@ module bist_fault_tb;
   localparam logic [6:0] ADDR_ID = 7'h00;
   localparam logic [6:0] ADDR_CMD = 7'h02;
   localparam logic [6:0] ADDR_STATUS = 7'h03;
+  localparam logic [6:0] ADDR_IRQ_EN = 7'h04;
   localparam logic [6:0] ADDR_BIST_FAIL = 7'h20;
   localparam logic [6:0] ADDR_BIST_CYCLES = 7'h21;
 
@@ -131,6 +132,33 @@ module bist_fault_tb;
                      to / 1000.0));
   endtask
 
+  // clk edges, and the first rise of irq after each BIST start
+  realtime edge_times [$];
+  realtime irq_rise = -1.0;
+
+  always @(posedge clk_in)
+    edge_times.push_back($realtime);
+
+  always @(posedge irq)
+    if (irq_rise < 0.0)
+      irq_rise = $realtime;
+
+  // the index of the first clk edge after a time, and of the last one at or before it
+  function automatic int edge_after(input realtime t);
+    foreach (edge_times[k])
+      if (edge_times[k] > t)
+        return k;
+    return -1;
+  endfunction
+
+  function automatic int edge_at(input realtime t);
+    int found = -1;
+    foreach (edge_times[k])
+      if (edge_times[k] <= t)
+        found = k;
+    return found;
+  endfunction
+
   // spi access
   task automatic spi_write(input logic [6:0] address, input logic [15:0] data);
     logic [15:0] returned;
@@ -163,6 +191,7 @@ module bist_fault_tb;
     int          lower;
     int          upper;
 
+    irq_rise = -1.0;
     spi_write(ADDR_CMD, BIST_START);
     start_rise = u_spi.last_rise;
     start_end = $realtime;
@@ -197,6 +226,26 @@ module bist_fault_tb;
       fail($sformatf("%s: BIST_CYCLES %0d, expected 5120 to 6000 and %0d to %0d by the bench's count", name,
                      cycles, lower, upper));
     $display("%s: BIST done at the %0dth STATUS read, BIST_CYCLES %0d", name, polls, cycles);
+
+    // exact count (interface manual, sections SPI and Run, clear and BIST): the write takes effect at edge 3
+    // of its 24th bit, edge 0 being the first clk edge after that bit's spi_sck rise (edge W); BIST done is
+    // set at edge D, and irq, with IRQ_EN[6] set, rises one edge later, at D + 1; BIST_CYCLES must be D - W.
+    // The host's edges sit a quarter period after a clk edge, so W is exact, and irq is taken to change
+    // within one period of its edge.
+    begin
+      int write_edge;
+      int irq_edge;
+      write_edge = edge_after(start_rise) + 3;
+      irq_edge = edge_at(irq_rise);
+      if (irq_rise < 0.0 || write_edge < 3)
+        fail($sformatf("%s: no irq rise after the BIST start, or no clk edge after the write", name));
+      else if (cycles != irq_edge - 1 - write_edge)
+        fail($sformatf("%s: BIST_CYCLES %0d, but BIST done is set %0d edges after the start write takes effect",
+                       name, cycles, irq_edge - 1 - write_edge));
+      else
+        $display("%s: BIST done set %0d edges after the start write took effect, as BIST_CYCLES reads", name,
+                 cycles);
+    end
   endtask
 
   initial begin
@@ -218,6 +267,8 @@ module bist_fault_tb;
       $finish;
     end
 
+    // every spi_sck and spi_cs_n edge a quarter period after a clk edge, each half bit 7 periods long
+    u_spi.setup_clocked(7, period_ns / 4.0);
     repeat (10) @(posedge clk_in);
     #(period_ns / 3.0);
     rst_n = 1'b1;
@@ -229,6 +280,9 @@ module bist_fault_tb;
     if (id !== 16'hCA1D)
       fail($sformatf("ID reads 0x%04h", id));
     read_check("STATUS after reset", ADDR_STATUS, 16'h0000);
+    spi_write(ADDR_IRQ_EN, BIST_DONE);
+    if (irq !== 1'b0)
+      fail($sformatf("irq is %b with IRQ_EN 0x0040 and STATUS 0", irq));
     pin_check("after reset", 20.0 * period_ns, $realtime, 1'b0);
 
     // run with the fault
