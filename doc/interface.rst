@@ -261,7 +261,7 @@ Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Reserved bit
      - BIST_CYCLES
      - r
      - 0
-     - cycles from the start write to done
+     - cycles from the start write to done (section Run, clear and BIST)
    * - 0x22, 0x23
      - VALID0, VALID1
      - r
@@ -285,7 +285,7 @@ Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Reserved bit
    * - 0x30
      - REV
      - r
-     - 0x1400
+     - 0x1500
      - [15:8] base-layer revision, [3:0] metal revision (section Revision); release 1.3 and later
    * - 0x31
      - IRQ_CFG
@@ -375,7 +375,7 @@ Run, clear and BIST
 * A BIST start is accepted only when the chip is stopped, both lanes are idle (no pass, no clear, no window access) and BIST is not running. It clears tables valid. While BIST runs, run, clear and window accesses are refused. BIST_FAIL and BIST_CYCLES are valid once BIST done is set, and ``bist_fail`` is their OR from then on until the next start.
 * tables valid is set only by a host write of CTRL.
 * A CMD write with both bits set is taken as a clear, and the BIST start in it is refused.
-* BIST_CYCLES counts from the cycle after the CMD write takes effect. ``irq`` and ``bist_fail`` are registered and follow their sources one cycle later.
+* BIST_CYCLES is the number of ``clk`` edges after the one at which the CMD write takes effect, up to and including the one that sets BIST done: 5,140 for a run of the March C- algorithm. ``irq`` and ``bist_fail`` are registered and follow their sources one cycle later.
 
 Lost frames
 -----------
@@ -453,13 +453,16 @@ REV tells the host which mask set and which metal spin it talks to. It is read-o
      - Release 1.3
      - Release 1.3.1
      - Release 1.4
+     - Release 1.5
    * - 15:8
      - base-layer revision
      - 0x13
      - 0x13
      - 0x14
+     - 0x15
    * - 7:4
      - reserved
+     - 0
      - 0
      - 0
      - 0
@@ -467,6 +470,7 @@ REV tells the host which mask set and which metal spin it talks to. It is read-o
      - metal revision
      - 0
      - 1
+     - 0
      - 0
 
 The base-layer revision is fixed in the RTL and changes only with a new full mask set. Each bit of the metal revision is set by a pair of tie cells, and a change of the metal and via layers alone can flip it (specification, section Revision). Every metal spin raises the metal revision, including a spin that changes only the masks of the lanes. Releases before 1.3 read 0 at 0x30.

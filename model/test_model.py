@@ -184,7 +184,7 @@ def test_lost():
 def test_revision():
     chip = tm.Chip()
     value = chip.read_register(tm.REG_REV)
-    check("REV holds base 0x14, zeros and the metal revision", value >> 8 == 0x14 and (value >> 4) & 0xF == 0
+    check("REV holds base 0x15, zeros and the metal revision", value >> 8 == 0x15 and (value >> 4) & 0xF == 0
           and value & 0xF == tm.METAL_REVISION and 0 <= tm.METAL_REVISION <= 0xF, "%04x" % value)
     check("REV writes are ignored", chip.host_write(tm.REG_REV, value ^ 0xFFFF) is True
           and chip.read_register(tm.REG_REV) == value)

@@ -68,7 +68,7 @@ module spi_regs (
   localparam logic [6:0] ADDR_IRQ_CFG = 7'h31;
 
   // revision
-  localparam logic [7:0] BASE_REVISION = 8'h14;
+  localparam logic [7:0] BASE_REVISION = 8'h15;
   localparam logic [3:0] METAL_REVISION = 4'd0;
 
   // pin synchronizers

@@ -3,7 +3,7 @@
 
 IRQ_CONFIG_NETLIST ?= build/signoff/calendula/layout/final.v
 IRQ_CONFIG_LANE_NETLIST ?= build/signoff/tracker_lane/layout/final.v
-IRQ_CONFIG_REVISION ?= 16'h1400
+IRQ_CONFIG_REVISION ?= 16'h1500
 IRQ_CONFIG_BUILD ?= build/irq_config_check
 IRQ_CONFIG_TIMEOUT ?= 900
 # slow and fast annotate the routed delays, and functional runs a netlist without them

@@ -2,7 +2,7 @@
 # sim_delays and SIM_RUN.
 
 REVISION_BUILD ?= build/revision_check
-REVISION_EXPECTED ?= 16'h1400
+REVISION_EXPECTED ?= 16'h1500
 # slow and fast annotate the routed delays, and functional runs a netlist without them
 REVISION_CORNERS ?= slow fast
 REVISION_DELAYS := $(REVISION_BUILD)/delays
