@@ -146,7 +146,7 @@ Every register and macro runs on ``clk``, which enters on ``clk_in``. The two ot
    * - ``adc_sclk``
      - ``adc_sclk``, output
      - 69.565 ns (14.375 MHz) or 61.538 ns (16.25 MHz), ``clk`` / 8
-     - high for four ``clk`` cycles and low for four, free running from eight cycles after reset
+     - high for four ``clk`` cycles and low for four, first rising at the fourth functional edge after reset and free running from then on
    * - ``res_clk``
      - ``res_clk``, output
      - 17.391 ns (57.5 MHz) or 15.385 ns (65 MHz), ``clk`` / 2

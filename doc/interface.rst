@@ -119,11 +119,11 @@ After reset the chip is stopped: run and tables valid are 0, both lanes are idle
 ADC interface
 =============
 
-``adc_sclk`` is high for four ``clk`` cycles and low for four. After reset it stays low for eight cycles and then runs. Its rising edges are numbered E0, E1 and so on from the frame start, and its falling edges F0, F1 and so on, where F(i) follows E(i).
+``adc_sclk`` is high for four ``clk`` cycles and low for four. After reset it first rises at the fourth functional edge and then runs. Its rising edges are numbered E0, E1 and so on from the frame start, and its falling edges F0, F1 and so on, where F(i) follows E(i).
 
-A frame is requested by a rising edge of ``sample_tick`` (after its synchronizer) while run is 1 and no frame is in progress. A tick while run is 0 is ignored. A tick during a frame is ignored and sets overrun. A frame is in progress from the accepted tick to the capture of its bit 95. A request that run cancels before ``adc_fsync`` rises sends no frame.
+A frame is requested by a rising edge of ``sample_tick`` (after its synchronizer) while run is 1 and no frame is in progress. A tick while run is 0 is ignored. A tick during a frame is ignored and sets overrun. A frame is in progress from the edge at which its tick is seen until the capture of its bit 95, so a tick seen at that capture edge starts the next frame. A request that run cancels before ``adc_fsync`` rises sends no frame.
 
-* ``adc_fsync`` rises at the falling edge that follows the request (F(-1)) and falls at F0, so each ADC samples it high at E0 only.
+* The request is registered one edge after the tick is seen. ``adc_fsync`` rises at the first falling edge of ``adc_sclk`` from edge 2 after the tick is seen (F(-1)) and falls at F0, so each ADC samples it high at E0 only.
 * Each ADC launches frame bit i, for i = 0 to 95, after rising edge E(i + 1). Bit 0 is the MSB of the ADC's channel 0, bit 23 its LSB, bit 24 the MSB of its channel 1, and so on to bit 95.
 * The chip captures bit i exactly three ``clk`` cycles after E(i + 1), which leaves five cycles before the next launch.
 
@@ -158,7 +158,7 @@ An output set holds 6144 words. For c = 0 to 15 and, inside that, k = 0 to 63, i
 SPI
 ===
 
-The slave uses mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck`` and ``spi_miso`` changes after the falling edge, within 3 ``clk`` cycles plus one output path. ``spi_sck`` may run at up to 10 MHz. Pins are oversampled by ``clk`` through two-stage synchronizers.
+The slave uses mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck`` and ``spi_miso`` changes after the falling edge, within 3 ``clk`` cycles plus one output path. ``spi_sck`` may run at up to 10 MHz. Pins are oversampled by ``clk`` through two-stage synchronizers. ``spi_sck`` is high and low for at least 50 ns each, and ``spi_cs_n`` falls at least 50 ns before the first rising edge of ``spi_sck``, rises no earlier than its last falling edge and stays high for at least 50 ns.
 
 A transaction is 24 bits, MSB first, while ``spi_cs_n`` is low. Bit 23 is 1 for a write and 0 for a read, bits 22 to 16 are the register address and bits 15 to 0 the data. Several transactions may follow each other with ``spi_cs_n`` held low. A rise of ``spi_cs_n`` aborts a transaction that has fewer than 24 bits, with no effect. A write takes effect when its 24th bit is sampled. For a read, the register is sampled when the 8th bit has been sampled, and ``spi_miso`` sends it in the 16 data bits.
 
@@ -216,12 +216,12 @@ Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Reserved bit
      - P0
      - rw
      - 0x0100
-     - initial covariance P0 used by a clear
+     - initial covariance P0 used by a clear; must not be written while a clear runs (STATUS[9])
    * - 0x08 to 0x0F
      - R0 to R7
      - rw
      - 0x0100
-     - measurement noise R of ADC port 0 to 7
+     - measurement noise R of ADC port 0 to 7; a channel takes R when a pass or clear forms its S
    * - 0x10
      - WIN_ADDR
      - rw
@@ -241,7 +241,7 @@ Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Reserved bit
      - WIN_WRITE
      - w
      - 0
-     - any write commits WIN_WDATA under WIN_MASK to WIN_ADDR
+     - any write commits WIN_WDATA under WIN_MASK to WIN_ADDR; reads 0
    * - 0x1A to 0x1D
      - WIN_RDATA0 to 3
      - r
@@ -276,7 +276,7 @@ Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Reserved bit
      - QN
      - rw
      - 0x0010
-     - process noise that a clear writes into the qn field of every state word
+     - process noise that a clear writes into the qn field of every state word; must not be written while a clear runs (STATUS[9])
    * - 0x26
      - LOST
      - r
@@ -349,7 +349,7 @@ STATUS bits:
    * - 11
      - half in use
      - live
-     - rotation half of the current or last pass
+     - half in use (section Rotation halves)
    * - 12
      - swap pending
      - live
@@ -375,6 +375,7 @@ Run, clear and BIST
 * A BIST start is accepted only when the chip is stopped, both lanes are idle (no pass, no clear, no window access) and BIST is not running. It clears tables valid. While BIST runs, run, clear and window accesses are refused. BIST_FAIL and BIST_CYCLES are valid once BIST done is set, and ``bist_fail`` is their OR from then on until the next start.
 * tables valid is set only by a host write of CTRL.
 * A CMD write with both bits set is taken as a clear, and the BIST start in it is refused.
+* BIST leaves VALID0 and VALID1 unchanged.
 * BIST_CYCLES is the number of ``clk`` edges after the one at which the CMD write takes effect, up to and including the one that sets BIST done: 5,140 for a run of the March C- algorithm. ``irq`` and ``bist_fail`` are registered and follow their sources one cycle later.
 
 Lost frames
@@ -416,12 +417,12 @@ Release 1.0.1 has no LOST register, so 0x26 reads 0 there, and it does not set o
 Decimation
 ----------
 
-The n-th pass after run was set (n = 0, 1, 2 and so on) is an output pass when n is a multiple of D. D is sampled at each pass start. Only output passes send a set.
+The n-th pass after run was set (n = 0, 1, 2 and so on) is an output pass when n is a multiple of D. D is sampled at each pass start. A write that takes effect within two edges of a pass start may apply to that pass or only to the next. Only output passes send a set.
 
 Rotation halves
 ---------------
 
-Each lane's rotation macro holds two tables, selected by address bit 8 (the half). At each pass start the half in use is taken from ROT_HALF. While the chip is stopped, the half in use follows ROT_HALF at once.
+Each lane's rotation macro holds two tables, selected by address bit 8 (the half). At each pass start the half in use is taken from ROT_HALF. A write that takes effect within two edges of a pass start may apply to that pass or only to the next. While the chip is stopped, the half in use follows ROT_HALF at once.
 
 While the chip is not stopped, a rotation write is refused (rotation refused set) if its half is the half in use, or if a swap is pending. A write to the other half with no swap pending is accepted, and is used from the first pass that starts after ROT_HALF names it. So the host writes the unused half, then writes ROT_HALF, then waits for swap pending to clear before writing again. Every pass uses exactly one half.
 
@@ -670,7 +671,7 @@ Clears:
 
 * A clear begins when ``cfg_clear`` is sampled at 1 while no pass and no clear runs, and is otherwise ignored. It writes the four banks in the 512 cycles from edge 1, with ``cfg_qn`` and ``cfg_p0`` as they are sampled in those cycles, and sets each channel's kept values from ``cfg_p0`` and ``cfg_noise`` in its last 16 cycles. ``stat_clear_done`` pulses for one cycle, 514 edges after ``cfg_clear`` was sampled, and ``stat_valid`` is then all ones, except for the channel of a write that waited for the clear (below), whose bit clears at that same edge.
 * The driver must not present ``smp_start`` and ``cfg_clear`` in the same cycle. Both would begin, and the words that both write are then undefined.
-* ``cfg_noise``, ``cfg_p0`` and ``cfg_qn`` must be stable from the start of a pass or clear to its end.
+* ``cfg_p0`` and ``cfg_qn`` must be stable from the start of a clear to its end. A channel takes R from ``cfg_noise`` when its S is formed, at its bin-0 write-back in a pass or in its cycle of the last 16 of a clear.
 
 Window accesses:
 

@@ -511,7 +511,7 @@ Not covered
 
 Capture cycles and ATPG patterns are not covered. The scripts shift with ``scan_en`` held at 1 and never capture, and no ATPG pattern set has been generated, because the flow has no ATPG step. The stuck-at coverage of the scan logic is therefore not known. The shift proves only that every chain loads and unloads.
 
-At-speed faults are not covered. Scan shifts at 25 MHz and ``scan_en`` is timed only in the shift mode at 40 ns, so transition and path-delay patterns would need launch and capture pulses at 115 MHz or 130 MHz and an at-speed ``scan_en``, neither of which has been constrained or simulated.
+At-speed faults are not covered. Scan shifts at 25 MHz, and ``scan_en`` is held by case analysis in every mode and is not timed, so transition and path-delay patterns would need launch and capture pulses at 115 MHz or 130 MHz and an at-speed ``scan_en``, neither of which has been constrained or simulated.
 
 BIST covers the macros through their BIST ports with a solid background, so the functional address, data and mask pins of the macros and their port multiplexers are not tested by it, and neither are coupling faults between bits of one word. The macros are outside the scan chains. Their functional ports can be tested through the host window (WIN_ADDR to WIN_RDATA) with patterns that the host writes and reads back.
 
