@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/top/top.mk
 include tests/ci.mk
 include scripts/checks.mk
+include scripts/io_ir.mk
 include scripts/spares.mk
 include scripts/mask_list.mk
 include scripts/test.mk

@@ -29,7 +29,7 @@ CHECK_ENV = CLK_PERIOD=$(CHECK_PERIOD) LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NE
 	check-utilization test-checks
 
 checks: check-macro-pins check-chains check-scan-shift check-flat-timing check-clock-tree check-ir \
-	check-utilization check-spares check-revision check-irq-config
+	check-utilization check-spares check-revision check-irq-config check-io-ir
 
 check-macro-pins:
 	python3 scripts/macro_pins.py $(CHECK_LANE_NETLIST)
@@ -77,7 +77,7 @@ check-utilization:
 # can be spoiled and this target fails, since a check that fails on a missing file proves little.
 CHECK_BAD := $(CHECKS_BUILD)/bad
 
-test-checks: test-spares test-check-revision test-check-irq-config test-mask-list
+test-checks: test-spares test-check-revision test-check-irq-config test-mask-list test-io-ir
 	@rm -rf $(CHECK_BAD) && mkdir -p $(CHECK_BAD)
 	@failed=0; \
 	original() { \
