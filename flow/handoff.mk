@@ -4,10 +4,12 @@ HANDOFF := build/handoff
 HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
 HANDOFF_TOP_RUN ?= build/signoff/calendula
 HANDOFF_LANE_RUN ?= build/signoff/tracker_lane
+HANDOFF_TOP_RUN_130 ?= build/signoff/calendula_130
+HANDOFF_LANE_RUN_130 ?= build/signoff/tracker_lane_130
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func bist shift
-# part name:functional clock period in ns
-HANDOFF_PARTS := 115mhz:8.6956 130mhz:7.6923
+# part name:functional clock period in ns:lane run:top run
+HANDOFF_PARTS = 115mhz:8.6956:$(HANDOFF_LANE_RUN):$(HANDOFF_TOP_RUN) 130mhz:7.6923:$(HANDOFF_LANE_RUN_130):$(HANDOFF_TOP_RUN_130)
 HANDOFF_UNSIGNED ?=
 # a top spare list already checked and marked, in place of the one written here, and more source:copy pairs
 HANDOFF_TOP_SPARES_MARKED ?=
@@ -72,20 +74,11 @@ handoff:
 		fi; \
 	done
 
-	@# one SDC a part and mode, with the period and the mode set in the file in place of the variables
-	@for sdc in $(HANDOFF_SDC); do for part in $(HANDOFF_PARTS); do for mode in $(HANDOFF_MODES); do \
-		name=$${part%%:*}; period=$${part#*:}; \
-		copy=$(HANDOFF)/$$(basename $$sdc .sdc)_$${name}_$$mode.sdc; \
-		awk -v mode=$$mode -v period=$$period \
-			'/\$$::env\(CLK_PERIOD\)/ && !/\{$$/ { gsub(/\$$::env\(CLK_PERIOD\)/, period); print; next } \
-			/SIGNOFF_MODE|lane_mode|CLK_PERIOD/ { if ($$0 ~ /\{$$/) skip = 1; next } \
-			skip { if ($$0 ~ /^\}/) skip = 0; next } \
-			/^set mode / { print "set mode " mode; next } { print }' $$sdc > $$copy; \
-		if [ "$$(grep -c "^set mode $$mode$$" $$copy)" != 1 ] || grep -q 'SIGNOFF_MODE\|lane_mode\|CLK_PERIOD' $$copy \
-				|| ! grep -q -F "$$period" $$copy; then \
-			echo "handoff failed: $$copy does not set mode $$mode and period $$period"; rm -f $$copy; exit 1; \
-		fi; \
-	done; done; done
+	@# Standard SDC, from the constraints as the timer read them on the signed-off layout: the top's a part
+	@# and mode, the lane's a part, mode and corner, with its port budgets' reference as numbers.
+	scripts/handoff_sdc.sh build/handoff_sdc $(HANDOFF) $(LANE_VIEWS) $(HANDOFF_PARTS) > build/handoff_sdc.log 2>&1 \
+		|| { grep FAIL build/handoff_sdc.log; exit 1; }
+	@tail -n 1 build/handoff_sdc.log
 
 	@# chip abstract, from the DEF that the sign-off database was read from
 	@if [ ! -f $(HANDOFF)/calendula.lef ] || [ $(HANDOFF_TOP_BUILD)/final.def -nt $(HANDOFF)/calendula.lef ] \
@@ -120,3 +113,25 @@ handoff:
 doc-pads:
 	python3 scripts/pad_list.py --def $(HANDOFF_TOP_BUILD)/final.def --rst doc/pads.rst
 	python3 scripts/bonding_diagram.py --def $(HANDOFF_TOP_BUILD)/final.def --png doc/bonding.png
+
+# The hand-off SDC check must fail on a lane copy whose budgets count from the ideal clock edge, and on
+# a copy that sources a file.
+.PHONY: test-handoff-sdc
+test-handoff-sdc:
+	@key=tracker_lane_115mhz_func_slow_1p08V_125C; work=build/handoff_sdc; test=build/handoff_sdc_test; mkdir -p $$test; \
+	for file in $$work/$$key.written $$work/$$key.project.tsv $(HANDOFF)/$$key.sdc; do \
+		[ -f $$file ] || { echo "test-handoff-sdc: missing $$file, run make handoff first"; exit 1; }; \
+	done; \
+	sed -E 's/-reference_pin \[get_pins \{[^}]*\}\] //' $$work/$$key.written > $$test/ideal.sdc; \
+	printf 'HANDOFF_LEVEL=tracker_lane\nHANDOFF_RUN=$(HANDOFF_LANE_RUN)\nHANDOFF_ROLE=copy\nHANDOFF_SDC=%s\nHANDOFF_OUT=%s\nHANDOFF_CORNER=slow_1p08V_125C\n' \
+		$$test/ideal.sdc $$test/ideal.tsv > $$test/ideal.env; \
+	(set -a; . $$test/ideal.env; sta -no_init -exit scripts/handoff_sdc.tcl > $$test/ideal.log 2>&1) \
+		|| { echo "test-handoff-sdc: the spoiled copy's session failed, see $$test/ideal.log"; exit 1; }; \
+	if python3 scripts/handoff_sdc.py check $$test/ideal.sdc $$work/$$key.project.tsv $$test/ideal.tsv > $$test/ideal.out; then \
+		echo "test-handoff-sdc: the check passed budgets from the ideal edge"; exit 1; fi; \
+	grep -q 'slack' $$test/ideal.out || { cat $$test/ideal.out; exit 1; }; \
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF)/$$key.sdc; } > $$test/sourced.sdc; \
+	if python3 scripts/handoff_sdc.py check $$test/sourced.sdc $$work/$$key.project.tsv $$work/$$key.copy.tsv \
+		> $$test/sourced.out; then echo "test-handoff-sdc: the check passed a copy that sources a file"; exit 1; fi; \
+	grep -q 'needs more than an SDC reader' $$test/sourced.out || { cat $$test/sourced.out; exit 1; }; \
+	cat $$test/ideal.out $$test/sourced.out; echo "test-handoff-sdc passed"
