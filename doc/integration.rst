@@ -105,7 +105,28 @@ Since release 1.2 the lanes gate the clocks of their occasional registers (speci
    * - Total
      - 19.25
 
-Static IR drop was analysed with ideal supplies at the pads. The pads' own current is left out, and IOVDD and IOVSS are not analysed.
+Static IR drop of VDD and VSS was analysed by the sign-off with ideal supplies at the pads, without the pads' own current.
+
+IOVDD and IOVSS carry only the pads' current, so ``make check-io-ir`` (scripts/io_ring_ir.py, part of ``make checks``) analyses them. The iovdd and iovss rings run through every pad, filler and corner cell on Metal3 to TopMetal2, and the script models each as a resistor chain from the kit's LEF shapes and sheet resistances, about 1.5 ohm around the die. The five IOVDD and five IOVSS pads feed it as ideal sources at their cell centres. Bond wires, the package and the path from a supply pad's bond pad to the ring are left out. Each pad draws an upper bound of its average current: its load (10 pF or 5 pF) switched at the pin's highest rate, the internal energy on iovdd of the kit's I/O Liberty (typical corner) at that rate, and its leakage. The rates follow from the design: ``clk_in`` rises at the clock frequency f, ``res_clk`` at f/2, the result pins at most at f/4, the ADC pins at f/8 and the SPI pins at their 10 MHz, while ``irq`` and ``bist_fail`` take a loose f/2. The check fails above 3% of 3.3 V, on an open ring and on any input it cannot read. The figures below come from ``make check-io-ir`` on the final top layout of commit 26de9e1 (release 1.5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Pad current, bound (into the loads)
+     - IOVDD, worst drop
+     - IOVSS, worst drop
+     - Limit
+   * - 115 MHz
+     - 30.8 mA (21.4 mA)
+     - 1.04 mV (0.031%) at ``u_pad_res_data6``
+     - 0.97 mV (0.029%) at ``u_pad_res_data5``
+     - 3%
+   * - 130 MHz
+     - 34.8 mA (24.2 mA)
+     - 1.17 mV (0.036%) at ``u_pad_res_data6``
+     - 1.09 mV (0.033%) at ``u_pad_res_data5``
+     - 3%
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +423,7 @@ The spares cost power. In the lane's whole sign-off they take 0.389 mW of each l
 Metal revision
 --------------
 
-REV (0x30) reads the base-layer revision 0x13 in bits 15:8 and the metal revision in bits 3:0, which is 0 in release 1.3 and 1 in release 1.3.1; release 1.4 reads base-layer revision 0x14 and metal revision 0 (interface manual, section Revision). Each metal revision bit i is set by a pair of tie cells placed side by side in the top, ``u_spi_regs.u_metal_revision.g_bit[i].u_low`` (sg13g2_tielo) and ``g_bit[i].u_high`` (sg13g2_tiehi). For 0 the bit's net is driven from the L_LO pin of ``u_low``. A spin sets the bit to 1 by moving that net to the L_HI pin of ``u_high`` beside it, which changes metal and via layers only. The RTL holds the value as ``METAL_REVISION`` in ``spi_regs``, and the spin changes that line with the tie (eco/metal_revision_rtl.patch), so that the equivalence checks compare like with like.
+REV (0x30) reads the base-layer revision 0x13 in bits 15:8 and the metal revision in bits 3:0, which is 0 in release 1.3 and 1 in release 1.3.1; release 1.4 reads base-layer revision 0x14 and release 1.5 0x15, both with metal revision 0 (interface manual, section Revision). Each metal revision bit i is set by a pair of tie cells placed side by side in the top, ``u_spi_regs.u_metal_revision.g_bit[i].u_low`` (sg13g2_tielo) and ``g_bit[i].u_high`` (sg13g2_tiehi). For 0 the bit's net is driven from the L_LO pin of ``u_low``. A spin sets the bit to 1 by moving that net to the L_HI pin of ``u_high`` beside it, which changes metal and via layers only. The RTL holds the value as ``METAL_REVISION`` in ``spi_regs``, and the spin changes that line with the tie (eco/metal_revision_rtl.patch), so that the equivalence checks compare like with like.
 
 Every metal spin raises the metal revision, including a spin that changes only the lane. The tie pairs sit in the top, so such a spin also changes the top's metal. The lane is one layout placed twice, so a metal change to the lane's masks changes ``u_lane0`` and ``u_lane1`` alike, and both lanes get the same fix.
 
@@ -428,15 +449,18 @@ Each level has its own whole sign-off run. The top sees each lane as a black box
    * - Run
      - Verdict
      - Covers
-   * - ``make signoff`` of commit 88f4cda (release 1.4), ``tracker_lane`` and ``tracker_lane_130``
-     - PASS, 30 checks each
+   * - ``make signoff`` of commit 26de9e1 (release 1.5), ``tracker_lane`` and ``tracker_lane_130``
+     - PASS, 29 checks each (``lock`` not applicable in that clone)
      - the lane as the 115 MHz and the 130 MHz part on one layout, each with its period, port budgets and goals
-   * - ``make signoff`` of commit 88f4cda, ``calendula`` and ``calendula_130``
+   * - ``make signoff`` of commit 26de9e1, ``calendula`` and ``calendula_130``
      - PASS, 31 checks each
      - the chip as either part, each reading its own lane run and the lane's views
-   * - ``signoff run --release`` of all four on that build
-     - PASS
+   * - ``signoff run --release`` of all four on the working build, whose final DEFs equal those of that clone
+     - PASS, 30 checks each at the lane and 31 at the top
      - the release bars of each; mutants by the locked runs 27 of 30 at both levels, 17 and 18 of 20 in control
+   * - project's own checks, ``make checks-115`` and ``make checks-130`` in ``make signoff`` of commit 26de9e1
+     - FAIL on the clock tree's insertion limit alone
+     - flat timing (setup 0.478 and 0.455 ns, hold 0.042 ns), the clock trees (top insertion 3.160 ns against 3.000 ns at the slow corner, boundary offset 0.062 ns), the IR sum, the I/O rails, chains, scan shift, utilization, spares, REV 0x1500 and IRQ_CFG with routed delays
    * - ``make signoff`` of commit b63803f, lane whole sign-off
      - PASS
      - the lane's bench ``lane_tb``, coverage and mutants, equivalence and gate-level simulation of the routed netlist, timing in three modes at three corners against the lane port budgets, electrical and clock checks, static IR drop, DRC without density, LVS, antennas, power and the comparison of its figures with the recorded ones (30 checks)
@@ -518,7 +542,7 @@ At the slow corner the lane's worst setup-type check is a register path of the d
 Not signed off
 --------------
 
-The sign-off has no open items, and its list of them (signoff/pending) is empty. The rows below are limits of what the runs check.
+The whole sign-offs of release 1.5 have no open items. signoff/pending lists one miss of the project's own checks: the top's clock insertion delay at the slow corner is 3.160 ns against the project's 3.000 ns limit, at the res_clk flop, which the tree clocks 0.25 ns after the latest result flop, and 3.100 ns at the result port's registers, which are balanced with the lanes' port registers. The limit stands for the derates on the latency that two registers do not share, which the whole sign-offs time in full and meet with 0.506 ns of setup. The rows below are limits of what the runs check.
 
 .. list-table::
    :header-rows: 1
@@ -535,10 +559,10 @@ The sign-off has no open items, and its list of them (signoff/pending) is empty.
      - 5 pF and 10 pF, slew not judged
      - 2.10 to 9.69 pF in the Liberty
      - ``make signoff`` of commit b63803f, top whole sign-off
-   * - IR drop on IOVDD and IOVSS, and the pads' own current
-     - not analysed
-     -
-     - ``make signoff`` of commit b63803f, top whole sign-off
+   * - IR drop on IOVDD and IOVSS
+     - 0.036% at most, from upper bounds of the pad currents, with ideal supply pads
+     - bond wires and package left out
+     - ``make check-io-ir`` in ``make signoff`` of commit 26de9e1
    * - Power (estimate)
      - 59.06 mW, typical corner, no glitch power
      -
@@ -573,7 +597,7 @@ The multicycle paths of the ADC and result interfaces are covered by the testben
 Hand-off views
 ==============
 
-``make handoff`` collects the views below into build/handoff/. It copies what the flow and the sign-off runs left and writes only the chip abstract, the pad list, the spare lists and the per-mode SDC. It stops when an input is missing, or when a view's hash does not stand in the report of the run that signed it off, which happens after any layout change until both runs are repeated. The folder also holds SHA256SUMS and the verdicts of both runs. ``HANDOFF_UNSIGNED=1`` hands off a changed layout for a trial and lists what differs in NOT_SIGNED_OFF. The views are those of the release's own layouts, never those of a dry run. ``make handoff-spin`` collects release 1.3.1's views in the same way into build/handoff_rev1301/, from the spin's layout and its whole sign-off: its GDS, DEF, netlists, parasitics and SDC, its spare list with the used cells marked, and the mask list, which gives every GDS layer of the spin as changed or unchanged against release 1.3 with the area that differs.
+``make handoff`` collects the views below into build/handoff/. It copies what the flow and the sign-off runs left and writes only the chip abstract, the pad list, the spare lists and the SDC. It stops when an input is missing, or when a view's hash does not stand in the report of the run that signed it off, which happens after any layout change until both runs are repeated. The folder also holds SHA256SUMS and the verdicts of both runs. ``HANDOFF_UNSIGNED=1`` hands off a changed layout for a trial and lists what differs in NOT_SIGNED_OFF. The views are those of the release's own layouts, never those of a dry run. ``make handoff-spin`` collects release 1.3.1's views in the same way into build/handoff_rev1301/, from the spin's layout and its whole sign-off: its GDS, DEF, netlists, parasitics and SDC, its spare list with the used cells marked, and the mask list, which gives every GDS layer of the spin as changed or unchanged against release 1.3 with the area that differs.
 
 .. list-table::
    :header-rows: 1
@@ -615,13 +639,13 @@ Hand-off views
      - the lane whole sign-off's parasitics folder
      - lane whole sign-off: parasitics and slack
    * - Top constraints
-     - calendula_func.sdc, calendula_bist.sdc, calendula_shift.sdc
-     - constraints/calendula.sdc with the mode set in the file
-     - top whole sign-off: SDC, constrained and exception checks
+     - calendula_PART_MODE.sdc, PART 115mhz or 130mhz, MODE func, bist or shift
+     - constraints/calendula.sdc as the timer reads it on the signed-off layout in that part and mode, with every clock propagated
+     - top whole sign-off: SDC, constrained and exception checks; ``make handoff``: each copy timed alone at each corner
    * - Lane constraints
-     - tracker_lane_func.sdc, tracker_lane_bist.sdc, tracker_lane_shift.sdc
-     - constraints/tracker_lane.sdc with the mode set in the file
-     - lane whole sign-off: SDC, constrained and exception checks
+     - tracker_lane_PART_MODE_CORNER.sdc, CORNER slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C
+     - constraints/tracker_lane.sdc as the timer reads it on the signed-off layout in that part, mode and corner, with the clock propagated and the port budgets' reference written as numbers
+     - lane whole sign-off: SDC, constrained and exception checks; ``make handoff``: each copy timed alone
    * - Pad list
      - pads.csv
      - scripts/pad_list.py on the top's final DEF
@@ -631,7 +655,7 @@ Hand-off views
      - scripts/spare_list.py on each level's final DEF, in ``make handoff``
      - ``make check-spares``
 
-The lane's constraints take their port budgets from the sign-off command's SDC library (/opt/signoff/sdc.tcl), which must be present where they are read. The chip's constraints model every input as driven by sg13g2_buf_4 and load the outputs as given above.
+Every SDC of the hand-off is standard SDC that the timer wrote (write_sdc) after reading the project's constraints, and it needs no other file. The lane's port budgets count from the clock's arrival at the lane register nearest the mean arrival at its registers, which the sign-off resolves at each corner, so the lane has one copy a corner. There the reference is written into each budget as a number, late in setup checks and early in hold checks as the timer takes it, and the first lines of the file name the register and give its early and late arrival. ``make handoff`` times every copy alone in OpenSTA, with no file of the sign-off command, on the sign-off's netlist and parasitics at each corner. It fails unless the worst setup and hold slacks of all paths, of the input paths and of the output paths are those of the project's constraints within 5 ps for the lane and 1 ps for the top, and the reference's mean arrival is the one that the sign-off resolved within 5 ps. ``make test-handoff-sdc`` shows the check failing on a lane copy whose budgets count from the ideal clock edge and on a copy that sources a file. The reason of each timing exception is given in the project's constraints and above, not in the copies. The chip's constraints model every input as driven by sg13g2_buf_4 and load the outputs as given above.
 
 Earlier releases
 ================

@@ -376,7 +376,7 @@ Run, clear and BIST
 * tables valid is set only by a host write of CTRL.
 * A CMD write with both bits set is taken as a clear, and the BIST start in it is refused.
 * BIST leaves VALID0 and VALID1 unchanged.
-* BIST_CYCLES is the number of ``clk`` edges after the one at which the CMD write takes effect, up to and including the one that sets BIST done: 5,140 for a run of the March C- algorithm. ``irq`` and ``bist_fail`` are registered and follow their sources one cycle later.
+* BIST_CYCLES is the number of ``clk`` edges after the one at which the CMD write takes effect, up to and including the one that sets BIST done: 5,140 for a run of the March C- algorithm. Release 1.4 and earlier count two edges fewer and read 5,138. ``irq`` and ``bist_fail`` are registered and follow their sources one cycle later.
 
 Lost frames
 -----------

@@ -733,7 +733,7 @@ The period is 1.0033 ns shorter. Release 1.3's sign-off figures, less that much 
      - 0.227 ns
      - 0.227 ns
 
-The goals of the 130 MHz part are a setup slack of at least 0.15 ns in the lane, at the top and in flat timing, in every mode. A single-cycle path at 130 MHz that meets 0.15 ns has 1.153 ns at 115 MHz, so the 115 MHz goals (1.0 ns in the lane, 0.15 ns at the top and flat) hold on the same layout. The lane's SRAM read path sits about 0.6 ns above the lane's goal. Latency, BIST and the result port's load are counted in cycles and keep their figures (69 of 400, 5,138 of 6,000 cycles), and a sample takes 10,156 cycles instead of 8,984. Power scales with the clock, to about 21.8 mW a lane and 66.8 mW for the chip against goals of 26.0 and 72.5 mW, and the top's IR drop to about 1.17%.
+The goals of the 130 MHz part are a setup slack of at least 0.15 ns in the lane, at the top and in flat timing, in every mode. A single-cycle path at 130 MHz that meets 0.15 ns has 1.153 ns at 115 MHz, so the 115 MHz goals (1.0 ns in the lane, 0.15 ns at the top and flat) hold on the same layout. The lane's SRAM read path sits about 0.6 ns above the lane's goal. Latency, BIST and the result port's load are counted in cycles and keep their figures (69 of 400, 5,140 of 6,000 cycles), and a sample takes 10,156 cycles instead of 8,984. Power scales with the clock, to about 21.8 mW a lane and 66.8 mW for the chip against goals of 26.0 and 72.5 mW, and the top's IR drop to about 1.17%.
 
 Paths fixed by design
 ---------------------

@@ -80,7 +80,7 @@ The sequence is the same for a good chip and a failing one, and only the expecte
 
 .. include:: test_bist_sequence.rst
 
-The polling step repeats the STATUS read until BIST done (bit 6) reads 1. BIST takes 5,138 cycles, which are the 5,120 March commands and 18 cycles to enter and leave the lanes' BIST mode and drain the compare, so done is seen at the 17th read. BIST_CYCLES must not exceed 6,000, and 30 reads (9,180 cycles) bound the polling. Each poll that still finds BIST running also checks that ``bist_fail`` was 0 at the start of that read.
+The polling step repeats the STATUS read until BIST done (bit 6) reads 1. BIST takes 5,140 cycles, which are the 5,120 March commands and 20 cycles to start, to enter and leave the lanes' BIST mode, to drain the compare and to set BIST done, so done is seen at the 17th read. BIST_CYCLES must not exceed 6,000, and 30 reads (9,180 cycles) bound the polling. Each poll that still finds BIST running also checks that ``bist_fail`` was 0 at the start of that read.
 
 BIST leaves every macro holding the March background and clears tables valid (STATUS bit 13). The chip can track again only after the host has cleared both lanes, reloaded qn and the rotation tables and set tables valid.
 
@@ -156,7 +156,7 @@ The failing path is checked with one forced fault a run. In each run one bit of 
 Results
 -------
 
-A fault run passes when the chip reports its fault exactly as the fault table expects. The twelve runs below took 440 s of simulation in all, with 4 threads each.
+A fault run passes when the chip reports its fault exactly as the fault table expects. In ``make signoff`` of commit 26de9e1 (release 1.5) ``make bist-test`` ran the twelve runs below at 7.6923 ns, in 176 s of simulation in all, with 4 threads each.
 
 .. list-table::
    :header-rows: 1
@@ -173,100 +173,100 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - slow
      - 0x0000
      - 0
-     - 5,138
+     - 5,140
      - 17
      - pass
-     - 40 s
+     - 15 s
    * - fault0
      - slow
      - 0x0001
      - 1
-     - 5,138
+     - 5,140
      - 17
      - pass
-     - 42 s
+     - 18 s
    * - fault1
      - slow
      - 0x0002
      - 1
-     - 5,138
+     - 5,140
      - 17
      - pass
-     - 40 s
+     - 14 s
    * - fault2
      - slow
      - 0x0004
      - 1
-     - 5,138
+     - 5,140
      - 17
      - pass
-     - 36 s
+     - 15 s
    * - fault3
      - slow
      - 0x0008
      - 1
-     - 5,138
+     - 5,140
      - 17
      - pass
-     - 30 s
+     - 14 s
    * - fault4
      - slow
      - 0x0010
      - 1
-     - 5,138
+     - 5,140
      - 17
      - pass
-     - 34 s
+     - 12 s
    * - fault5
      - slow
      - 0x0020
      - 1
-     - 5,138
+     - 5,140
      - 17
      - pass
-     - 32 s
+     - 15 s
    * - fault6
      - slow
      - 0x0040
      - 1
-     - 5,138
+     - 5,140
      - 17
      - pass
-     - 28 s
+     - 14 s
    * - fault7
      - slow
      - 0x0080
      - 1
-     - 5,138
+     - 5,140
      - 17
      - pass
-     - 35 s
+     - 15 s
    * - fault8
      - slow
      - 0x0100
      - 1
-     - 5,138
+     - 5,140
      - 17
      - pass
-     - 42 s
+     - 15 s
    * - fault9
      - slow
      - 0x0200
      - 1
-     - 5,138
+     - 5,140
      - 17
      - pass
-     - 44 s
+     - 15 s
    * - pass
      - fast
      - 0x0000
      - 0
-     - 5,138
+     - 5,140
      - 17
      - pass
-     - 37 s
+     - 14 s
 
-The delays are those of the routed layout. The router writes an SDF file of both levels from the sign-off parasitics of each corner (scripts/bist_sdf.tcl), and the simulator annotates all 73,694 cells of it onto the kit's cell, pad and SRAM models, timing checks included. The kit's SRAM Liberty has no read arc from A_BIST_CLK, so the script copies each macro's A_CLK read delays to A_BIST_CLK, which takes the same clock net. Without them the SRAM model would return BIST read data after its default 1 ns instead of the routed 6.4 ns of the slow corner. Only the 40 wires from the signal ports to the bond pads carry no delay, since the kit has no model of the bond pads. A timing violation makes its flop unknown, so that it fails the run. The slow corner takes the late delays and the fast corner the early ones. No timing check fired in any run.
+The delays are those of the routed layout. The router writes an SDF file of both levels from the sign-off parasitics of each corner (scripts/bist_sdf.tcl), and the simulator annotates every cell of it onto the kit's cell, pad and SRAM models, timing checks included. The kit's SRAM Liberty has no read arc from A_BIST_CLK, so the script copies each macro's A_CLK read delays to A_BIST_CLK, which takes the same clock net. Without them the SRAM model would return BIST read data after its default 1 ns instead of the routed 6.4 ns of the slow corner. Only the 40 wires from the signal ports to the bond pads carry no delay, since the kit has no model of the bond pads. A timing violation makes its flop unknown, so that it fails the run. The slow corner takes the late delays and the fast corner the early ones. No timing check fired in any run.
 
 Scan
 ====
@@ -505,6 +505,11 @@ Release 1.4
 Release 1.4 is one layout for a 115 MHz and a 130 MHz part (specification, section The 130 MHz grade). IRQ_CFG is part of the RTL, so its flop is a scan flop on a chain like every other top register, and the scan shift tests it. The spare clusters are as in release 1.3 and stay out of the chains. The chains are 1,407 to 1,409 flops long, and ``make scan-test`` compares 22,560 bits at each corner. The flops of ``spi_miso``, ``irq`` and ``bist_fail`` are clocked from the clock tree's root, about 1.7 ns ahead of the others, and the shift paths that leave them carry hold buffers. Nothing of this changes the shift sequence.
 
 The BIST script runs its tester cycle at the part's ``clk`` period, 7.6923 ns in ``make signoff``, with the sequence and cycle counts of the tables above (``CLK_PERIOD`` sets it). With 12 tester cycles a bit its SPI then runs at 10.8 MHz, above the interface's 10 MHz. The slave oversamples in ``clk`` cycles, so the sequence is the one that the 115 MHz part runs at 9.6 MHz, but a tester of the 130 MHz part that keeps to the interface must stretch each SPI bit to 14 cycles. REV reads 0x1400. In ``make signoff`` of commit 88f4cda (release 1.4) ``make bist-test`` at 7.6923 ns gave BIST_CYCLES 5,138 at both corners and BIST_FAIL 0x0000 for a good chip, and each of the ten forced read faults at the slow corner set its own BIST_FAIL bit and ``bist_fail`` alone. ``make scan-test`` shifted 4,227 cycles on every chain and compared 22,560 bits at each corner with no error.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of the top with release 1.4's floorplan, pads, lane and chains. Its only change of function is BIST_CYCLES, which now counts the edges after the one at which the CMD write takes effect, up to and including the one that sets BIST done (interface manual, section Run, clear and BIST), so it reads 5,140 where release 1.4 read 5,138. The BIST sequence and its expected values do not change, since the script checks BIST_CYCLES against the range 5,120 to 6,000, and done is still seen at the 17th status read. REV reads 0x1500. In ``make signoff`` of commit 26de9e1 (release 1.5) ``make bist-test`` at 7.6923 ns gave the results of the table above, and ``make scan-test`` shifted 4,227 cycles on every chain and compared 22,560 bits at each corner with no error.
 
 Not covered
 ===========

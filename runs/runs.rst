@@ -682,3 +682,12 @@ One row per run that reached a stage worth recording. WNS, TNS and hold are in n
      - -
      - 0
      - 513,263 (lane), 301,553 (top)
+   * - 2026-12-25-release-1.5 (make signoff, fresh clone of 26de9e1)
+     - tracker_lane, tracker_lane_130, calendula, calendula_130
+     - four whole sign-offs PASS; release runs PASS; own clock tree check failed (top insertion 3.160 ns)
+     - 1.489, 0.637, 0.506, 0.506
+     - 0
+     - 0.054 (lane), 0.114 (top)
+     - -
+     - 0
+     - 513,263 (lane), 300,973 (top)
