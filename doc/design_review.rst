@@ -21,7 +21,7 @@ The plan of Calendula-HPT was reviewed before design work by reading the require
    * - R2
      - high
      - Kept values outlived the words they came from. A P0 written after convergence gave a gain of 12.8, P11 went negative and the filter diverged. After BIST the tables held the March background and zeroed every state without a flag.
-     - A clear sets the predicted sample to 0 and S to 64 P0 + R. A host write to a state or covariance word makes that channel prime on its next pass. BIST clears tables valid, and run is refused until it is set again.
+     - A clear sets the predicted sample to 0 and S to 64 P0 + R. A host write to a state or covariance word makes that channel prime on its next pass. BIST clears tables valid when it starts, and run is refused until it is set again.
      - ``restarts`` against the model; lane assertions P11 >= 0 and 0 <= K1 <= 1.
    * - R3
      - medium

@@ -372,7 +372,7 @@ Run, clear and BIST
 * Writing run = 1 while run is 1 leaves it running.
 * Writing run = 0 is always accepted. A pass that is running finishes, a pending pass is dropped with its bank, and no further frame is requested.
 * A clear is accepted only when the chip is stopped and BIST is not running. It takes 512 cycles in both lanes at once, sets every channel's kept values valid and sets clear done.
-* A BIST start is accepted only when the chip is stopped, both lanes are idle (no pass, no clear, no window access) and BIST is not running. It clears tables valid. While BIST runs, run, clear and window accesses are refused. BIST_FAIL and BIST_CYCLES are valid once BIST done is set, and ``bist_fail`` is their OR from then on until the next start.
+* A BIST start is accepted only when the chip is stopped, both lanes are idle (no pass, no clear, no window access) and BIST is not running. It clears tables valid. While BIST runs, run, clear and window accesses are refused. A CTRL write during BIST sets tables valid as at any other time, and only run is refused. BIST_FAIL and BIST_CYCLES are valid once BIST done is set, and ``bist_fail`` is their OR from then on until the next start.
 * tables valid is set only by a host write of CTRL.
 * A CMD write with both bits set is taken as a clear, and the BIST start in it is refused.
 * BIST leaves VALID0 and VALID1 unchanged.

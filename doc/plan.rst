@@ -362,7 +362,7 @@ Memory BIST
 
 A_BIST_EN has no timing arc in the Liberty views, so it is quasi-static by rule: it changes only while A_MEN and A_BIST_MEN have been low for two cycles and stay low for two more.
 
-After BIST every macro holds the March background, which is not a valid table, so BIST clears tables valid and run is refused until the host has cleared both lanes, reloaded qn and the rotation tables and set tables valid again.
+BIST clears tables valid when it starts, and after BIST every macro holds the March background, which is not a valid table, so run is refused until the host has cleared both lanes, reloaded qn and the rotation tables and set tables valid again.
 
 Clocks, resets and modes
 ========================

@@ -82,7 +82,7 @@ The sequence is the same for a good chip and a failing one, and only the expecte
 
 The polling step repeats the STATUS read until BIST done (bit 6) reads 1. BIST takes 5,140 cycles, which are the 5,120 March commands and 20 cycles to start, to enter and leave the lanes' BIST mode, to drain the compare and to set BIST done, so done is seen at the 17th read. BIST_CYCLES must not exceed 6,000, and 30 reads (9,180 cycles) bound the polling. Each poll that still finds BIST running also checks that ``bist_fail`` was 0 at the start of that read.
 
-BIST leaves every macro holding the March background and clears tables valid (STATUS bit 13). The chip can track again only after the host has cleared both lanes, reloaded qn and the rotation tables and set tables valid.
+BIST clears tables valid (STATUS bit 13) when it starts and leaves every macro holding the March background. The chip can track again only after the host has cleared both lanes, reloaded qn and the rotation tables and set tables valid.
 
 Status registers
 ----------------
