@@ -20,6 +20,21 @@ if {$lane_clock_load > 0.5} {
     detailed_placement
 }
 
+# lane clock branch
+# The lanes' clk pins lie on their west edges, 0.6 and 1.7 mm south of the clock pad. They get a
+# buffer of their own on the clock pad's net, at the head of the channel that runs down the lanes'
+# west edges, so that the tree reaches them in few levels, and the top's registers, which the tree
+# balances against the lanes' insertion delay, come that much earlier. With two buffers on the pad's
+# net the tree builder builds from that net: it takes both out and puts its root buffer there.
+set pad_net [get_nets -of_objects [get_pins u_pad_clk_in/p2c]]
+set lane_root [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins {u_lane0/clk u_lane1/clk}] \
+    -location {700.0 2600.0} -buffer_name lane_clock_root -net_name lane_clock]
+set lane_root_input [get_pins -of_objects $lane_root -filter "direction == input"]
+disconnect_pin [get_nets -of_objects $lane_root_input] $lane_root_input
+connect_pin $pad_net $lane_root_input
+set_dont_touch $lane_root
+detailed_placement
+
 # clock tree
 # The lanes' views carry their own insertion delay (max_clock_tree_path), which the tree
 # balances against, so their clk pins are reached that much earlier than the top's flops.

@@ -203,8 +203,9 @@ foreach {y0 y1} [list [expr {$lane1_y + $lane_height}] $lane0_y $margin_bottom [
 }
 
 # clock root
-# The root buffer is fixed in the west column under clk_in, so that the tree grows from there and
-# not from the middle of the die.
+# The root buffer is fixed in the west column under clk_in and holds the clock there through
+# placement. The tree stage replaces it with a root of its own at the head of the channel west of
+# the lanes, near the pad as well, and not in the middle of the die.
 set clock_pad [$block findInst [pad_instance clk_in]]
 set clock_net [[$clock_pad findITerm p2c] getNet]
 set pad_x [expr {max([ord::dbu_to_microns [[$clock_pad getBBox] xMin]], $origin_x + 10.0)}]
