@@ -59,6 +59,7 @@ estimate_parasitics -placement
 # it kept 0.02 ns at the slow corner while the early side kept 0.90 ns. The flop's clock pin therefore
 # gets delay buffers, one at a time, until it is clocked 0.25 ns after the latest result flop. Clocked
 # level with it, the first 130 MHz layout kept 0.0 ns on the late side and 1.2 ns on the early side.
+# The ECO stage takes out as many of these buffers again as centre the window on the routed wires.
 proc latest_arrival {pin} {
     set latest 0.0
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
