@@ -206,7 +206,7 @@ The forwarded clocks leave through their own registers and pad cells. Their dela
      - 4.70
      - 3.14
 
-Each lane's clock reaches its registers through 55 clock gates. The top delays each lane's clock pin by four buffers (sg13g2_buf_16) after its tree, so that the lane's port registers meet the top's registers at the lanes (specification, section Top clock tree). It delays the clock of the ``res_clk`` flop by one buffer (sg13g2_buf_4) in the same way, so that this flop is clocked no earlier than the latest result flop. These counts are those of the routed netlists of both whole sign-offs. A wrapper that instantiates the lane elsewhere must balance its clock pin in the same way. The lane's Liberty views give its tree's latest insertion delay, and the lane's port registers are clocked 0.19 ns (slow) to 0.05 ns (fast) earlier than that on average (``make checks`` of commit b63803f, clock tree check).
+Each lane's clock reaches its registers through 55 clock gates. The top reaches the lanes' clock pins on a branch of their own from the clock pad's net and delays each pin by one buffer (sg13g2_buf_16) after its tree, so that the lane's port registers meet the top's registers at the lanes (specification, section Top clock tree). The tree stage delays the clock of the ``res_clk`` flop by buffers (sg13g2_buf_4) in the same way, and the ECO stage takes out as many of them again as centre the result window on the routed wires; release 1.5's routed top netlist, which both whole sign-offs read, keeps none. A wrapper that instantiates the lane elsewhere must balance its clock pin in the same way. The lane's Liberty views give its tree's latest insertion delay, and the lane's port registers are clocked 0.19 ns (slow) to 0.05 ns (fast) earlier than that on average (``make checks`` of commit b63803f, clock tree check).
 
 Reset
 =====
@@ -449,18 +449,18 @@ Each level has its own whole sign-off run. The top sees each lane as a black box
    * - Run
      - Verdict
      - Covers
-   * - ``make signoff`` of commit 26de9e1 (release 1.5), ``tracker_lane`` and ``tracker_lane_130``
-     - PASS, 29 checks each (``lock`` not applicable in that clone)
+   * - ``make signoff`` of commit 65113a5 (release 1.5), ``tracker_lane`` and ``tracker_lane_130``
+     - PASS, 30 checks each
      - the lane as the 115 MHz and the 130 MHz part on one layout, each with its period, port budgets and goals
-   * - ``make signoff`` of commit 26de9e1, ``calendula`` and ``calendula_130``
+   * - ``make signoff`` of commit 65113a5, ``calendula`` and ``calendula_130``
      - PASS, 31 checks each
      - the chip as either part, each reading its own lane run and the lane's views
-   * - ``signoff run --release`` of all four on the working build, whose final DEFs equal those of that clone
+   * - ``signoff run --release`` of the top on the working build, whose final DEFs equal those of that clone, and of the lane on the build of commit 26de9e1, whose lane is the same
      - PASS, 30 checks each at the lane and 31 at the top
      - the release bars of each; mutants by the locked runs 27 of 30 at both levels, 17 and 18 of 20 in control
-   * - project's own checks, ``make checks-115`` and ``make checks-130`` in ``make signoff`` of commit 26de9e1
-     - FAIL on the clock tree's insertion limit alone
-     - flat timing (setup 0.478 and 0.455 ns, hold 0.042 ns), the clock trees (top insertion 3.160 ns against 3.000 ns at the slow corner, boundary offset 0.062 ns), the IR sum, the I/O rails, chains, scan shift, utilization, spares, REV 0x1500 and IRQ_CFG with routed delays
+   * - project's own checks, ``make checks-115`` and ``make checks-130`` in ``make signoff`` of commit 65113a5
+     - PASS
+     - flat timing (setup 0.354 and 0.294 ns, hold 0.042 ns), the clock trees (top insertion 2.709 ns against 3.000 ns at the slow corner, boundary offset 0.031 ns), the IR sum, the I/O rails, chains, scan shift, utilization, spares, REV 0x1500 and IRQ_CFG with routed delays
    * - ``make signoff`` of commit b63803f, lane whole sign-off
      - PASS
      - the lane's bench ``lane_tb``, coverage and mutants, equivalence and gate-level simulation of the routed netlist, timing in three modes at three corners against the lane port budgets, electrical and clock checks, static IR drop, DRC without density, LVS, antennas, power and the comparison of its figures with the recorded ones (30 checks)
@@ -542,7 +542,7 @@ At the slow corner the lane's worst setup-type check is a register path of the d
 Not signed off
 --------------
 
-The whole sign-offs of release 1.5 have no open items. signoff/pending lists one miss of the project's own checks: the top's clock insertion delay at the slow corner is 3.160 ns against the project's 3.000 ns limit, at the res_clk flop, which the tree clocks 0.25 ns after the latest result flop, and 3.100 ns at the result port's registers, which are balanced with the lanes' port registers. The limit stands for the derates on the latency that two registers do not share, which the whole sign-offs time in full and meet with 0.506 ns of setup. The rows below are limits of what the runs check.
+The whole sign-offs of release 1.5 and the project's own checks have no open items, and signoff/pending is empty. The rows below are limits of what the runs check.
 
 .. list-table::
    :header-rows: 1
@@ -562,7 +562,7 @@ The whole sign-offs of release 1.5 have no open items. signoff/pending lists one
    * - IR drop on IOVDD and IOVSS
      - 0.036% at most, from upper bounds of the pad currents, with ideal supply pads
      - bond wires and package left out
-     - ``make check-io-ir`` in ``make signoff`` of commit 26de9e1
+     - ``make check-io-ir`` in ``make signoff`` of commit 65113a5
    * - Power (estimate)
      - 59.06 mW, typical corner, no glitch power
      -

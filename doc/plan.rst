@@ -780,9 +780,11 @@ The SRAMs are clocked about 0.5 ns ahead of their interface flops (0.47 to 0.70 
 Top clock tree
 --------------
 
+The lanes' clock pins hang on a branch of their own from the clock pad's net. The tree stage puts a buffer (sg13g2_buf_16) for them on that net at the head of the channel west of the lanes, where their pins lie, and the tree builder, which then builds from the pad's net, replaces it and the floorplan's root buffer with a root of its own at that place. The lanes' pins are reached in four levels, 1.3 ns after the edge at ``clk_in`` at the slow corner, and the top's registers, which the tree balances against the lanes' insertion delay, stay within the project's limit of 3.0 ns of insertion delay after the clock pad.
+
 The top's tree balances each lane's clock pin against the lane view's insertion delay, which is the lane tree's latest arrival. The port budgets of both levels count from the mean arrival at the port registers instead, and since release 1.2 the lane's clock gates put its port registers about 0.1 ns ahead of its latest registers. The lane's view session therefore writes the mean arrival at its 662 port registers for each corner, and after the tree is built each lane's clock pin gets delay buffers (sg13g2_buf_16), one at a time, until the port registers at that mean are clocked no earlier than the top's registers at the lanes, within 0.05 ns. The first layout with release 1.2's lanes had them 0.27 ns early, over the 0.26 ns limit of the boundary offset, and three buffers a lane brought that to 0.04 ns. Release 1.3's layout takes four a lane, for a boundary offset of 0.072 ns.
 
-The result pins are timed against ``res_clk``, which the res_clk flop drives from a leaf of its own. That flop's clock pin gets delay buffers (sg13g2_buf_4) in the same way until it is clocked 0.25 ns after the latest of the 18 result flops, so that the late side of the window keeps its margin. Without them the late side kept 0.02 ns at the slow corner and the early side 0.90 ns, and clocked level with the latest result flop the first 130 MHz layout kept 0.0 and 1.2 ns. Each result flop behind a test-mode multiplexer (``res_data[7:0]``) is placed beside that multiplexer, and each result flop's other loads get a buffer of their own, so that the flop drives only the short wire to its pin's drive buffer.
+The result pins are timed against ``res_clk``, which the res_clk flop drives from a leaf of its own. That flop's clock pin gets delay buffers (sg13g2_buf_4) in the same way until it is clocked 0.25 ns after the latest of the 18 result flops, so that the late side of the window keeps its margin. Without them the late side kept 0.02 ns at the slow corner and the early side 0.90 ns, and clocked level with the latest result flop the first 130 MHz layout kept 0.0 and 1.2 ns. That count rests on the placement's wires, so the routed layout's ECO stage takes out as many of these buffers again, from the tree's side, as bring the window's late and early sides at the slow corner closest to each other, each buffer counted at its delay on the routed wires. Release 1.5's layout keeps none of its three. Each result flop behind a test-mode multiplexer (``res_data[7:0]``) is placed beside that multiplexer, and each result flop's other loads get a buffer of their own, so that the flop drives only the short wire to its pin's drive buffer.
 
 The flops of ``spi_miso``, ``irq`` and ``bist_fail`` are clocked from the net of the tree's root buffer through one buffer of their own (sg13g2_buf_8), about 1.7 ns ahead of the other registers (section The 130 MHz grade).
 

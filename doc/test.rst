@@ -156,7 +156,7 @@ The failing path is checked with one forced fault a run. In each run one bit of 
 Results
 -------
 
-A fault run passes when the chip reports its fault exactly as the fault table expects. In ``make signoff`` of commit 26de9e1 (release 1.5) ``make bist-test`` ran the twelve runs below at 7.6923 ns, in 176 s of simulation in all, with 4 threads each.
+A fault run passes when the chip reports its fault exactly as the fault table expects. In ``make signoff`` of commit 65113a5 (release 1.5) ``make bist-test`` ran the twelve runs below at 7.6923 ns, in 155 s of simulation in all, with 4 threads each.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +176,7 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - 5,140
      - 17
      - pass
-     - 15 s
+     - 12 s
    * - fault0
      - slow
      - 0x0001
@@ -184,7 +184,7 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - 5,140
      - 17
      - pass
-     - 18 s
+     - 11 s
    * - fault1
      - slow
      - 0x0002
@@ -200,7 +200,7 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - 5,140
      - 17
      - pass
-     - 15 s
+     - 13 s
    * - fault3
      - slow
      - 0x0008
@@ -208,7 +208,7 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - 5,140
      - 17
      - pass
-     - 14 s
+     - 15 s
    * - fault4
      - slow
      - 0x0010
@@ -232,7 +232,7 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - 5,140
      - 17
      - pass
-     - 14 s
+     - 11 s
    * - fault7
      - slow
      - 0x0080
@@ -240,7 +240,7 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - 5,140
      - 17
      - pass
-     - 15 s
+     - 14 s
    * - fault8
      - slow
      - 0x0100
@@ -248,7 +248,7 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - 5,140
      - 17
      - pass
-     - 15 s
+     - 13 s
    * - fault9
      - slow
      - 0x0200
@@ -256,7 +256,7 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - 5,140
      - 17
      - pass
-     - 15 s
+     - 13 s
    * - pass
      - fast
      - 0x0000
@@ -264,7 +264,7 @@ A fault run passes when the chip reports its fault exactly as the fault table ex
      - 5,140
      - 17
      - pass
-     - 14 s
+     - 12 s
 
 The delays are those of the routed layout. The router writes an SDF file of both levels from the sign-off parasitics of each corner (scripts/bist_sdf.tcl), and the simulator annotates every cell of it onto the kit's cell, pad and SRAM models, timing checks included. The kit's SRAM Liberty has no read arc from A_BIST_CLK, so the script copies each macro's A_CLK read delays to A_BIST_CLK, which takes the same clock net. Without them the SRAM model would return BIST read data after its default 1 ns instead of the routed 6.4 ns of the slow corner. Only the 40 wires from the signal ports to the bond pads carry no delay, since the kit has no model of the bond pads. A timing violation makes its flop unknown, so that it fails the run. The slow corner takes the late delays and the fast corner the early ones. No timing check fired in any run.
 
@@ -509,7 +509,7 @@ The BIST script runs its tester cycle at the part's ``clk`` period, 7.6923 ns in
 Release 1.5
 -----------
 
-Release 1.5 is a new layout of the top with release 1.4's floorplan, pads, lane and chains. Its only change of function is BIST_CYCLES, which now counts the edges after the one at which the CMD write takes effect, up to and including the one that sets BIST done (interface manual, section Run, clear and BIST), so it reads 5,140 where release 1.4 read 5,138. The BIST sequence and its expected values do not change, since the script checks BIST_CYCLES against the range 5,120 to 6,000, and done is still seen at the 17th status read. REV reads 0x1500. In ``make signoff`` of commit 26de9e1 (release 1.5) ``make bist-test`` at 7.6923 ns gave the results of the table above, and ``make scan-test`` shifted 4,227 cycles on every chain and compared 22,560 bits at each corner with no error.
+Release 1.5 is a new layout of the top with release 1.4's floorplan, pads, lane and chains. Its only change of function is BIST_CYCLES, which now counts the edges after the one at which the CMD write takes effect, up to and including the one that sets BIST done (interface manual, section Run, clear and BIST), so it reads 5,140 where release 1.4 read 5,138. The BIST sequence and its expected values do not change, since the script checks BIST_CYCLES against the range 5,120 to 6,000, and done is still seen at the 17th status read. REV reads 0x1500. In ``make signoff`` of commit 65113a5 (release 1.5) ``make bist-test`` at 7.6923 ns gave the results of the table above, and ``make scan-test`` shifted 4,227 cycles on every chain and compared 22,560 bits at each corner with no error.
 
 Not covered
 ===========

@@ -691,3 +691,21 @@ One row per run that reached a stage worth recording. WNS, TNS and hold are in n
      - -
      - 0
      - 513,263 (lane), 300,973 (top)
+   * - 2026-12-25-top-clock-branch (tries A to H, tree to finish stage on 26de9e1's placement, flow extraction)
+     - calendula
+     - finish; insertion 3.674, 2.788, 3.031, 2.830, 3.039, 2.794, 2.851 and 2.697 ns
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - 2026-12-25-top-clock-branch (make signoff, fresh clone of 65113a5)
+     - tracker_lane, tracker_lane_130, calendula, calendula_130
+     - four whole sign-offs PASS; every own check passed (top insertion 2.709 ns); top release runs PASS (the lane's of 26de9e1 stand)
+     - 1.489, 0.637, 0.380, 0.380
+     - 0
+     - 0.054 (lane), 0.102 (top)
+     - -
+     - 0
+     - 513,263 (lane), 304,759 (top)
